@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and each finding was worked as a concrete failing
+case. A second set of cases was later found by reading the plan and the
+requirements. The plan and this specification were corrected for every finding.
+A row is closed only when the test or run that covers it exists and passes;
+its status is given in the last column with the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, status
+   * - DR-1
+     - The old unit estimates (27,400 cells at 3 lanes, 34,900 at 4) made the
+       rule "keep the count nearer 32,000" pick 4 lanes and 16 SRAMs, which
+       the six-row floorplan cannot hold.
+     - serious
+     - Estimates recounted (about 33,000 at 3 lanes, 41,700 at 4). Both values
+       are counted at the first synthesis, and a sixteen-SRAM floorplan is
+       drawn if 4 is kept.
+     - First-synthesis counts at ``LANES`` = 3 and 4 in the run records and
+       the specification. Open.
+   * - DR-2
+     - Lanes 2 and 3 took the previous pass's extrinsic LLR as a-priori on the
+       same samples, so the output LLR roughly doubled with no new
+       information.
+     - serious
+     - The a-priori value is the extrinsic LLR times ``apr_weight`` in eighths,
+       default 0.
+     - Model study on a channel without interference, and the bench runs
+       ``test=workload`` (weight 0) and ``test=weight`` (weight 5). Open.
+   * - DR-3
+     - The canceller's LMS lacked the signs of its inputs, the pad flag and the
+       decisions needed for the PR level of the first times of a window.
+     - moderate
+     - LIFO entries carry the six input signs and the pad flag. The error for
+       time k is formed 3 decisions later, with a per-beam history of 3
+       decisions.
+     - Bench run ``test=adapt``, taps checked through the decisions against
+       the model. Open.
+   * - DR-4
+     - A soft-symbol store's port B is written by one lane and read by the
+       next, under separate root gates, so either gate lost accesses, and a
+       gate held open by stored symbols kept idle power near 20%.
+     - serious
+     - A root gate's enable means a job running or ready, or a write pending.
+       Each SRAM port is clocked from the gate of the unit that drives it, and
+       each soft-symbol store has its own gate.
+     - Bench run ``test=gaps`` (gaps of 1 to 300 cycles at start-up and
+       mid-read) and the idle-power measurement from ``test=idle``. Open.
+   * - DR-5
+     - LLR sums of modulo metrics wrapped, and on a clean read a chain of
+       comparators flipped about a third of the signs.
+     - serious
+     - Branch metrics at most 31, so spread plus branch metric stays below
+       128. The LLR unit takes vectors relative to state 0, adds in 10 bits
+       and saturates to 6 bits.
+     - Model check of the hardware form against full precision, and the bench
+       run ``test=clean``. Open.
+   * - DR-6
+     - No reset set the datapath's copy of the settings, so seeds and the
+       drain state came up unknown.
+     - serious
+     - ``rst_rd_n`` returns the copy to the defaults, and the copy is reloaded
+       before the intake takes a sample.
+     - Reset runs with settings written before each reset, gate simulation
+       from random starts and all ones. Open.
+   * - DR-7
+     - A read ending mid-rotation never drained, and a new read arriving
+       during a drain was dropped or had padding inside its sequence.
+     - serious
+     - Drain completes the held rotation with padding, inserts padding only in
+       idle cycles and ends at a rotation boundary on a new read's beam 0.
+     - Bench run ``test=drain``. Open.
+   * - DR-8
+     - After a reset, lane 2 read soft symbols of time -1 from a stale store
+       block, and beam 0's lower neighbor wrapped to beam 7.
+     - serious
+     - Soft symbols before the first window and of beams -1 and 8 are 0
+       without a read, and taps toward a missing neighbor are held at 0.
+     - Mid-traffic ``rst_rd_n`` run against the model from a fresh start.
+       Open.
+   * - DR-9
+     - A path at the old 6.4 ns rule, ending on a scan flop, missed 7.142 ns
+       after derates.
+     - serious
+     - Every register-to-register path is planned at 6.0 ns, and the 135 MHz
+       database is repaired with 0.3 ns of setup margin.
+     - Placed timing at 7.407 ns and 7.142 ns in the run records. Open.
+   * - DR-10
+     - Lanes 2 and 3 filled their channels to 65%, and 78% with halos.
+     - moderate
+     - The SRAM columns stand about 300 um apart and the spine holds each
+       lane's ACS units, LIFO, sequencer and LMS.
+     - The floorplan check in CI on the placed design. Open.
+   * - DR-11
+     - A ``clk_cfg`` reset between a settings request being synchronized and
+       the copy loading loaded changing bits.
+     - moderate
+     - The crossing takes its data from a holding register that no reset
+       clears, under a level request that a reset can only withdraw.
+     - Reset run with ``rst_cfg_n`` in each cycle of a settings transfer.
+       Open.
+   * - DR-12
+     - After a mid-traffic ``rst_rd_n`` the first sample was of a beam other
+       than 0 and set the rotation error, and a status read just after
+       ``rst_cfg_n`` saw the synchronizers' reset values.
+     - moderate
+     - After a ``clk_rd`` reset the intake waits silently for beam 0, and the
+       register port is in reset until its synchronizers have refilled.
+     - Status read in the first cycle after each reset, and a restart in
+       mid-rotation, in the reset runs. Open.
+   * - DR-13
+     - Shift mode held only the root gates open, so flip-flops behind inferred
+       gates would not shift.
+     - moderate
+     - Every gate, root or inferred, has its test enable on ``scan_en``.
+     - Scan shift simulation through every chain on the final netlist. Open.
+   * - DR-14
+     - SRAM write data and mask need 0.96 to 1.20 ns of hold at the slow
+       corner, more than the 0.85 ns planned.
+     - moderate
+     - Figures corrected. The early SRAM clock tap and the hold buffers are
+       sized for about 830 pins.
+     - Hold at the slow and fast corners in the first routed sign-off run.
+       Open.
+   * - R2-1
+     - Drain padding passed through the equalizer and lanes as zero samples,
+       so every LMS moved 137 steps one way and the next read started
+       detuned, and zero samples after a read's last +1 bits made its last
+       bit wrong with no noise.
+     - serious
+     - The pad flag travels with every symbol. LMS updates whose inputs or
+       decisions include padding are skipped, and padding has a zero branch
+       metric and a zero soft symbol.
+     - Bench run ``test=drain`` against the model, which applies the same
+       rules, and a model check that a noiseless read ending in +1 bits
+       decides its last bits right. Open.
+   * - R2-2
+     - A ``clk_rd`` reset during a status read cleared the status while
+       ``clk_cfg`` was capturing it, so the port could acknowledge a torn
+       value.
+     - serious
+     - Status returns through a ``clk_rd`` holding register that no reset
+       clears and that changes only for a new request, under a level
+       acknowledge that a ``clk_rd`` reset can only withdraw.
+     - Reset run with ``rst_rd_n`` in each cycle of a status read. Open.
