@@ -151,10 +151,9 @@ Decision stream
 
 Decisions leave in the order of the samples: time by time, and within one time
 beam 0 to 7, with ``dec_beam`` giving the beam. Padding never appears. There is
-no back-pressure, and ``dec_valid`` can be high in every cycle. Each decision
-leaves a fixed number of rotations after its sample arrived, once the later
-samples that the detector waits for have arrived (see the specification,
-Latency). At the end of a read a drain pushes the last decisions out.
+no back-pressure, and ``dec_valid`` can be high in every cycle. A decision
+leaves once the later samples that the detector waits for have arrived, 96 to
+111 rotations after its own (see the specification, Latency). At the end of a read a drain pushes the last decisions out.
 
 Drain
 -----

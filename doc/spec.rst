@@ -59,17 +59,19 @@ where samples of times before 0, and of beams -1 and 8, are 0 and not padding.
 
 ::
 
-   acc = sum over i of c_b[i] * v_i
+   acc = sum over i of (c_b[i] >>> 6) * v_i
    y   = sat_8((acc + 32) >>> 6)
    q   = clamp((y + 16) >>> 5, -3, 3)
    e   = y - 32 q
 
 ``y_b[k]`` is the equalized sample, with pad flag ``p_b[k]``. Coefficients
-have 10 bits with 6 fraction bits. The update, taken after the output, is
+have 16 bits with 12 fraction bits, and the FIR uses their upper 10 bits. A seed
+(10 bits, 6 fraction bits) is loaded as ``seed << 6``. The update, taken after
+the output, is
 
 ::
 
-   c_b[i] = sat_10(c_b[i] - eq_step * sgn(e) * sgn(v_i))
+   c_b[i] = sat_16(c_b[i] - eq_step * sgn(e) * sgn(v_i))
 
 for every tap toward an existing track, and is skipped whole when ``eq_step`` is
 0 or any of ``x_b[k]`` to ``x_b[k-6]``, ``x_{b-1}[k-3]``, ``x_{b-1}[k-4]``,
@@ -94,10 +96,10 @@ d = -1, 0, 1, forms
 ::
 
    est = sum over d of tlo_b[d] * s_{b-1}[k + d] + thi_b[d] * s_{b+1}[k + d]
-   z   = sat_8(y - (est >>> 3))
+   z   = sat_8(y - (est >>> 7))
 
 A soft symbol of beam -1 or 8, of a time before 0, or of padding is 0. The taps
-have 8 bits. The taps that job ``(b, j)`` uses (below) are those after every
+have 12 bits, and a seed (8 bits) is loaded as ``seed << 4``. The taps that job ``(b, j)`` uses (below) are those after every
 update of job ``(b, j - 1)``.
 
 **Branch metrics.** For a state ``s = 4 u_{k-1} + 2 u_{k-2} + u_{k-3}`` and an
@@ -151,10 +153,14 @@ and for padding ``g = 0`` on every branch. Metrics are costs: lower is better.
 ::
 
    e = z_k - 16 * (a_k + 2 a_{k-1} + 2 a_{k-2} + a_{k-3})
-   tlo_b[d] = sat_8(tlo_b[d] + ic_step * sgn(e) * sgn(s_{b-1}[k + d]))
-   thi_b[d] = sat_8(thi_b[d] + ic_step * sgn(e) * sgn(s_{b+1}[k + d]))
+   tlo_b[d] = sat_12(tlo_b[d] + ic_step * sgn(e) * sgn(s_{b-1}[k + d]))
+   thi_b[d] = sat_12(thi_b[d] + ic_step * sgn(e) * sgn(s_{b+1}[k + d]))
 
-``z_k`` and the soft symbols are the forward unit's. Decisions of times 16j-1
+``z_k`` and the soft symbols are the forward unit's. The 6 and 4 bits that the
+coefficients and taps carry below the ones in use keep one LMS step small
+against the level spacing. With a step of one unit of the used bits, the
+equalizer's decision-directed error drifted the coefficients into a closed eye
+within a few hundred rotations in the reference model. Decisions of times 16j-1
 to 16j-3 come from job ``(b, j - 1)``. An update is skipped when ``ic_step`` is
 0, when ``k`` < 3, or when any of times ``k`` to ``k - 3`` of beam ``b`` is
 padding. Taps toward beam -1 or 8 are 0 at all times. After a ``clk_rd`` reset
