@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(IN_DEF)
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Blockages/*" visible true
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+save_image -area $area -resolution 2.0 $::env(OUT_IMAGE)
+
+gui::set_display_controls "Instances/*" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+save_image -area $area -resolution 2.0 [file rootname $::env(OUT_IMAGE)]_density.png
