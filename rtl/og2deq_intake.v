@@ -224,6 +224,6 @@ module og2deq_intake #(
 
     assign boundary = ~held;
     assign draining = armed | finishing;
-    assign in_flight = ~quiet | held;
+    assign in_flight = held | real_seen | finishing;
 
 endmodule
