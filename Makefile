@@ -1,0 +1,147 @@
+LANES ?= 3
+THREADS ?= 8
+export THREADS
+
+# kit and platform of the installed tools
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan ci signoff FORCE
+
+# build is a link to a cache on the work machines and a plain folder in a fresh clone
+BUILD := build
+$(shell mkdir -p "$$(readlink -f $(BUILD))")
+
+include tools/tools.mk
+
+RTL_LIST := rtl/files.f
+RTL_WORDS := $(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(RTL_LIST) 2>/dev/null)
+RTL_FILES := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
+
+SYNTH_SDC := constraints/func.sdc
+FLOW_SDC := constraints/func.sdc
+SDC_INPUTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+LAYOUT_SETTINGS := flow/settings.tcl $(FLOW_SDC) $(SDC_INPUTS) tools/tools.mk
+
+# every stage of a LANES other than 3 gets folders of its own
+VARIANT := $(if $(filter-out 3,$(LANES)),-lanes$(LANES))
+SYNTH_DIR := $(BUILD)/synth$(VARIANT)
+FLOORPLAN_DIR := $(BUILD)/floorplan$(VARIANT)
+PLACE_DIR := $(BUILD)/place$(VARIANT)
+EQCHECK_DIR := $(BUILD)/eqcheck$(VARIANT)
+SIGNOFF_DIR := $(BUILD)/signoff
+
+NETLIST := $(SYNTH_DIR)/og2deq.v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/og2deq.odb
+PLACE_DB := $(PLACE_DIR)/og2deq.odb
+PLACE_DEF := $(PLACE_DIR)/og2deq.def
+PLACE_NETLIST := $(PLACE_DIR)/og2deq.v
+
+# A stage is redone when the contents of its inputs or its settings change, not their dates. The
+# stamp holds their hashes and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+all: place
+
+# synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@test -s $(RTL_LIST) || { echo "$(RTL_LIST) is missing or empty"; exit 1; }
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) $(SDC_INPUTS) tools/synth.tcl tools/tools.mk,LANES=$(LANES) SDC=$(SYNTH_SDC))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),$(LANES),$(SYNTH_SDC))
+	cat $(SYNTH_DIR)/counts.txt
+
+# floorplan, scan swap and power grid
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
+	$(call layout,flow/floorplan.tcl,NETLIST=$(NETLIST) OUT_DB=$(@D)/1_floorplan.odb OUT_DEF=$(@D)/1_floorplan.def,$(@D)/1_floorplan.log)
+	$(call layout,flow/scan_swap.tcl,IN_DB=$(@D)/1_floorplan.odb OUT_DB=$(@D)/2_scan_swap.odb OUT_DEF=$(@D)/2_scan_swap.def,$(@D)/2_scan_swap.log)
+	$(call layout,flow/pdn.tcl,IN_DB=$(@D)/2_scan_swap.odb OUT_DB=$@ OUT_DEF=$(@D)/og2deq.def,$(@D)/3_pdn.log)
+
+# global placement and scan stitching
+place: $(PLACE_NETLIST)
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC))
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.sha256
+	$(call layout,flow/place.tcl,IN_DB=$(FLOORPLAN_DB) OUT_DB=$@ OUT_DEF=$(PLACE_DEF),$(@D)/place.log)
+
+$(PLACE_NETLIST): $(PLACE_DB)
+	$(call write_netlist,$<,$@)
+
+# equivalence of the last netlist of the flow, or of the synthesized one, with the RTL
+eqcheck: $(EQCHECK_DIR)/place.passed
+eqcheck-synth: $(EQCHECK_DIR)/synth.passed
+
+$(EQCHECK_DIR)/place.sha256: $(PLACE_NETLIST) FORCE
+	$(call stamp,$(PLACE_NETLIST) $(NETLIST) $(RTL_FILES) tools/eqcheck_job.tcl tools/tools.mk,LANES=$(LANES))
+
+$(EQCHECK_DIR)/place.passed: $(EQCHECK_DIR)/place.sha256
+	$(call prove,$(EQCHECK_DIR)/place,$(PLACE_NETLIST),$(SYNTH_DIR)/hints,$(LANES))
+	cp $< $@
+
+$(EQCHECK_DIR)/synth.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(RTL_FILES) tools/eqcheck_job.tcl tools/tools.mk,LANES=$(LANES))
+
+$(EQCHECK_DIR)/synth.passed: $(EQCHECK_DIR)/synth.sha256
+	$(call prove,$(EQCHECK_DIR)/synth,$(NETLIST),$(SYNTH_DIR)/hints,$(LANES))
+	cp $< $@
+
+# constraints and taps on the placed design
+early: $(SIGNOFF_DIR)/early.passed
+
+$(SIGNOFF_DIR)/early.inputs.sha256: $(PLACE_DEF) FORCE
+	$(call stamp,$(PLACE_DEF) signoff/og2deq.toml signoff/og2deq.limits.toml design.json $(SDC_INPUTS),)
+
+$(SIGNOFF_DIR)/early.passed: $(SIGNOFF_DIR)/early.inputs.sha256
+	signoff run signoff/og2deq.toml --early $(PLACE_DEF) -j $(THREADS) | tail -12
+	cp $< $@
+
+# testbench on the RTL
+bench:
+	signoff run signoff/og2deq.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci-bench -j $(THREADS) | tail -12
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(PLACE_DB)
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/og2deq.def --placed $(PLACE_DEF)
+
+# what CI runs
+CI_STEPS := bench synth floorplan place eqcheck early check-floorplan
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; : > $(BUILD)/ci/steps.txt; \
+	for step in $(CI_STEPS); do \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    echo "$$result $$step ($$((SECONDS - start)) s)" | tee -a $(BUILD)/ci/steps.txt; \
+	done; \
+	cat $(BUILD)/ci/steps.txt; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
+	test $$failed -eq 0
+
+# clock tree, routing and the GDS are not in the flow yet
+signoff:
+	@echo "signoff needs the routed database and GDS, which the flow does not build yet"
+	@exit 1
+
+FORCE:
