@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan ci signoff FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -118,10 +118,22 @@ bench:
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DB)
-	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/og2deq.def --placed $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/1_floorplan.def --placed $(PLACE_DEF)
+
+check-floorplan-selftest:
+	python3 scripts/check_floorplan.py --self-test
+
+# reference model, its own checks and the committed cases
+model:
+	python3 model/make_cases.py
+	python3 tb/make_tb_cases.py
+
+check-model:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
 
 # what CI runs
-CI_STEPS := bench synth floorplan place eqcheck early check-floorplan
+CI_STEPS := check-model bench synth floorplan place eqcheck early check-floorplan check-floorplan-selftest
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -42,6 +42,26 @@ foreach inst [$block getInsts] {
   dict incr swapped $plain
 }
 
+# synthesis ties the test pin of the gates that it infers low, so every gate
+# gets scan_en there, or the flops behind it would not shift
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  set old [$test_pin getNet]
+  if {$old ne "NULL" && $old ne $scan_enable} {
+    $test_pin disconnect
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $test_pin connect $scan_enable
+  incr gates
+}
+puts "scan swap: test enable of $gates clock gates on scan_en"
+
 dict for {plain count} $swapped {
   puts "scan swap: $count $plain to [dict get $scan_cells $plain]"
 }
