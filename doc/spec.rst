@@ -295,8 +295,11 @@ LMS and a history of the last 3 decisions and pad flags of each beam.
   branch metrics in a pipeline ahead of the add-compare-select (ACS) loop, and
   runs the 8-state ACS once a cycle. It writes ``A_k`` for the 16 times of the
   window to the forward-metric pair and pushes each symbol into the LIFO: the
-  sample ``y``, the cancelled sample ``z``, ``la``, the signs of the six soft
-  symbols that it used, and the pad flag.
+  sample ``y``, the cancelled sample ``z``, ``la``, the signs of the two soft
+  symbols of time ``k``, and the pad flag. The signs of times ``k - 1`` and
+  ``k + 1`` are those of the neighboring entries, so only the two at the
+  window's edges are kept once per job, which gives the six signs of every
+  symbol with about 340 fewer flip-flops a lane.
 * The acquisition unit reads window ``j + 1`` on the other cycles and runs its
   own cancellation and ACS, starting from equal metrics.
 * The backward unit pops the LIFO, reads ``A_k`` from the pair, and runs its ACS
@@ -428,6 +431,40 @@ taken directly by registers beside the pins. The register port has 20 - 9 - 0.5
 Sizes
 -----
 
-The plan's unit estimates add to about 33,000 cells at ``LANES`` = 3 and 41,700
-at 4. The counts of the first synthesis are recorded in the run records, and the
-planned size here is corrected to the count that is kept.
+The plan's unit estimates added to about 33,000 cells at ``LANES`` = 3 and
+41,700 at 4. The first synthesis of the full RTL gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Without buffers and ties
+     - Flip-flops
+     - Standard-cell area
+     - SRAM area
+   * - 3
+     - 69,453
+     - 65,415
+     - 13,584
+     - 1.185 mm2
+     - 1.155 mm2 (12)
+   * - 4
+     - 92,828
+     - 87,394
+     - 17,993
+     - 1.577 mm2
+     - 1.540 mm2 (16)
+
+3 is nearer 32,000 and is kept. The planned size is therefore about 65,000
+logic cells. Both counts are about twice the estimates, because the storage
+that the plan gives each unit is mostly flip-flops: a middle lane holds about
+4,200 (LIFO, end-state file, 48 taps of 12 bits, metric registers and
+pipelines) and the equalizer 2,350, of which its 16-bit coefficient ring takes
+1,408. Every IHP flip-flop has a reset and takes about 50 um2 before the scan
+swap and 64 um2 after it.
+
+At 53% utilization and 1.4:1 the standard cells and SRAMs give a core of
+2,487 by 1,777 um, larger than the plan's 2,230 by 1,590 um. The SRAM columns
+(703 um each) leave 356 um west of them, a spine of 395 um and 330 um east,
+and the three channels between the rows are 318 um high.
