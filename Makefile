@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model ci signoff FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model picture ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -131,6 +131,15 @@ model:
 check-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+
+# small layout picture for the README, from the placed design
+picture: doc/layout_placed.png
+
+doc/layout_placed.png: $(PLACE_DB)
+	mkdir -p $(BUILD)/picture
+	env IN_DEF=$(PLACE_DEF) OUT_IMAGE=$(BUILD)/picture/placed.png RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
+	cp $(BUILD)/picture/placed.png $@
 
 # what CI runs
 CI_STEPS := check-model bench synth floorplan place eqcheck early check-floorplan check-floorplan-selftest

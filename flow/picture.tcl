@@ -13,8 +13,12 @@ gui::set_display_controls "Blockages/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
-save_image -area $area -resolution 2.0 $::env(OUT_IMAGE)
+set resolution 2.0
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -area $area -resolution $resolution $::env(OUT_IMAGE)
 
 gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
-save_image -area $area -resolution 2.0 [file rootname $::env(OUT_IMAGE)]_density.png
+save_image -area $area -resolution $resolution [file rootname $::env(OUT_IMAGE)]_density.png

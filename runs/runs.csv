@@ -1,0 +1,5 @@
+run,commit,stage,period_ns,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,note
+r01,1d1cf1c,synthesis,7.407,0.04,0,,,,1184826,LANES=3 synthesis estimate; 69453 cells
+r01,1d1cf1c,synthesis LANES=4,7.407,0.003,0,,,,1576764,92828 cells; not kept
+r02,1d1cf1c,global placement,7.407,0.844,0,,1,,1185317,ideal clocks; 5% derates; scan stitched
+r02,1d1cf1c,global placement,7.142,0.579,0,,1,,1185317,same database timed at the ECO period
