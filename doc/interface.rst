@@ -164,9 +164,10 @@ low completes the rotation that the intake holds with padding symbols, or, if
 the intake holds none, inserts a whole rotation of padding. Padding flows
 through the detector like samples, so that the last real symbols are pushed out,
 and is then dropped at the output. Padding continues until the detector holds no
-real symbol that can still leave, then ``drained`` is set and ``draining``
-falls. A drain requested while nothing real is inside completes at once, with
-no padding.
+real symbol that can still leave. ``drained`` is then set and ``draining``
+falls once the detector has gone idle, never before the last real decision has
+left on the decision port and at most 300 ``clk_rd`` cycles after it. A drain
+requested while nothing real is inside completes at once, with no padding.
 
 The first sample of beam 0 that arrives at a rotation boundary after padding
 has started ends the drain: padding stops, ``drained`` and ``draining`` fall,
@@ -338,6 +339,7 @@ is ready within 40 ``clk_cfg`` cycles of the release of ``rst_rd_n``, or of
 ``rst_cfg_n`` if that is released later.
 
 When ``rst_cfg_n`` has been released, the register port counts as in reset until
-its synchronizers have refilled: it takes no request before the fourth rising
-edge of ``clk_cfg`` after the release. A request that is already high simply
-waits.
+its synchronizers have refilled. It first samples ``cfg_req`` at the third
+rising edge of ``clk_cfg`` after the release, so a request that is already high
+then is acknowledged at the fifth edge, two cycles later as usual. A request
+that is already high simply waits.

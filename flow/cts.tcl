@@ -210,21 +210,34 @@ dict for {key pins} $groups {
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set time [arrival $driver]
-    if {$distance > $sram_reach || $time < $latest - $sram_skew} { continue }
-    if {$best eq "NULL" || $time < $best_time} {
+    if {$time < $latest - $sram_skew} { continue }
+    set far [expr {$distance > $sram_reach}]
+    if {$best eq "NULL" || $far < $best_far || ($far == $best_far && ($far ? $distance < $best_distance : $time < $best_time))} {
       set best $net
       set best_time $time
       set best_distance $distance
+      set best_far $far
+      set best_x $x
+      set best_y $y
     }
   }
-  if {$best eq "NULL"} { error "no net of [$root getName] within reach can clock [$sram getName]" }
+  if {$best eq "NULL"} { error "no net of [$root getName] can clock [$sram getName]" }
   set loads {}
   foreach pin $pins {
     $pin connect $best
     lappend loads [sta_pin $pin]
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+
+  # A port whose own unit lies beyond reach (the equalizer writing lane 1's
+  # window buffer) is fed from the nearest net, with its buffer halfway.
+  set buffer_x $pin_x
+  set buffer_y $pin_y
+  if {$best_far} {
+    set buffer_x [expr {($pin_x + $best_x) / 2}]
+    set buffer_y [expr {($pin_y + $best_y) / 2}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
     -buffer_name sram_clkbuf_$tap_index -net_name sram_clknet_$tap_index
   incr tap_index
   puts [format "cts: %s %s from %s, %.3f ns at its driver, %.0f um away" [$sram getName] \
