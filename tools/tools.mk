@@ -25,6 +25,17 @@ define layout
 	! grep -E '$(LAYOUT_FAULTS)' $(3)
 endef
 
+# after the tree, check_setup findings are judged by sign-off, and the reports
+# name unread inputs among unconstrained endpoints
+LATE_FAULTS := STA-0349|STA-0363|STA-0366|STA-0471
+
+# $(call layout_late,SCRIPT,VARIABLES,LOG)
+define layout_late
+	env $(2) SDC_FILES='$(FLOW_SDC)' BUILD_DIR=$(BUILD) THREADS=$(THREADS) \
+	    $(LAYPNR) -exit $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	! grep -E '$(LATE_FAULTS)' $(3)
+endef
+
 # $(call write_netlist,DATABASE,NETLIST)
 define write_netlist
 	printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2:.v=.tcl)
