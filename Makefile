@@ -5,11 +5,12 @@ export THREADS
 # kit and platform of the installed tools
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model picture ci signoff FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model picture cts route final clock-report ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -160,9 +161,49 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
-# clock tree, routing and the GDS are not in the flow yet
-signoff:
-	@echo "signoff needs the routed database and GDS, which the flow does not build yet"
-	@exit 1
+# clock tree, routing and the finished views
+CTS_DIR := $(BUILD)/cts$(VARIANT)
+ROUTE_DIR := $(BUILD)/route$(VARIANT)
+FINAL_DIR := $(BUILD)/final$(VARIANT)
+CTS_DB := $(CTS_DIR)/og2deq.odb
+ROUTE_DB := $(ROUTE_DIR)/og2deq.odb
+FINAL_GDS := $(FINAL_DIR)/og2deq.gds
+
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_GDS)
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) flow/cts.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	$(call layout_late,flow/cts.tcl,IN_DB=$(PLACE_DB) OUT_DB=$@ OUT_DEF=$(@D)/og2deq.def,$(@D)/cts.log)
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) flow/route.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC))
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	$(call layout_late,flow/route.tcl,IN_DB=$(CTS_DB) OUT_DB=$@ OUT_DEF=$(@D)/og2deq.def,$(@D)/route.log)
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS))
+
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
+	$(call layout_late,flow/finish.tcl,IN_DB=$(ROUTE_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
+
+# insertion delay, skew and clock slew of the final layout at every corner and mode
+clock-report: $(FINAL_GDS)
+	env DEF=$(FINAL_DIR)/og2deq.def SPEF=$(FINAL_DIR)/og2deq_%s.spef SDC_DIR=constraints \
+	    openroad -no_init -exit scripts/clock_tree_report.tcl > $(FINAL_DIR)/clock_report.log 2>&1 \
+	    || { tail -30 $(FINAL_DIR)/clock_report.log; exit 1; }
+	tail -20 $(FINAL_DIR)/clock_report.log
+
+# the sign-off command and the project's own sign-off scripts
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run signoff/og2deq.toml -j $(THREADS) --out $(SIGNOFF_DIR)/og2deq > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
 
 FORCE:
