@@ -3,3 +3,6 @@ r01,1d1cf1c,synthesis,7.407,0.04,0,,,,1184826,LANES=3 synthesis estimate; 69453 
 r01,1d1cf1c,synthesis LANES=4,7.407,0.003,0,,,,1576764,92828 cells; not kept
 r02,1d1cf1c,global placement,7.407,0.844,0,,1,,1185317,ideal clocks; 5% derates; scan stitched
 r02,1d1cf1c,global placement,7.142,0.579,0,,1,,1185317,same database timed at the ECO period
+r03,80fcac3,clock tree,7.407,1.009,0,0.100,,,,fast-corner hold; skew 0.357 ns estimated
+r03,80fcac3,detailed route,7.142,0.888,0,0.083,0,0,,router figures on its own extraction
+r03,80fcac3,sign-off,7.407,1.150,0,0.059,0,0,1500601,signoff timing/layout/decks/logic; structure failed on unread inputs
