@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model picture cts route final clock-report ci signoff FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model picture cts route final eco clock-report ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -190,6 +190,26 @@ $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
 
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	$(call layout_late,flow/finish.tcl,IN_DB=$(ROUTE_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
+
+# 140 MHz revision: timing ECO rounds on the routed 135 MHz database
+ECO_PERIOD := 7.142
+ECO_DIR := $(BUILD)/eco140
+ECO_DB := $(ECO_DIR)/og2deq.odb
+
+eco: $(ECO_DIR)/final/og2deq.gds
+
+$(ECO_DIR)/inputs.sha256: $(FINAL_GDS) FORCE
+	$(call stamp,$(FINAL_DIR)/og2deq.odb flow/eco.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(ECO_PERIOD))
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha256
+	rm -f $(@D)/rounds.csv
+	$(call layout_late,flow/eco.tcl,IN_DB=$(FINAL_DIR)/og2deq.odb OUT_DB=$(@D)/round1.odb OUT_DEF=$(@D)/round1.def ECO_ROUND=1 ECO_PERIOD=$(ECO_PERIOD) SPEF_SLOW=$(FINAL_DIR)/og2deq_slow.spef SPEF_FAST=$(FINAL_DIR)/og2deq_fast.spef ECO_LOG=$(@D)/rounds.csv,$(@D)/round1.log)
+	cp $(@D)/round1.odb $@
+	cat $(@D)/rounds.csv
+
+$(ECO_DIR)/final/og2deq.gds: $(ECO_DB)
+	mkdir -p $(@D)
+	$(call layout_late,flow/finish.tcl,IN_DB=$(ECO_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(ECO_PERIOD),$(@D)/finish.log)
 
 # insertion delay, skew and clock slew of the final layout at every corner and mode
 clock-report: $(FINAL_GDS)
