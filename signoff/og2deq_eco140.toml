@@ -1,0 +1,33 @@
+include = ["signoff/og2deq.limits.toml", "signoff/og2deq_common.toml"]
+design = "design.json"
+name = "og2deq_eco140"
+
+[files]
+synth = "build/synth/og2deq.v"
+def = "build/eco140/final/og2deq.def"
+gds = "build/eco140/final/og2deq.gds"
+
+# the ECO revision's clk_rd period, 3.7% above the base revision's
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_RD_PERIOD = "7.142" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the rounds start from the routed base revision and may only resize,
+# buffer and legalize around what they add
+[frozen]
+start = "build/final/og2deq.def"
+keep = ["logic", "pins", "outline"]
+reason = "RTL, floorplan, macros, grid, clock gates and clock tree stay as in the base revision"
+
+# the revision's own target
+[[goal]]
+figure = "period_clk_rd_ns"
+max = 7.142
+
+[decks]
+extra_rules = false
