@@ -168,6 +168,8 @@ real symbol that can still leave. ``drained`` is then set and ``draining``
 falls once the detector has gone idle, never before the last real decision has
 left on the decision port and at most 300 ``clk_rd`` cycles after it. A drain
 requested while nothing real is inside completes at once, with no padding.
+``drained`` falls when the next read's first rotation starts, and when a new
+drain is requested.
 
 The first sample of beam 0 that arrives at a rotation boundary after padding
 has started ends the drain: padding stops, ``drained`` and ``draining`` fall,
@@ -244,7 +246,8 @@ same times. The specification gives the arithmetic.
 
 ``STATUS`` and ``ROT_COUNT`` live in the ``clk_rd`` domain. ``rot_err`` is
 sticky. ``drained`` and ``draining`` follow the drain above. ``in_flight`` is 1
-while the detector holds a real symbol that has not left. ``ROT_COUNT`` counts
+from the first real sample after a reset or a completed drain until the next
+drain completes, so it falls together with ``draining`` when ``drained`` rises. ``ROT_COUNT`` counts
 the rotations that held at least one real sample, and wraps. A write with
 ``CMD.clear`` = 1 clears ``rot_err``. A write with both ``CMD`` bits set
 clears first and then requests the drain.
