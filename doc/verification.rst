@@ -1,0 +1,276 @@
+Verification
+============
+
+The top-level testbench ``tb/og2deq_tb.sv`` drives ``og2deq`` only through its
+ports and compares what it sees with the specification, the interface document
+and the reference model's cases in ``tests/cases``. It is written from those
+documents, not from the RTL. The sign-off command builds it in Verilator and runs
+it once for each entry of ``bench.plusargs`` in ``design.json``. The same source
+runs in the team's four-state simulator (``tools/README.rst``).
+
+Testbench
+---------
+
+``clk_rd`` runs at ``+period_ns`` (7.407 ns by default) and ``clk_cfg`` at
+20 ns. The two are asynchronous, and their phases depend on ``+seed``. Inputs
+change half a cycle after the rising edge of their clock and outputs are
+sampled in the middle of the cycle, so that no input or sample meets a clock
+edge in either simulator. Resets are asserted and released away from every edge.
+
+The register port host keeps ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` steady
+from the request to the acknowledge, lowers ``cfg_req`` after the edge at which
+it takes ``cfg_ack`` and keeps it low for at least one rising edge. Between
+transfers it drives random values on ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata``. The latency of a transfer is counted in ``clk_cfg`` rising edges
+from the one that first samples the request to the one that raises
+``cfg_ack``.
+
+.. list-table:: Acknowledge latency
+   :header-rows: 1
+
+   * - Transfer
+     - Checked value
+   * - read of ``ID``, ``CTRL`` or a seed, write of ``CTRL`` or a seed
+     - exactly 2
+   * - read of ``STATUS`` or ``ROT_COUNT``, write of ``CMD``, a write to a
+       read-only or unused address
+     - at most 16 once the datapath is ready
+   * - request raised as ``rst_cfg_n`` rises
+     - ``cfg_ack`` rises at the fifth or sixth rising edge after the release
+   * - ``STATUS`` read raised as a reset ends
+     - at most 56 ``clk_cfg`` cycles after the later release (40 for the
+       datapath to become ready, 16 for the read)
+
+These checks hold in every run once the first reset has reached the outputs:
+
+* ``cfg_ack`` is high for one cycle, only while a request is outstanding and
+  never while ``rst_cfg_n`` is low. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+* ``dec_valid`` is low while ``rst_rd_n`` is low, and ``dec_beam``, ``dec_bit``
+  and ``dec_llr`` hold their value while ``dec_valid`` is low.
+* ``scan_out`` is 0.
+* No control output is unknown, and the decision fields are known while
+  ``dec_valid`` is high (with ``+xstrict`` at all times).
+
+A case is played as the test case document describes it. Both resets are
+asserted, ``rst_cfg_n`` is released at its minimum length, ``settings.txt`` is
+written with the first request raised as ``rst_cfg_n`` rises, and ``rst_rd_n``
+is released. A ``STATUS`` read raised at the release must return 0. Four cycles
+later ``stim.hex`` is played, and every marked cycle starts a ``CMD`` write of 1.
+Each decision is compared in order with ``expected.hex``. A decision that is
+wrong, extra or outside a case fails the run, and so does a list that is not
+complete 8000 cycles after the stimulus. The bench then watches 1500 more
+cycles for extra decisions and compares ``STATUS`` and ``ROT_COUNT`` with
+``meta.txt``. Right after every drain command exactly one of ``drained`` and
+``draining`` must be set.
+
+In the runs marked "status polled" below, ``STATUS`` is read back to back
+during the case, except within 48 cycles of a drain command. Each value of
+``rot_err``, ``drained`` and ``draining`` must equal the model's intake status
+(``tests/cases/tb_status``) at some cycle from 16 cycles before the read's
+request to its acknowledge, widened back to a drain command that may not yet
+have been taken. A read that gives ``in_flight`` 0 may be followed by no more
+decisions than samples sent after its request, and in a case that ends drained
+``in_flight`` must be 0 from 16 cycles after the last decision.
+
+A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and its first error. It
+stops after 12 errors (``+max_errors=N`` changes this), and a watchdog on
+simulated time ends a run that hangs.
+
+Cases of the testbench
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/make_tb_cases.py`` writes three folders from the reference model. Each file
+says that it is generated, and ``--check`` fails when a committed file differs
+from what the generator writes. It must be run again after
+``model/make_cases.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Content
+   * - ``tb_ctrl``
+     - 128 rotations without a drain, with the decisions for ``CTRL`` = 0x235,
+       0x5CA and the default. Every bit of every field differs between the first
+       two, and the generator checks that 19 torn mixtures of them give
+       decisions equal to neither.
+   * - ``tb_both``
+     - a first part on written settings and a second part, from a fresh start
+       in mid-rotation, on the defaults, as after a reset of both domains
+   * - ``tb_status``
+     - for each case of ``model/make_cases.py``, the cycles at which the model's
+       ``rot_err``, ``drained`` and ``draining`` change
+
+Runs
+----
+
+The times are Verilator's processor time for the whole run on the RTL, from
+zero-initialised state. All twelve take about 1.9 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 10
+
+   * - Run
+     - Checks
+     - Time (s)
+   * - ``+test=workload``
+     - 1808 rotations of sustained input and a drain. Prints
+       ``FIGURE symbols_per_kcycle`` (decisions per 1000 cycles from the first
+       decision to the end of the longest run of valid input, with a window of
+       at least 1000 cycles), ``FIGURE cycles`` and the window as
+       ``steady_from_ns`` and ``steady_to_ns``. Its activity gives power.
+     - 0.16
+   * - ``+test=idle``
+     - clocks running and no valid sample for about 3600 cycles after reset,
+       with a few ``ID``, ``STATUS`` and ``ROT_COUNT`` reads. No decision, status
+       0. Prints ``idle_from_ns`` and ``idle_to_ns`` for the idle-power window.
+     - 0.03
+   * - ``+test=gaps``
+     - gaps of 1 to 300 cycles at start-up and mid-read, inside and between
+       rotations, with random sample values in the gaps (DR-4). Status polled.
+     - 0.05
+   * - ``+test=roterr``
+     - a restart in mid-rotation, a skipped beam, a repeated beam, a break by
+       beam 0 and a rotation starting at beam 1. Status polled, then
+       ``CMD.clear`` must clear ``rot_err``.
+     - 0.04
+   * - ``+test=drain``
+     - a drain with nothing inside, a read ending mid-rotation, a new read
+       after 20 padding rotations, a drained end and a final drain with
+       nothing inside (DR-7). The bench adds a second drain command while each
+       drain is armed, which must change nothing. Status polled.
+     - 0.07
+   * - ``+test=edges+clean``
+     - nonzero neighbour seeds that beams 0 and 7 must ignore, then a clean read
+       at ``apr_weight`` 7 (DR-5)
+     - 0.07
+   * - ``+test=weight``
+     - ``apr_weight`` 5 (DR-2)
+     - 0.04
+   * - ``+test=adapt``
+     - nondefault equalizer and canceller seeds on a channel with interference
+       (DR-3). Coefficients and taps are seen only through the decisions.
+     - 0.06
+   * - ``+test=regs``
+     - reset values read while ``rst_rd_n`` is low, a ``STATUS`` read that waits
+       through ``rst_rd_n``, every writable bit both ways with distinct values in
+       every register, a walking one in ``CTRL``, ``cfg_addr[1:0]`` ignored,
+       writes to read-only and 22 unused addresses, inputs toggled with
+       ``cfg_req`` low, a request held high 12 cycles after its acknowledge,
+       back-to-back transfers, ``ROT_COUNT`` over whole and broken rotations,
+       ``CMD.clear``, two ``CTRL`` writes in a row (the newest applies whole), a
+       seed written after the reset that must not act until the next one, and a
+       drain with nothing inside
+     - 0.07
+   * - ``+test=reset_rd +seed=2``
+     - ``rst_rd_n`` at its minimum length in mid-traffic: decisions before it
+       are a prefix of ``expected.hex``, samples of beams 1 to 7 run on through
+       the reset and after it, the ``STATUS`` read raised at the release returns
+       0, ``ROT_COUNT`` is 0, and ``stim2.hex`` gives ``expected2.hex`` (DR-8,
+       DR-12). Then ``rst_rd_n`` in each of 39 ``clk_rd`` cycles of a ``CTRL``
+       write: after the reload, the decisions of ``tb_ctrl`` are those of the
+       written value.
+     - 0.59
+   * - ``+test=reset_cfg +seed=6``
+     - ``rst_cfg_n`` at its minimum length in mid-traffic: all decisions as
+       expected, a ``CTRL`` read raised at the release returns the reset value,
+       and the later drain command works. Then ``rst_cfg_n`` in each of 39
+       ``clk_rd`` cycles of a ``CTRL`` write: the transfer is acknowledged before
+       the reset or not at all, and the decisions are wholly those of the old
+       or of the new value, the old one when the reset precedes the sampling edge
+       and the new one when it follows the write by 13 ``clk_cfg`` cycles (DR-11).
+     - 0.60
+   * - ``+test=reset_both +seed=7``
+     - both resets at their minimum lengths at power-on and together in
+       mid-traffic, the second part on the defaults. Then each reset in each
+       ``clk_rd`` cycle of a ``STATUS`` read and of a ``CMD`` write of 3: a read
+       cut by ``rst_rd_n`` returns the old value whole or the reset value, one
+       cut by ``rst_cfg_n`` is abandoned and the next read returns the live
+       value, and a command cut by ``rst_cfg_n`` is taken whole or not at all.
+     - 0.09
+
+The three reset runs start from Verilator's random initial state
+(``+verilator+rand+reset+2`` with their own seed) and check only what holds
+from any start once the reset has acted. Every run begins with both resets, and
+every reset in a sweep follows a settings write (DR-6).
+
+The requests that meet on one resource, as the interface document lists them,
+are covered as follows: two settings writes in a row (``regs``), ``CMD.drain``
+while armed (``drain``), ``STATUS`` or ``CMD`` during ``rst_rd_n`` (``regs``,
+``reset_rd``, ``reset_both``), settings and ``ID`` access during ``rst_rd_n``
+(every run, ``regs``), ``rst_cfg_n`` during a transfer (``reset_cfg``,
+``reset_both``), ``rst_rd_n`` during a ``STATUS`` read (``reset_both``) and
+samples during ``rst_cfg_n`` (``reset_cfg``).
+
+Four-state check
+----------------
+
+``tb/xcheck.sh`` runs ``+test=idle``, ``+test=weight`` and
+``+test=reset_both +seed=7`` in the four-state simulator from an unknown start,
+with ``+xstrict``, and fails unless each ends with ``BENCH PASS``. ``SIMULATE``
+gives the simulator's command with ``@FILES@`` and ``@SEED@`` in place of the
+file list and the seed, as the ``simulate`` recipe of ``tools/tools.mk`` does.
+``RTL_LIST`` selects another copy of the RTL. The three runs take about 1 s. A
+copy of the RTL in which ``dec_valid`` also took an undriven net failed all
+three runs with ``dec_valid is unknown``.
+
+Not checked
+-----------
+
+* A settings write while the intake holds a partial rotation. The rotation from
+  which a write applies depends on the clock phase, and the decisions cannot
+  tell a load at the rotation boundary from an early one.
+* ``CMD.clear`` in the same ``clk_rd`` cycle as a rotation break. The port
+  cannot place a command in a given ``clk_rd`` cycle. The bench only checks that
+  ``rot_err`` stays 1 when every sample breaks the rotation during the clear.
+* The equalizer coefficients and canceller taps in ``meta.txt``, which no port
+  shows. They are checked through the decisions.
+* The 12 ``clk_cfg`` cycles within which a settings write acts, except at the
+  ends of the ``rst_cfg_n`` sweep.
+* Status bits within 16 cycles of the model's, and ``in_flight`` only by the two
+  rules above.
+* The value read from the write-only ``CMD``, which the interface document does
+  not give.
+* ``ROT_COUNT`` wrapping, the ``shift`` mode and the scan ports.
+* The ECO period of 7.142 ns, which the bench accepts through ``+period_ns``
+  but which no entry of ``design.json`` runs.
+* Gate-level runs, coverage and mutants, which belong to the sign-off command.
+
+Results
+-------
+
+Last run on the RTL as of commit ``26d128c`` with the sign-off command
+(``--only design,bench``): 7 of 12 runs pass. ``symbols_per_kcycle`` is 1000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Run
+     - Result
+     - First failure
+   * - ``gaps``, ``roterr``, ``drain``
+     - fail
+     - ``draining`` stays 1 and ``drained`` 0 after the model sets ``drained``
+       at the end of padding (``gaps``: model at cycle 3748, a read over cycles
+       3777 to 3802 gives 0xC). ``in_flight`` stays 1 up to 120 cycles after the
+       last decision (``drain``: last decision at 3873, a read at 3993 gives
+       ``in_flight`` 1). All decisions are correct.
+   * - ``reset_rd +seed=2``
+     - fail
+     - from random initial state, decision 5 of ``reset`` expected 2d2 (beam 5,
+       bit 1, LLR 18), got 2d3 (LLR 19), and from decision 7 the beam-7
+       decision of time 0 is missing
+   * - ``reset_cfg +seed=6``
+     - fail
+     - from random initial state, decisions leave after reset before any
+       sample (first 009, beam 0, LLR 9, at 316 ns)
+   * - the other seven
+     - pass
+     -
+
+From zero-initialised state ``reset_rd`` and ``reset_cfg`` pass, with all
+sweeps: ``rst_cfg_n`` during a ``CTRL`` write kept the old value in 7 of 39
+cycles and took the new one in 32, and ``cfg_ack`` for a request raised as
+``rst_cfg_n`` rises came at the fifth rising edge.
