@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model picture cts route final eco clock-report ci signoff FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture cts route final eco clock-report ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -132,6 +132,11 @@ model:
 check-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+	python3 tb/make_tb_cases.py --check
+
+# four-state runs of the bench: no output unknown after reset
+xcheck:
+	SIMULATE='$(call simulate,@FILES@,og2deq_tb,@SEED@)' OUT=$(BUILD)/xcheck sh tb/xcheck.sh
 
 # small layout picture for the README, from the placed design
 picture: doc/layout_placed.png
@@ -143,7 +148,7 @@ doc/layout_placed.png: $(PLACE_DB)
 	cp $(BUILD)/picture/placed.png $@
 
 # what CI runs
-CI_STEPS := check-model bench synth floorplan place eqcheck early check-floorplan check-floorplan-selftest
+CI_STEPS := check-model xcheck bench synth floorplan place eqcheck early check-floorplan check-floorplan-selftest
 
 ci:
 	@mkdir -p $(BUILD)/ci
