@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture cts route final eco clock-report ci signoff FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture cts route final eco eqcheck-eco clock-report ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -215,6 +215,16 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha256
 $(ECO_DIR)/final/og2deq.gds: $(ECO_DB)
 	mkdir -p $(@D)
 	$(call layout_late,flow/finish.tcl,IN_DB=$(ECO_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(ECO_PERIOD),$(@D)/finish.log)
+
+# each round's netlist proved equal to the unchanged RTL
+eqcheck-eco: $(EQCHECK_DIR)/eco.passed
+
+$(EQCHECK_DIR)/eco.sha256: $(ECO_DIR)/final/og2deq.gds FORCE
+	$(call stamp,$(ECO_DIR)/final/og2deq.v $(NETLIST) $(RTL_FILES) tools/eqcheck_job.tcl tools/tools.mk,LANES=$(LANES))
+
+$(EQCHECK_DIR)/eco.passed: $(EQCHECK_DIR)/eco.sha256
+	$(call prove,$(EQCHECK_DIR)/eco,$(ECO_DIR)/final/og2deq.v,$(SYNTH_DIR)/hints,$(LANES))
+	cp $< $@
 
 # insertion delay, skew and clock slew of the final layout at every corner and mode
 clock-report: $(FINAL_GDS)

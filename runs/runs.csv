@@ -6,3 +6,5 @@ r02,1d1cf1c,global placement,7.142,0.579,0,,1,,1185317,same database timed at th
 r03,80fcac3,clock tree,7.407,1.009,0,0.100,,,,fast-corner hold; skew 0.357 ns estimated
 r03,80fcac3,detailed route,7.142,0.888,0,0.083,0,0,,router figures on its own extraction
 r03,80fcac3,sign-off,7.407,1.150,0,0.059,0,0,1500601,signoff timing/layout/decks/logic; structure failed on unread inputs
+r04,354f0f0,ECO round 1,7.142,0.790,0,0.055,0,0,1500601,0 of 83020 instances touched
+r04,354f0f0,ECO sign-off,7.142,0.885,0,0.059,0,0,1500601,signoff timing/layout/decks/logic at 7.142 ns
