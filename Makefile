@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture cts route final eco eqcheck-eco clock-report ci signoff FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture cts route final eco eqcheck-eco clock-report scan-shift idle-power eco-budget eco-signoff ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -233,12 +233,41 @@ clock-report: $(FINAL_GDS)
 	    || { tail -30 $(FINAL_DIR)/clock_report.log; exit 1; }
 	tail -20 $(FINAL_DIR)/clock_report.log
 
+# the project's own sign-off scripts on the final layout
+OWN_DIR := $(BUILD)/ownchecks
+TYPICAL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+scan-shift: $(FINAL_GDS)
+	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/og2deq.v --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
+	    --chain-clocks $(foreach chain,0 1 2 3 4 5 6 7,clk_rd) clk_cfg --work $(OWN_DIR)/scan \
+	    --simulate '$(call simulate,{files},scan_tb,1)'
+
+idle-power: $(FINAL_GDS)
+	python3 scripts/idle_power.py --final $(FINAL_DIR) --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
+	    --work $(OWN_DIR)/power --threads $(THREADS)
+
+eco-budget: $(ECO_DIR)/final/og2deq.gds
+	python3 scripts/eco_budget.py --base $(FINAL_DIR)/og2deq.def --eco $(ECO_DIR)/final/og2deq.def --list $(OWN_DIR)/eco_touched.txt
+
 # the sign-off command and the project's own sign-off scripts
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/og2deq.toml -j $(THREADS) --out $(SIGNOFF_DIR)/og2deq > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory idle-power || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# the 140 MHz revision's sign-off and ECO budget
+eco-signoff: $(ECO_DIR)/final/og2deq.gds
+	@status=0; \
+	$(MAKE) --no-print-directory eqcheck-eco || status=1; \
+	$(MAKE) --no-print-directory eco-budget || status=1; \
+	signoff run signoff/og2deq_eco140.toml -j $(THREADS) --out $(SIGNOFF_DIR)/og2deq_eco140 > $(BUILD)/signoff_eco140.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff_eco140.log; \
 	exit $$status
 
 FORCE:
