@@ -47,9 +47,12 @@ These checks hold in every run once the first reset has reached the outputs:
   never while ``rst_cfg_n`` is low. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
 * ``dec_valid`` is low while ``rst_rd_n`` is low, and ``dec_beam``, ``dec_bit``
   and ``dec_llr`` hold their value while ``dec_valid`` is low.
-* ``scan_out`` is 0.
 * No control output is unknown, and the decision fields are known while
   ``dec_valid`` is high (with ``+xstrict`` at all times).
+
+``scan_out`` is not judged in functional mode, not even for unknown values. The
+RTL drives it low, but the same testbench runs on the stitched netlist, where
+each bit carries the last flip-flop of its chain.
 
 A case is played as the test case document describes it. Both resets are
 asserted, ``rst_cfg_n`` is released at its minimum length, ``settings.txt`` is
@@ -63,14 +66,33 @@ cycles for extra decisions and compares ``STATUS`` and ``ROT_COUNT`` with
 ``meta.txt``. Right after every drain command exactly one of ``drained`` and
 ``draining`` must be set.
 
-In the runs marked "status polled" below, ``STATUS`` is read back to back
-during the case, except within 48 cycles of a drain command. Each value of
-``rot_err``, ``drained`` and ``draining`` must equal the model's intake status
-(``tests/cases/tb_status``) at some cycle from 16 cycles before the read's
-request to its acknowledge, widened back to a drain command that may not yet
-have been taken. A read that gives ``in_flight`` 0 may be followed by no more
-decisions than samples sent after its request, and in a case that ends drained
-``in_flight`` must be 0 from 16 cycles after the last decision.
+In the runs marked "status polled" below, ``STATUS`` is also read back to back
+during the case, except within 48 cycles of a drain command. All reads of
+``STATUS`` in a case, including those after a drain command and at the end,
+are judged against the model's intake status (``tests/cases/tb_status``) and
+against the decisions that the bench has seen. A read returns the value of some cycle between its
+request and its acknowledge, and the model may lead the block by up to 16
+cycles. The model sets ``drained`` at the end of padding, which can be earlier
+than the block does, so ``drained``, ``draining`` and ``in_flight`` are judged
+against the model only away from a completed drain:
+
+* ``rot_err`` must equal the model's at some cycle from 16 cycles before the
+  request to the acknowledge.
+* A drain that the model completes is judged from the acknowledge of its
+  command to the next sample or drain command. Its last decision is the one
+  whose number the model gives. In every read of that window ``draining`` and
+  ``in_flight`` must both be the inverse of ``drained``. ``drained`` must be 0
+  in a read acknowledged before the last decision left, and 1 in a read
+  requested 300 cycles or more after it, or at once after a command with
+  nothing inside.
+* Outside those windows ``drained``, ``draining`` and ``in_flight`` must each
+  equal the model's at some cycle of the same span, widened back to a drain
+  command that may not yet have been taken.
+* A read that gives ``drained`` 1 may be followed by no decision until 96
+  rotations (768 cycles) after its request, less the 16 cycles, because the
+  decisions of a new read leave at least that late.
+* A read that gives ``in_flight`` 0 may be followed by no more decisions than
+  samples sent after its request.
 
 A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and its first error. It
 stops after 12 errors (``+max_errors=N`` changes this), and a watchdog on
@@ -99,12 +121,18 @@ from what the generator writes. It must be run again after
        in mid-rotation, on the defaults, as after a reset of both domains
    * - ``tb_status``
      - for each case of ``model/make_cases.py``, the cycles at which the model's
-       ``rot_err``, ``drained`` and ``draining`` change
+       ``rot_err``, ``drained``, ``draining`` or ``in_flight`` changes or a
+       drain completes, with the number of decisions that the rotations taken
+       so far give. The model's ``in_flight`` is 1 while the intake holds a
+       real sample or has passed a real rotation since the last completed
+       drain.
 
 Runs
 ----
 
-The times are Verilator's processor time for the whole run on the RTL, from
+The times are Verilator's processor time for the whole run on the RTL, as the
+sign-off command measured them (see Results). ``reset_rd`` and ``reset_cfg``
+fail there from their random start, so their times were taken from
 zero-initialised state. All twelve take about 1.9 s together.
 
 .. list-table::
@@ -120,21 +148,21 @@ zero-initialised state. All twelve take about 1.9 s together.
        decision to the end of the longest run of valid input, with a window of
        at least 1000 cycles), ``FIGURE cycles`` and the window as
        ``steady_from_ns`` and ``steady_to_ns``. Its activity gives power.
-     - 0.16
+     - 0.15
    * - ``+test=idle``
      - clocks running and no valid sample for about 3600 cycles after reset,
        with a few ``ID``, ``STATUS`` and ``ROT_COUNT`` reads. No decision, status
        0. Prints ``idle_from_ns`` and ``idle_to_ns`` for the idle-power window.
-     - 0.03
+     - 0.02
    * - ``+test=gaps``
      - gaps of 1 to 300 cycles at start-up and mid-read, inside and between
        rotations, with random sample values in the gaps (DR-4). Status polled.
-     - 0.05
+     - 0.06
    * - ``+test=roterr``
      - a restart in mid-rotation, a skipped beam, a repeated beam, a break by
        beam 0 and a rotation starting at beam 1. Status polled, then
        ``CMD.clear`` must clear ``rot_err``.
-     - 0.04
+     - 0.05
    * - ``+test=drain``
      - a drain with nothing inside, a read ending mid-rotation, a new read
        after 20 padding rotations, a drained end and a final drain with
@@ -144,14 +172,14 @@ zero-initialised state. All twelve take about 1.9 s together.
    * - ``+test=edges+clean``
      - nonzero neighbour seeds that beams 0 and 7 must ignore, then a clean read
        at ``apr_weight`` 7 (DR-5)
-     - 0.07
+     - 0.09
    * - ``+test=weight``
      - ``apr_weight`` 5 (DR-2)
      - 0.04
    * - ``+test=adapt``
      - nondefault equalizer and canceller seeds on a channel with interference
        (DR-3). Coefficients and taps are seen only through the decisions.
-     - 0.06
+     - 0.05
    * - ``+test=regs``
      - reset values read while ``rst_rd_n`` is low, a ``STATUS`` read that waits
        through ``rst_rd_n``, every writable bit both ways with distinct values in
@@ -171,7 +199,7 @@ zero-initialised state. All twelve take about 1.9 s together.
        DR-12). Then ``rst_rd_n`` in each of 39 ``clk_rd`` cycles of a ``CTRL``
        write: after the reload, the decisions of ``tb_ctrl`` are those of the
        written value.
-     - 0.59
+     - 0.55
    * - ``+test=reset_cfg +seed=6``
      - ``rst_cfg_n`` at its minimum length in mid-traffic: all decisions as
        expected, a ``CTRL`` read raised at the release returns the reset value,
@@ -180,7 +208,7 @@ zero-initialised state. All twelve take about 1.9 s together.
        the reset or not at all, and the decisions are wholly those of the old
        or of the new value, the old one when the reset precedes the sampling edge
        and the new one when it follows the write by 13 ``clk_cfg`` cycles (DR-11).
-     - 0.60
+     - 0.58
    * - ``+test=reset_both +seed=7``
      - both resets at their minimum lengths at power-on and together in
        mid-traffic, the second part on the defaults. Then each reset in each
@@ -188,7 +216,7 @@ zero-initialised state. All twelve take about 1.9 s together.
        cut by ``rst_rd_n`` returns the old value whole or the reset value, one
        cut by ``rst_cfg_n`` is abandoned and the next read returns the live
        value, and a command cut by ``rst_cfg_n`` is taken whole or not at all.
-     - 0.09
+     - 0.13
 
 The three reset runs start from Verilator's random initial state
 (``+verilator+rand+reset+2`` with their own seed) and check only what holds
@@ -228,20 +256,22 @@ Not checked
   shows. They are checked through the decisions.
 * The 12 ``clk_cfg`` cycles within which a settings write acts, except at the
   ends of the ``rst_cfg_n`` sweep.
-* Status bits within 16 cycles of the model's, and ``in_flight`` only by the two
-  rules above.
+* Status bits within 16 cycles of the model's, and the rise of ``drained``
+  closer than the 25 to 45 cycles between two reads.
 * The value read from the write-only ``CMD``, which the interface document does
   not give.
 * ``ROT_COUNT`` wrapping, the ``shift`` mode and the scan ports.
 * The ECO period of 7.142 ns, which the bench accepts through ``+period_ns``
   but which no entry of ``design.json`` runs.
-* Gate-level runs, coverage and mutants, which belong to the sign-off command.
+* Gate-level runs other than those under Results, coverage and mutants, which
+  belong to the sign-off command.
 
 Results
 -------
 
-Last run on the RTL as of commit ``26d128c`` with the sign-off command
-(``--only design,bench``): 7 of 12 runs pass. ``symbols_per_kcycle`` is 1000.
+Last run on the RTL as of commit ``dd50800`` with the sign-off command
+(``--only design,bench``): 10 of 12 runs pass, in 0.75 s of Verilator time for
+all twelve. ``symbols_per_kcycle`` is 1000.
 
 .. list-table::
    :header-rows: 1
@@ -250,27 +280,35 @@ Last run on the RTL as of commit ``26d128c`` with the sign-off command
    * - Run
      - Result
      - First failure
-   * - ``gaps``, ``roterr``, ``drain``
-     - fail
-     - ``draining`` stays 1 and ``drained`` 0 after the model sets ``drained``
-       at the end of padding (``gaps``: model at cycle 3748, a read over cycles
-       3777 to 3802 gives 0xC). ``in_flight`` stays 1 up to 120 cycles after the
-       last decision (``drain``: last decision at 3873, a read at 3993 gives
-       ``in_flight`` 1). All decisions are correct.
    * - ``reset_rd +seed=2``
      - fail
      - from random initial state, decision 5 of ``reset`` expected 2d2 (beam 5,
-       bit 1, LLR 18), got 2d3 (LLR 19), and from decision 7 the beam-7
-       decision of time 0 is missing
+       bit 1, LLR 18), got 2d3 (LLR 19)
    * - ``reset_cfg +seed=6``
      - fail
      - from random initial state, decisions leave after reset before any
        sample (first 009, beam 0, LLR 9, at 316 ns)
-   * - the other seven
+   * - the other ten
      - pass
      -
 
 From zero-initialised state ``reset_rd`` and ``reset_cfg`` pass, with all
 sweeps: ``rst_cfg_n`` during a ``CTRL`` write kept the old value in 7 of 39
-cycles and took the new one in 32, and ``cfg_ack`` for a request raised as
-``rst_cfg_n`` rises came at the fifth rising edge.
+cycles and took the new one in 32.
+
+In the polled runs the first read that gave ``drained`` 1 was requested 39
+(``gaps``), 101 (``roterr``) and 150 (``drain``) cycles after the last
+decision. A copy of the RTL behind a wrapper that altered its outputs failed
+``gaps``, ``roterr`` and ``drain`` as follows: decisions 400 cycles late gave
+``drained 1 before the last decision``, ``drained`` hidden gave ``drained 0``
+after the bound, ``in_flight`` held at 1 broke the inverse of ``drained``,
+``in_flight`` held at 0 broke the model's value and the decision count, and
+``rot_err`` hidden failed ``roterr``.
+
+``+test=workload`` and ``+test=idle`` were also run on the stitched final
+netlist, with the kit's SRAM model (``FUNCTIONAL``): in Verilator with cells
+made from the kit's Liberty, from zero and from a random start, and in the
+four-state simulator with the kit's cell models, with ``+xstrict``. All passed,
+and the workload gave all 14464 decisions and ``symbols_per_kcycle`` 1000. The
+previous testbench failed ``idle`` on that netlist in the four-state simulator,
+with ``scan_out`` unknown in bit 8.

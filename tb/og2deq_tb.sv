@@ -31,6 +31,8 @@ module og2deq_tb;
   localparam int FIRST_AFTER_CFG_RESET = 4;
   localparam int FIRST_AFTER_CFG_RESET_LATEST = 5;
   localparam int SETTINGS_CFG_CYCLES = 12;
+  localparam int DRAIN_IDLE_MAX = 300;
+  localparam int LATENCY_MIN_CYCLES = 96 * 8;
 
   // bench limits
   localparam int SLOW_LATENCY_MAX = 16;
@@ -402,8 +404,6 @@ module og2deq_tb;
         fail("cfg_ack is unknown");
       if ($isunknown(cfg_rdata))
         fail("cfg_rdata is unknown");
-      if ($isunknown(scan_out) || scan_out !== 9'd0)
-        fail($sformatf("scan_out is %b in functional mode", scan_out));
       if (cfg_ack === 1'b1) begin
         if (previous_ack)
           fail("cfg_ack high for more than one cycle");
@@ -657,6 +657,7 @@ module og2deq_tb;
   string meta[string];
   int timeline_cycle[$];
   int timeline_value[$];
+  int timeline_decisions[$];
   bit timeline_loaded = 1'b0;
 
   function automatic bit comment_or_blank(string line);
@@ -787,9 +788,11 @@ module og2deq_tb;
     string line;
     int cycle;
     int value;
+    int decisions;
     int line_number;
     timeline_cycle.delete();
     timeline_value.delete();
+    timeline_decisions.delete();
     timeline_loaded = 1'b0;
     handle = open_file(path, 1'b1);
     if (handle == 0)
@@ -799,12 +802,13 @@ module og2deq_tb;
       line_number++;
       if (comment_or_blank(line))
         continue;
-      if ($sscanf(line, "%d %d", cycle, value) != 2) begin
+      if ($sscanf(line, "%d %d %d", cycle, value, decisions) != 3) begin
         fail($sformatf("%s:%0d: unparsed line", path, line_number));
         continue;
       end
       timeline_cycle.push_back(cycle);
       timeline_value.push_back(value);
+      timeline_decisions.push_back(decisions);
     end
     $fclose(handle);
     timeline_loaded = timeline_cycle.size() > 0;
@@ -821,11 +825,13 @@ module og2deq_tb;
     return value;
   endfunction
 
-  function automatic bit timeline_allows(int low, int high, int value);
-    if (timeline_at(low) == value)
+  function automatic bit timeline_allows(int low, int high, int index, bit value);
+    int at_low;
+    at_low = timeline_at(low);
+    if (at_low[index] == value)
       return 1'b1;
     foreach (timeline_cycle[i])
-      if (timeline_cycle[i] > low && timeline_cycle[i] <= high && timeline_value[i] == value)
+      if (timeline_cycle[i] > low && timeline_cycle[i] <= high && timeline_value[i][index] == value)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -899,25 +905,20 @@ module og2deq_tb;
 
   // status polls during a case
   int poll_raise[$];
+  int poll_ack[$];
   int poll_value[$];
   int poll_samples[$];
   int poll_decisions[$];
 
   function automatic void check_poll(int raised, int acked, logic [31:0] value);
-    int low;
     if (value[31:4] != 0)
       fail($sformatf("STATUS read 0x%08x has bits above 3 set", value));
     if (value[1] && value[2])
       fail($sformatf("STATUS 0x%08x has drained and draining both set", value));
-    if (!timeline_loaded)
-      return;
-    low = raised - STATUS_LAG;
-    foreach (drain_mark[i])
-      if (drain_mark[i] <= acked && (drain_ack[i] < 0 || drain_ack[i] >= raised) && drain_mark[i] - 1 < low)
-        low = drain_mark[i] - 1;
-    if (!timeline_allows(low, acked, value[2:0]))
-      fail($sformatf("STATUS 0x%0x (rot_err %0d drained %0d draining %0d) read over cycles %0d to %0d, the model has %0d at %0d and %0d at %0d",
-                     value, value[0], value[1], value[2], raised, acked, timeline_at(low), low, timeline_at(acked), acked));
+    if (timeline_loaded && !timeline_allows(raised - STATUS_LAG, acked, 0, value[0]))
+      fail($sformatf("STATUS 0x%0x read over cycles %0d to %0d has rot_err %0d, the model has 0x%0x at %0d and 0x%0x at %0d",
+                     value, raised, acked, value[0], timeline_at(raised - STATUS_LAG) & 15, raised - STATUS_LAG,
+                     timeline_at(acked) & 15, acked));
   endfunction
 
   task automatic status_poll(output logic [31:0] value);
@@ -927,6 +928,7 @@ module og2deq_tb;
     samples = samples_driven;
     reg_read(ADDR_STATUS, value);
     poll_raise.push_back(raised);
+    poll_ack.push_back(now_cycle());
     poll_value.push_back(value);
     poll_samples.push_back(samples);
     poll_decisions.push_back(dec_index);
@@ -1049,8 +1051,7 @@ module og2deq_tb;
 
   task automatic end_status(input string name);
     logic [31:0] value;
-    reg_read(ADDR_STATUS, value);
-    check_poll(now_cycle(), now_cycle(), value);
+    status_poll(value);
     if (value !== meta_int("status"))
       fail($sformatf("%s: STATUS 0x%0x at the end, the model gives 0x%0x", name, value, meta_int("status")));
     reg_read(ADDR_ROT_COUNT, value);
@@ -1059,7 +1060,7 @@ module og2deq_tb;
   endtask
 
   // checks of the polls that need the whole case
-  task automatic check_polls(input bit drained_case);
+  function automatic void check_polls_by_decisions();
     int decisions_after;
     int samples_after;
     foreach (poll_value[i]) begin
@@ -1068,14 +1069,120 @@ module og2deq_tb;
       if (!poll_value[i][3] && decisions_after > samples_after)
         fail($sformatf("STATUS read at cycle %0d had in_flight 0, yet %0d decisions left later from %0d later samples",
                        poll_raise[i], decisions_after, samples_after));
-      if (drained_case && poll_value[i][3] && poll_raise[i] > last_dec_cycle + STATUS_LAG)
-        fail($sformatf("STATUS read at cycle %0d had in_flight 1, %0d cycles after the last decision left",
-                       poll_raise[i], poll_raise[i] - last_dec_cycle));
+
+      // a decision this soon after the read cannot come from samples that followed it
+      if (poll_value[i][1])
+        foreach (dec_cycles[d])
+          if (dec_cycles[d] > poll_ack[i] && dec_cycles[d] < poll_raise[i] - STATUS_LAG + LATENCY_MIN_CYCLES) begin
+            fail($sformatf("STATUS 0x%0x read over cycles %0d to %0d had drained 1, yet decision %0d left at cycle %0d",
+                           poll_value[i], poll_raise[i], poll_ack[i], d, dec_cycles[d]));
+            break;
+          end
     end
-  endtask
+  endfunction
+
+  // the window of a drain that the model completes runs from the command taken to the next sample or command
+  function automatic void check_completed_drains(ref bit judged[$]);
+    int completion;
+    int command;
+    int decisions;
+    int last;
+    int settled;
+    int window_end;
+    int reads;
+    int late_reads;
+    int first_drained;
+    logic [31:0] value;
+    foreach (timeline_cycle[j]) begin
+      if (!timeline_value[j][4])
+        continue;
+      completion = timeline_cycle[j];
+      command = -1;
+      foreach (drain_mark[k])
+        if (drain_mark[k] <= completion)
+          command = k;
+      if (command < 0 || drain_ack[command] < 0) begin
+        fail($sformatf("bench: no drain command ahead of the drain that the model completes at cycle %0d", completion));
+        continue;
+      end
+      decisions = timeline_decisions[j];
+      if (decisions > dec_cycles.size())
+        continue;
+      last = decisions > 0 ? dec_cycles[decisions - 1] : -1;
+      settled = last + DRAIN_IDLE_MAX;
+      if (decisions == 0 || settled < drain_ack[command])
+        settled = drain_ack[command];
+      window_end = 32'h7FFF_FFFF;
+      foreach (drain_mark[k])
+        if (drain_mark[k] > completion && drain_mark[k] < window_end)
+          window_end = drain_mark[k];
+      for (int c = completion + 1; c < stim_words.size() && c < window_end; c++)
+        if (stim_words[c][11]) begin
+          window_end = c;
+          break;
+        end
+      reads = 0;
+      late_reads = 0;
+      first_drained = -1;
+      foreach (poll_value[i]) begin
+        if (poll_raise[i] < drain_ack[command] || poll_ack[i] >= window_end)
+          continue;
+        judged[i] = 1'b1;
+        value = poll_value[i];
+        reads++;
+        if (poll_raise[i] >= settled)
+          late_reads++;
+        if (value[1] && first_drained < 0)
+          first_drained = poll_raise[i];
+        if (value[2] == value[1] || value[3] == value[1])
+          fail($sformatf("STATUS 0x%0x read over cycles %0d to %0d, in the drain that the model completes at %0d: draining and in_flight must both be the inverse of drained",
+                         value, poll_raise[i], poll_ack[i], completion));
+        else if (value[1] && poll_ack[i] < last)
+          fail($sformatf("STATUS 0x%0x read over cycles %0d to %0d has drained 1 before the last decision of the read left at %0d",
+                         value, poll_raise[i], poll_ack[i], last));
+        else if (!value[1] && poll_raise[i] >= settled && decisions == 0)
+          fail($sformatf("STATUS 0x%0x read over cycles %0d to %0d has drained 0 after a drain command with nothing inside",
+                         value, poll_raise[i], poll_ack[i]));
+        else if (!value[1] && poll_raise[i] >= settled)
+          fail($sformatf("STATUS 0x%0x read over cycles %0d to %0d has drained 0, %0d cycles after the last decision of the read left at %0d",
+                         value, poll_raise[i], poll_ack[i], poll_raise[i] - last, last));
+      end
+      note($sformatf("drain completed by the model at cycle %0d: last decision at %0d, first read of drained 1 raised at %0d, %0d reads from the command, %0d from the bound",
+                     completion, last, first_drained, reads, late_reads));
+    end
+  endfunction
+
+  function automatic void check_polls();
+    bit judged[$];
+    int low;
+    check_polls_by_decisions();
+    if (!timeline_loaded)
+      return;
+    foreach (poll_value[i])
+      judged.push_back(1'b0);
+    check_completed_drains(judged);
+
+    // outside those windows drained, draining and in_flight follow the model, late by the crossing or a command
+    foreach (poll_value[i]) begin
+      if (judged[i])
+        continue;
+      low = poll_raise[i] - STATUS_LAG;
+      foreach (drain_mark[k])
+        if (drain_mark[k] <= poll_ack[i] && drain_ack[k] >= poll_raise[i] && drain_mark[k] - 1 < low)
+          low = drain_mark[k] - 1;
+      for (int b = 1; b < 4; b++)
+        if (!timeline_allows(low, poll_ack[i], b, poll_value[i][b])) begin
+          fail($sformatf("STATUS 0x%0x read over cycles %0d to %0d, the model has 0x%0x at %0d and 0x%0x at %0d",
+                         poll_value[i], poll_raise[i], poll_ack[i], timeline_at(low) & 15, low,
+                         timeline_at(poll_ack[i]) & 15, poll_ack[i]));
+          break;
+        end
+    end
+  endfunction
 
   task automatic clear_polls();
     poll_raise.delete();
+    poll_ack.delete();
     poll_value.delete();
     poll_samples.delete();
     poll_decisions.delete();
@@ -1085,13 +1192,9 @@ module og2deq_tb;
 
   // whole case: start, play, wait, final status
   task automatic run_case(input string name, input bit polled);
-    int drained;
     start_case(name);
-    drained = meta_int("drained");
     clear_polls();
-    timeline_loaded = 1'b0;
-    if (polled)
-      read_timeline({"tests/cases/tb_status/", name, ".txt"});
+    read_timeline({"tests/cases/tb_status/", name, ".txt"});
     watchdog_ns = $realtime + (stim_words.size() + DECISION_TIMEOUT + 3 * EXTRA_WINDOW) * period_ns + 1.0e5;
     open_decisions(DEC_EXACT);
     stim_base = rd_rises + 1;
@@ -1108,7 +1211,7 @@ module og2deq_tb;
     while (poll_busy || port_busy)
       @(negedge clk_cfg);
     end_status(name);
-    check_polls(drained != 0);
+    check_polls();
     if (first_dec_cycle >= 0)
       $display("FIGURE cycles %0d", last_dec_cycle + 1);
     note($sformatf("%s: %0d decisions checked, first at cycle %0d, last at %0d, %0d status reads", name, dec_index,

@@ -1,11 +1,6 @@
 #!/bin/sh
-# Four-state runs of the testbench from an unknown start: every output of og2deq must be known
-# once reset has reached it (the bench fails on an unknown output, and +xstrict adds the
-# decision fields while dec_valid is low).
-#
-# SIMULATE is the simulator's command with @FILES@ for the file list and @SEED@ for the seed,
-# as the simulate recipe of tools/tools.mk gives it. RTL_LIST (default rtl/files.f) and OUT
-# (default build/tb/xcheck) may be set to check another copy of the RTL.
+# SIMULATE is the four-state simulator's command, with @FILES@ for the file list and @SEED@ for
+# the seed. RTL_LIST and OUT select another copy of the RTL and another output folder.
 set -eu
 
 : "${SIMULATE:?set SIMULATE to the simulator command, with @FILES@ and @SEED@}"
