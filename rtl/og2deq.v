@@ -163,10 +163,11 @@ module og2deq #(
 
     // equalizer and its root gate
     // The gate also opens for seed_load, which comes from the ungated
-    // register port while the equalizer may be idle.
+    // register port while the equalizer may be idle, and it stays open while
+    // rst_n is low, as the lane gates do.
     og2deq_clock_gate u_cg_eq (
         .clk         (clk_rd),
-        .enable      (rot_valid | eq_busy | seed_load),
+        .enable      (rot_valid | eq_busy | seed_load | ~rst_n),
         .test_enable (scan_en),
         .gclk        (eq_gclk)
     );

@@ -172,9 +172,12 @@ module og2deq_lane #(
         .idle           (idle)
     );
 
+    // The gate is held open while rst_n is low, so that every register and
+    // SRAM read flag behind it is clocked in reset. A reset that is already
+    // low when a simulation starts has no falling edge to act on.
     og2deq_clock_gate u_cg (
         .clk         (clk),
-        .enable      (active),
+        .enable      (active | ~rst_n),
         .test_enable (scan_en),
         .gclk        (gclk)
     );
