@@ -26,7 +26,7 @@ its status is given in the last column with the run that showed it.
        are counted at the first synthesis, and a sixteen-SRAM floorplan is
        drawn if 4 is kept.
      - First-synthesis counts at ``LANES`` = 3 and 4 in the run records and
-       the specification. Open.
+       the specification. Closed: 69,453 cells at 3 lanes and 92,828 at 4 (run r01); 3 is kept.
    * - DR-2
      - Lanes 2 and 3 took the previous pass's extrinsic LLR as a-priori on the
        same samples, so the output LLR roughly doubled with no new
@@ -35,7 +35,7 @@ its status is given in the last column with the run that showed it.
      - The a-priori value is the extrinsic LLR times ``apr_weight`` in eighths,
        default 0.
      - Model study on a channel without interference, and the bench runs
-       ``test=workload`` (weight 0) and ``test=weight`` (weight 5). Open.
+       ``test=workload`` (weight 0) and ``test=weight`` (weight 5). Closed: at weight 0 lane 3's LLRs equal lane 1's for every symbol in the model study, and both bench runs pass.
    * - DR-3
      - The canceller's LMS lacked the signs of its inputs, the pad flag and the
        decisions needed for the PR level of the first times of a window.
@@ -44,7 +44,7 @@ its status is given in the last column with the run that showed it.
        time k is formed 3 decisions later, with a per-beam history of 3
        decisions.
      - Bench run ``test=adapt``, taps checked through the decisions against
-       the model. Open.
+       the model. Closed: ``test=adapt`` passes.
    * - DR-4
      - A soft-symbol store's port B is written by one lane and read by the
        next, under separate root gates, so either gate lost accesses, and a
@@ -54,7 +54,7 @@ its status is given in the last column with the run that showed it.
        Each SRAM port is clocked from the gate of the unit that drives it, and
        each soft-symbol store has its own gate.
      - Bench run ``test=gaps`` (gaps of 1 to 300 cycles at start-up and
-       mid-read) and the idle-power measurement from ``test=idle``. Open.
+       mid-read) and the idle-power measurement from ``test=idle``. Closed: ``test=gaps`` passes, and idle standard-cell power is 4.3% of the workload's on the routed layout of run r03.
    * - DR-5
      - LLR sums of modulo metrics wrapped, and on a clean read a chain of
        comparators flipped about a third of the signs.
@@ -63,7 +63,7 @@ its status is given in the last column with the run that showed it.
        128. The LLR unit takes vectors relative to state 0, adds in 10 bits
        and saturates to 6 bits.
      - Model check of the hardware form against full precision, and the bench
-       run ``test=clean``. Open.
+       run ``test=clean``. Closed: no difference in 57,600 LLRs of three model runs, and the bench run passes.
    * - DR-6
      - No reset set the datapath's copy of the settings, so seeds and the
        drain state came up unknown.
@@ -71,14 +71,14 @@ its status is given in the last column with the run that showed it.
      - ``rst_rd_n`` returns the copy to the defaults, and the copy is reloaded
        before the intake takes a sample.
      - Reset runs with settings written before each reset, gate simulation
-       from random starts and all ones. Open.
+       from random starts and all ones. Reset runs from random starts pass after the root gates were held open in reset; gate simulation of the sign-off command not yet run. Open.
    * - DR-7
      - A read ending mid-rotation never drained, and a new read arriving
        during a drain was dropped or had padding inside its sequence.
      - serious
      - Drain completes the held rotation with padding, inserts padding only in
        idle cycles and ends at a rotation boundary on a new read's beam 0.
-     - Bench run ``test=drain``. Open.
+     - Bench run ``test=drain``. Closed: passes.
    * - DR-8
      - After a reset, lane 2 read soft symbols of time -1 from a stale store
        block, and beam 0's lower neighbor wrapped to beam 7.
@@ -86,20 +86,20 @@ its status is given in the last column with the run that showed it.
      - Soft symbols before the first window and of beams -1 and 8 are 0
        without a read, and taps toward a missing neighbor are held at 0.
      - Mid-traffic ``rst_rd_n`` run against the model from a fresh start.
-       Open.
+       Closed: ``test=reset_rd`` passes.
    * - DR-9
      - A path at the old 6.4 ns rule, ending on a scan flop, missed 7.142 ns
        after derates.
      - serious
      - Every register-to-register path is planned at 6.0 ns, and the 135 MHz
        database is repaired with 0.3 ns of setup margin.
-     - Placed timing at 7.407 ns and 7.142 ns in the run records. Open.
+     - Placed timing at 7.407 ns and 7.142 ns in the run records. Closed: +0.844 and +0.579 ns placed (r02), +1.150 ns signed off at 7.407 ns and +0.885 ns at 7.142 ns (r03, r04).
    * - DR-10
      - Lanes 2 and 3 filled their channels to 65%, and 78% with halos.
      - moderate
      - The SRAM columns stand about 300 um apart and the spine holds each
        lane's ACS units, LIFO, sequencer and LMS.
-     - The floorplan check in CI on the placed design. Open.
+     - The floorplan check in CI on the placed design. Closed: 47.8%, 51.1% and 50.8% (r02).
    * - DR-11
      - A ``clk_cfg`` reset between a settings request being synchronized and
        the copy loading loaded changing bits.
@@ -107,7 +107,7 @@ its status is given in the last column with the run that showed it.
      - The crossing takes its data from a holding register that no reset
        clears, under a level request that a reset can only withdraw.
      - Reset run with ``rst_cfg_n`` in each cycle of a settings transfer.
-       Open.
+       Closed: ``test=reset_cfg`` passes (7 of 39 cycles kept the old value, 32 took the new one, none torn).
    * - DR-12
      - After a mid-traffic ``rst_rd_n`` the first sample was of a beam other
        than 0 and set the rotation error, and a status read just after
@@ -116,13 +116,13 @@ its status is given in the last column with the run that showed it.
      - After a ``clk_rd`` reset the intake waits silently for beam 0, and the
        register port is in reset until its synchronizers have refilled.
      - Status read in the first cycle after each reset, and a restart in
-       mid-rotation, in the reset runs. Open.
+       mid-rotation, in the reset runs. Closed: the reset runs pass.
    * - DR-13
      - Shift mode held only the root gates open, so flip-flops behind inferred
        gates would not shift.
      - moderate
      - Every gate, root or inferred, has its test enable on ``scan_en``.
-     - Scan shift simulation through every chain on the final netlist. Open.
+     - Scan shift simulation through every chain on the final netlist. Closed: all 9 chains, 13,584 flops, shift right (``make scan-shift``).
    * - DR-14
      - SRAM write data and mask need 0.96 to 1.20 ns of hold at the slow
        corner, more than the 0.85 ns planned.
@@ -130,7 +130,7 @@ its status is given in the last column with the run that showed it.
      - Figures corrected. The early SRAM clock tap and the hold buffers are
        sized for about 830 pins.
      - Hold at the slow and fast corners in the first routed sign-off run.
-       Open.
+       Closed: +0.177 ns slow and +0.059 ns fast (r03).
    * - R2-1
      - Drain padding passed through the equalizer and lanes as zero samples,
        so every LMS moved 137 steps one way and the next read started
@@ -142,7 +142,7 @@ its status is given in the last column with the run that showed it.
        metric and a zero soft symbol.
      - Bench run ``test=drain`` against the model, which applies the same
        rules, and a model check that a noiseless read ending in +1 bits
-       decides its last bits right. Open.
+       decides its last bits right. Closed: ``test=drain`` passes and ``test_noiseless_read_ends_right`` in the model's own tests passes (that test has not been seen to fail on a broken model).
    * - R2-2
      - A ``clk_rd`` reset during a status read cleared the status while
        ``clk_cfg`` was capturing it, so the port could acknowledge a torn
@@ -151,4 +151,4 @@ its status is given in the last column with the run that showed it.
      - Status returns through a ``clk_rd`` holding register that no reset
        clears and that changes only for a new request, under a level
        acknowledge that a ``clk_rd`` reset can only withdraw.
-     - Reset run with ``rst_rd_n`` in each cycle of a status read. Open.
+     - Reset run with ``rst_rd_n`` in each cycle of a status read. Closed: ``test=reset_both`` passes.

@@ -4,6 +4,8 @@ import shutil
 import sys
 import tempfile
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import og2deq_model as model
@@ -317,6 +319,26 @@ def test_scalar_reference():
             assert (lane_result.app == app).all() and (lane_result.bit == bit).all() and (lane_result.ext == ext).all()
             if lane_result.lane > 1:
                 assert (lane_result.taps == taps).all()
+
+
+# a read ending in +1 bits on an exact PR(1,2,2,1) channel without noise:
+# padding after it must leave its last decisions right
+
+def test_noiseless_read_ends_right():
+    rotations = 96
+    source = make_cases.Source(Channel(21, noise=0.0, own={0: 1.0, 1: 2.0, 2: 2.0, 3: 1.0}), rotations + 16)
+    bits = source.bits.copy()
+    bits[:, rotations - 8:] = 1
+    symbol = 2 * bits - 1
+    padded = np.pad(symbol, ((0, 0), (3, 0)), constant_values=-1)
+    source.samples = 16 * (padded[:, 3:] + 2 * padded[:, 2:-1] + 2 * padded[:, 1:-2] + padded[:, :-3])
+    stim = make_cases.Stimulus()
+    make_cases.send_rotations(stim, source, rotations, drain_before_end=make_cases.DRAIN_LEAD)
+    make_cases.finish_drain(stim)
+    result = model.run(stim.words, [make_cases.ctrl(0, 0, 0)], 3)
+    decided = result.lane_results[-1].bit[:, 8:rotations]
+    assert (decided == bits[:, 8 - 3:rotations - 3]).all()
+    assert (decided[:, -5:] == 1).all()
 
 
 def main():
