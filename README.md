@@ -17,37 +17,50 @@ side and the output unit on the east.
 
 ## State
 
-The design is not signed off. The RTL, the reference model, the testbench and
-the flow through global placement exist; clock tree, routing, GDS, the full
-sign-off run and the 140 MHz ECO revision do not yet.
+The design is not signed off: no single run of the sign-off command has yet
+judged every check of both revisions on the same RTL. The base revision's
+layout (run r03) and the 140 MHz revision's (run r04) passed every timing,
+layout, DRC, LVS and logic check of the command; the function group (bench,
+gate simulation, coverage, mutants) and the power and IR checks have not yet
+run on a layout, and the RTL changed after r03 (the root clock gates are now
+held open in reset, commit 4d92b46 and later), so `make signoff` must rebuild
+the layout before those figures stand for the current RTL.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `clk_rd`, base revision | 7.407 ns | setup WNS +0.844 ns, ideal clocks, slow corner, placed | r02, 1d1cf1c |
-| `clk_rd`, ECO revision | 7.142 ns | setup WNS +0.579 ns, same database | r02, 1d1cf1c |
-| `clk_cfg` | 20 ns | met at placement | r02, 1d1cf1c |
+| `clk_rd`, base revision | 7.407 ns | setup slack +1.150 ns, every corner and mode met | r03, 80fcac3 |
+| `clk_rd`, ECO revision | 7.142 ns | setup slack +0.885 ns, 0 instances touched | r04, 354f0f0 |
+| `clk_cfg` | 20 ns | met | r03, 80fcac3 |
+| hold, every corner and mode | 0 ns | +0.059 ns (fast, func), +0.067 ns (fast, shift) | r03, 80fcac3 |
+| uncertainty, derates, port budgets | as locked | sdc, clocks and constrained checks pass | r03, 80fcac3 |
+| insertion delay / skew of `clk_rd`, slow | 3.0 ns / 0.6 ns | 2.010 ns / 0.401 ns (`make clock-report`) | r03, 80fcac3 |
 | utilization at the floorplan | 53% | 52.96% | r02, 1d1cf1c |
 | outline aspect | 1.4:1 | 1.400 (core 2,487 x 1,777 um) | r02, 1d1cf1c |
+| layers | signals Metal1-Metal5, grid Metal5/TopMetal1 | nothing on TopMetal2, no signal above Metal5 | r03, 80fcac3 |
 | planned size | 64,000 cells | 65,415 logic cells (69,453 with buffers and ties) | r01, 1d1cf1c |
-| throughput | 1,000 symbols per 1,000 cycles | not yet measured | |
-| hold, every corner and mode | 0 ns | not yet measured (no clock tree) | |
-| insertion delay / skew of `clk_rd` | 3.0 ns / 0.6 ns | not yet measured | |
-| static IR drop | 3% per rail | not yet measured | |
-| idle power against full load | 15% | not yet measured | |
-| DRC, LVS, antennas | none | not yet measured | |
+| throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`, workload run) | bench check, 4d92b46 |
+| idle power against full load | 15% | 4.3% (6.41 of 148.9 mW standard-cell power) | `make idle-power` on r03 |
+| static IR drop | 3% per rail | not yet measured by the sign-off command | |
+| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | r03, 80fcac3 |
+| ECO instances added, resized or moved | 4% | 0 of 83,020 | r04, 354f0f0 |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model with its cases
-and studies, the RTL of every unit with unit benches matching the model bit
-for bit, first-synthesis sizing (3 lanes kept), the floorplan, scan swap and
-stitch, power grid and trial placement with the floorplan check, and the
-equivalence proof of the placed netlist.
+and studies, the RTL of every unit, the top-level bench (12 of 12 runs pass
+in the sign-off command's bench check, also from random start states), the
+four-state check, first-synthesis sizing (3 lanes kept), floorplan, scan,
+power grid, placement, clock tree, routing, GDS and hand-off views, the clock,
+scan-shift, idle-power and ECO-budget scripts, ECO round 1 of the 140 MHz
+revision with its equivalence proof, and 15 of 16 review findings.
 
-Open: the top-level bench against the RTL, mutants and coverage, the clock
-tree, routing, GDS and hand-off views, the sign-off run in both modes, the
-project's own sign-off scripts, and the 140 MHz ECO rounds. The review
-findings and their status are in `doc/design_review.rst`.
+Open: a whole sign-off run of both revisions on the current RTL (the function
+group, power and IR have not yet run on a layout), coverage and RTL freeze,
+mutants in CI, and DR-6 (gate simulation from random starts). The ECO
+revision's frozen check is listed in `signoff/pending` as a fault of the
+command: the round changed nothing, so the layout equals its start and the
+command will not compare them; `scripts/eco_budget.py` stands in. The review
+findings are in `doc/design_review.rst` and the runs in `runs/`.
 
 ## Use
 
@@ -56,6 +69,8 @@ findings and their status are in `doc/design_review.rst`.
 | `make ci` | the test command: model checks, bench checks of the sign-off command, synthesis, floorplan, placement, equivalence, early sign-off and the floorplan check; ends with `N passed, N failed` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when the content of its inputs changes |
 | `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make final`, `make eco` | clock tree, routing, GDS and views; the 140 MHz ECO rounds |
+| `make signoff` | the sign-off command on both revisions and the project's own scripts (clock report, scan shift, idle power, ECO budget) |
 | `make early` | early sign-off on the placed design |
 | `make model` | regenerates the test cases from the reference model |
 | `make picture` | draws `doc/layout_placed.png` |
