@@ -372,7 +372,10 @@ of the unit that drives it: a window buffer's port A from the writing unit, its
 port B from its own lane. A soft-symbol store has its own gate, enabled while
 either its writing lane or its reading lane has a job running or ready. The
 intake, the sequencers and the ``clk_rd`` side of the register port are never
-gated. Synthesis infers further gates for register enables. Every gate, root or
+gated. The equalizer's and the lanes' gates are also held open while
+``clk_rd``'s reset is asserted, because the SRAM wrappers' read flags have no
+reset and must be clocked clear, or a flag left set from power-up could load
+stale read data after the reset. Synthesis infers further gates for register enables. Every gate, root or
 inferred, has its test enable on ``scan_en``, so that every flip-flop shifts in
 the ``shift`` mode.
 
