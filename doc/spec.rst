@@ -373,9 +373,11 @@ port B from its own lane. A soft-symbol store has its own gate, enabled while
 either its writing lane or its reading lane has a job running or ready. The
 intake, the sequencers and the ``clk_rd`` side of the register port are never
 gated. The equalizer's and the lanes' gates are also held open while
-``clk_rd``'s reset is asserted, because the SRAM wrappers' read flags have no
-reset and must be clocked clear, or a flag left set from power-up could load
-stale read data after the reset. Synthesis infers further gates for register enables. Every gate, root or
+``clk_rd``'s reset is asserted, so that the SRAM wrappers' read flags, which
+have no reset, are clocked clear, and so that a simulation that starts with the
+reset already low, which has no falling edge to act on, still clocks every
+register behind the gates into its reset state. Without it, lanes 2 and 3 ran
+from a random start state after reset in the bench's reset runs. Synthesis infers further gates for register enables. Every gate, root or
 inferred, has its test enable on ``scan_en``, so that every flip-flop shifts in
 the ``shift`` mode.
 
