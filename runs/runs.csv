@@ -8,3 +8,7 @@ r03,80fcac3,detailed route,7.142,0.888,0,0.083,0,0,,router figures on its own ex
 r03,80fcac3,sign-off,7.407,1.150,0,0.059,0,0,1500601,signoff timing/layout/decks/logic; structure failed on unread inputs
 r04,354f0f0,ECO round 1,7.142,0.790,0,0.055,0,0,1500601,0 of 83020 instances touched
 r04,354f0f0,ECO sign-off,7.142,0.885,0,0.059,0,0,1500601,signoff timing/layout/decks/logic at 7.142 ns
+r05,073a0c5,clock tree,7.407,1.328,0,0.100,,,,root gates open in reset; skew 0.372 ns estimated
+r05,073a0c5,detailed route,7.407,1.403,0,0.055,0,0,,router figures on its own extraction
+r05,073a0c5,detailed route,7.142,1.138,0,0.055,0,0,,same database at the ECO period
+r05,073a0c5,ECO round 1,7.142,1.054,0,0.029,0,0,,0 of 83369 instances touched
