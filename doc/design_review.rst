@@ -71,7 +71,7 @@ its status is given in the last column with the run that showed it.
      - ``rst_rd_n`` returns the copy to the defaults, and the copy is reloaded
        before the intake takes a sample.
      - Reset runs with settings written before each reset, gate simulation
-       from random starts and all ones. Reset runs from random starts pass after the root gates were held open in reset; gate simulation of the sign-off command not yet run. Open.
+       from random starts and all ones. Closed: reset runs from random starts pass after the root gates were held open in reset, and gate simulation from random starts and all ones passes 24 of 24 (run r05).
    * - DR-7
      - A read ending mid-rotation never drained, and a new read arriving
        during a drain was dropped or had padding inside its sequence.

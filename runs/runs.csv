@@ -12,3 +12,4 @@ r05,073a0c5,clock tree,7.407,1.328,0,0.100,,,,root gates open in reset; skew 0.3
 r05,073a0c5,detailed route,7.407,1.403,0,0.055,0,0,,router figures on its own extraction
 r05,073a0c5,detailed route,7.142,1.138,0,0.055,0,0,,same database at the ECO period
 r05,073a0c5,ECO round 1,7.142,1.054,0,0.029,0,0,,0 of 83369 instances touched
+r05,073a0c5,sign-off,7.407,1.383,0,0.042,0,0,1503100,whole run: 28 passed; mutants and record failed

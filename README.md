@@ -17,50 +17,51 @@ side and the output unit on the east.
 
 ## State
 
-The design is not signed off: no single run of the sign-off command has yet
-judged every check of both revisions on the same RTL. The base revision's
-layout (run r03) and the 140 MHz revision's (run r04) passed every timing,
-layout, DRC, LVS and logic check of the command; the function group (bench,
-gate simulation, coverage, mutants) and the power and IR checks have not yet
-run on a layout, and the RTL changed after r03 (the root clock gates are now
-held open in reset, commit 4d92b46 and later), so `make signoff` must rebuild
-the layout before those figures stand for the current RTL.
+The design is not signed off. The first whole run of the sign-off command on
+the base revision (run r05, commit 073a0c5) passed 28 checks and failed two:
+mutants, because the workload run fails on the RTL as Yosys reads it (one LLR
+differs by 1 from the simulator's), and record, because no passing run has
+been recorded yet. The 140 MHz revision passed every timing, layout and deck
+check at 7.142 ns on the earlier layout (run r04); its whole run on the
+current layout has not been made. Both misses stand in `signoff/pending`.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `clk_rd`, base revision | 7.407 ns | setup slack +1.150 ns, every corner and mode met | r03, 80fcac3 |
-| `clk_rd`, ECO revision | 7.142 ns | setup slack +0.885 ns, 0 instances touched | r04, 354f0f0 |
-| `clk_cfg` | 20 ns | met | r03, 80fcac3 |
-| hold, every corner and mode | 0 ns | +0.059 ns (fast, func), +0.067 ns (fast, shift) | r03, 80fcac3 |
-| uncertainty, derates, port budgets | as locked | sdc, clocks and constrained checks pass | r03, 80fcac3 |
-| insertion delay / skew of `clk_rd`, slow | 3.0 ns / 0.6 ns | 2.010 ns / 0.401 ns (`make clock-report`) | r03, 80fcac3 |
+| `clk_rd`, base revision | 7.407 ns | setup slack +1.383 ns, every corner and mode | r05, 073a0c5 |
+| `clk_rd`, ECO revision | 7.142 ns | +1.138 ns after routing; sign-off +0.885 ns on the r03 layout | r05 / r04, 354f0f0 |
+| `clk_cfg` | 20 ns | met | r05, 073a0c5 |
+| hold, every corner and mode | 0 ns | +0.042 ns | r05, 073a0c5 |
+| uncertainty, derates, port budgets | as locked | sdc, clocks and constrained checks pass | r05, 073a0c5 |
+| insertion delay / skew of `clk_rd`, slow | 3.0 ns / 0.6 ns | 2.209 ns / 0.429 ns (`make clock-report`) | r05, 073a0c5 |
 | utilization at the floorplan | 53% | 52.96% | r02, 1d1cf1c |
 | outline aspect | 1.4:1 | 1.400 (core 2,487 x 1,777 um) | r02, 1d1cf1c |
-| layers | signals Metal1-Metal5, grid Metal5/TopMetal1 | nothing on TopMetal2, no signal above Metal5 | r03, 80fcac3 |
-| planned size | 64,000 cells | 65,415 logic cells (69,453 with buffers and ties) | r01, 1d1cf1c |
-| throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`, workload run) | bench check, 4d92b46 |
-| idle power against full load | 15% | 4.3% (6.41 of 148.9 mW standard-cell power) | `make idle-power` on r03 |
-| static IR drop | 3% per rail | not yet measured by the sign-off command | |
-| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | r03, 80fcac3 |
-| ECO instances added, resized or moved | 4% | 0 of 83,020 | r04, 354f0f0 |
+| layers | signals Metal1-Metal5, grid Metal5/TopMetal1 | nothing on TopMetal2, no signal above Metal5 | r05, 073a0c5 |
+| planned size | 64,000 cells | 65,547 logic cells (69,409 with buffers and ties) | r05, 073a0c5 |
+| throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`, workload run) | r05, 073a0c5 |
+| idle power against full load | 15% | 4.3% (6.41 of 148.9 mW standard-cell power) | `make idle-power` on the r03 layout, 80fcac3 |
+| static IR drop | 3% per rail | ir check passes (ideal supplies over the TopMetal1 pins) | r05, 073a0c5 |
+| DRC, LVS, antennas, router | none | pass, pass, 0, 0 | r05, 073a0c5 |
+| coverage, gate simulation | 90% lines and branches; every run | pass, 24 of 24 | r05, 073a0c5 |
+| mutants | 26 of 30, 14 of 20 | not judged: the unmutated RTL fails under Yosys | r05, 073a0c5 |
+| ECO instances added, resized or moved | 4% | 0 of 83,369 | r05, 073a0c5 |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model with its cases
-and studies, the RTL of every unit, the top-level bench (12 of 12 runs pass
-in the sign-off command's bench check, also from random start states), the
-four-state check, first-synthesis sizing (3 lanes kept), floorplan, scan,
-power grid, placement, clock tree, routing, GDS and hand-off views, the clock,
-scan-shift, idle-power and ECO-budget scripts, ECO round 1 of the 140 MHz
-revision with its equivalence proof, and 15 of 16 review findings.
+and studies, the RTL of every unit, the top-level bench (12 of 12 runs, also
+from random start states), the four-state check, sizing (3 lanes kept),
+floorplan, scan, power grid, placement, clock tree, routing, GDS and hand-off
+views, the clock, scan-shift, idle-power and ECO-budget scripts, ECO round 1
+of the 140 MHz revision with its equivalence proof, and all 16 review
+findings (`doc/design_review.rst`).
 
-Open: a whole sign-off run of both revisions on the current RTL (the function
-group, power and IR have not yet run on a layout), coverage and RTL freeze,
-mutants in CI, and DR-6 (gate simulation from random starts). The ECO
-revision's frozen check is listed in `signoff/pending` as a fault of the
-command: the round changed nothing, so the layout equals its start and the
-command will not compare them; `scripts/eco_budget.py` stands in. The review
-findings are in `doc/design_review.rst` and the runs in `runs/`.
+Open: the mutants check (the RTL reads differently in Yosys), mutants and
+coverage in CI, the recorded figures (`runs/signoff.csv`), a whole run of the
+140 MHz revision on the current layout, RTL freeze, and the ECO revision's
+frozen check, which is listed in `signoff/pending` as a fault of the command
+(the round changed nothing, so the layout equals its start and the command will
+not compare them; `scripts/eco_budget.py` stands in). The runs are in
+`runs/`.
 
 ## Use
 
