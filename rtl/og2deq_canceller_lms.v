@@ -183,14 +183,19 @@ module og2deq_canceller_lms (
         end
     endgenerate
 
-    // history of the first three decisions of each window, at update r = 0
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            history <= 48'd0;
-        end else if (run & (count == 4'd0)) begin
-            history[6*job_beam +: 6] <= {stream[2][13:12], stream[1][13:12], stream[0][13:12]};
+    // history of the first three decisions of each window, at update r = 0,
+    // one register slice a beam
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_history
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    history[6*b +: 6] <= 6'd0;
+                end else if (run & (count == 4'd0) & (job_beam == b)) begin
+                    history[6*b +: 6] <= {stream[2][13:12], stream[1][13:12], stream[0][13:12]};
+                end
+            end
         end
-    end
+    endgenerate
 
     // taps of the next forward and acquisition windows
     always @(posedge clk or negedge rst_n) begin
