@@ -113,9 +113,9 @@ $(SIGNOFF_DIR)/early.passed: $(SIGNOFF_DIR)/early.inputs.sha256
 	signoff run signoff/og2deq.toml --early $(PLACE_DEF) -j $(THREADS) | tail -12
 	cp $< $@
 
-# testbench on the RTL
+# testbench, coverage and mutants on the RTL
 bench:
-	signoff run signoff/og2deq.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci-bench -j $(THREADS) | tail -12
+	signoff run signoff/og2deq.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-bench -j $(THREADS) | tail -24
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DB)
