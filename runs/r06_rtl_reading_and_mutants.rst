@@ -8,7 +8,7 @@ RTL and the RTL written back by Yosys (``read_slang``, ``proc``, ``flatten``,
 by side with waveforms, and their registers were compared by name up to the
 first failing decision.
 
-The first register that differed was lane 1's canceller history
+The first register that differed was lane 2's canceller history
 (``g_taps.u_lms.history``), at the first update of beam 1. The RTL wrote it as
 ``history[6*job_beam +: 6] <= ...``. Yosys gives a write to a variable slice
 as a shift of the whole vector by the negated index, and writes that back as a
