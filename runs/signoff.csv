@@ -1,0 +1,20 @@
+name,figure,value
+og2deq,bench_cycles,15553
+og2deq,bench_idle_from_ns,393
+og2deq,bench_idle_to_ns,39755
+og2deq,bench_steady_from_ns,8615
+og2deq,bench_steady_to_ns,107684
+og2deq,bench_symbols_per_kcycle,1000
+og2deq,cell_area_um2,1.50311e+06
+og2deq,core_area_um2,4.41904e+06
+og2deq,die_area_um2,4.51173e+06
+og2deq,excepted_endpoints,26765
+og2deq,exceptions,14
+og2deq,hold_slack_ns,0.041526
+og2deq,max_delays_ns,67.407
+og2deq,period_ns,7.407
+og2deq,power_mw,176.113
+og2deq,setup_slack_ns,1.38294
+og2deq,synth_cells,69409
+og2deq,timed_endpoints,81181
+og2deq,wire_length_um,4.65286e+06
