@@ -41,6 +41,13 @@ from the one that first samples the request to the one that raises
      - at most 56 ``clk_cfg`` cycles after the later release (40 for the
        datapath to become ready, 16 for the read)
 
+A ``ROT_COUNT`` read made while rotations flow must count every rotation whose
+last sample was taken 16 cycles or more before the request, and none whose last
+sample was taken within two ``clk_cfg`` periods of the edge that raises
+``cfg_ack``. The count is captured in the ``clk_rd`` cycle that takes the
+request, and the acknowledge then crosses back through a two-stage synchronizer
+ahead of the ``cfg_ack`` register.
+
 These checks hold in every run once the first reset has reached the outputs:
 
 * ``cfg_ack`` is high for one cycle, only while a request is outstanding and
@@ -101,7 +108,7 @@ simulated time ends a run that hangs.
 Cases of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``tb/make_tb_cases.py`` writes three folders from the reference model. Each file
+``tb/make_tb_cases.py`` writes five folders from the reference model. Each file
 says that it is generated, and ``--check`` fails when a committed file differs
 from what the generator writes. It must be run again after
 ``model/make_cases.py``.
@@ -119,11 +126,21 @@ from what the generator writes. It must be run again after
    * - ``tb_both``
      - a first part on written settings and a second part, from a fresh start
        in mid-rotation, on the defaults, as after a reset of both domains
+   * - ``tb_saturate``
+     - 240 drained rotations through an equalizer gain of 1.5 (``EQ_SEED`` 3 =
+       0x060), so that ``y`` reaches both limits of ``sat_8``. The generator
+       checks that it meets each limit at least 8 times.
+   * - ``tb_tone``
+     - 160 drained rotations of 0 and 48 in turn on every beam, at ``CTRL`` =
+       0x710. The samples lie between the target's levels, so most LLRs of the
+       first pass are ties at 0, which the generator checks, and the decisions
+       hang on the low bits of the metrics that each window takes over from the
+       previous one.
    * - ``tb_status``
-     - for each case of ``model/make_cases.py``, the cycles at which the model's
-       ``rot_err``, ``drained``, ``draining`` or ``in_flight`` changes or a
-       drain completes, with the number of decisions that the rotations taken
-       so far give. The model's ``in_flight`` is 1 while the intake holds a
+     - for each case of ``model/make_cases.py``, and for ``tb_saturate`` and
+       ``tb_tone``, the cycles at which the model's ``rot_err``, ``drained``,
+       ``draining`` or ``in_flight`` changes or a drain completes, with the
+       number of decisions that the rotations taken so far give. The model's ``in_flight`` is 1 while the intake holds a
        real sample or has passed a real rotation since the last completed
        drain.
 
@@ -131,9 +148,8 @@ Runs
 ----
 
 The times are Verilator's processor time for the whole run on the RTL, as the
-sign-off command measured them (see Results). ``reset_rd`` and ``reset_cfg``
-fail there from their random start, so their times were taken from
-zero-initialised state. All twelve take about 1.9 s together.
+sign-off command measured them (see Results). All twelve take about 1.4 s
+together.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +164,7 @@ zero-initialised state. All twelve take about 1.9 s together.
        decision to the end of the longest run of valid input, with a window of
        at least 1000 cycles), ``FIGURE cycles`` and the window as
        ``steady_from_ns`` and ``steady_to_ns``. Its activity gives power.
-     - 0.15
+     - 0.13
    * - ``+test=idle``
      - clocks running and no valid sample for about 3600 cycles after reset,
        with a few ``ID``, ``STATUS`` and ``ROT_COUNT`` reads. No decision, status
@@ -157,29 +173,30 @@ zero-initialised state. All twelve take about 1.9 s together.
    * - ``+test=gaps``
      - gaps of 1 to 300 cycles at start-up and mid-read, inside and between
        rotations, with random sample values in the gaps (DR-4). Status polled.
-     - 0.06
+     - 0.04
    * - ``+test=roterr``
      - a restart in mid-rotation, a skipped beam, a repeated beam, a break by
        beam 0 and a rotation starting at beam 1. Status polled, then
        ``CMD.clear`` must clear ``rot_err``.
-     - 0.05
+     - 0.04
    * - ``+test=drain``
      - a drain with nothing inside, a read ending mid-rotation, a new read
        after 20 padding rotations, a drained end and a final drain with
        nothing inside (DR-7). The bench adds a second drain command while each
        drain is armed, which must change nothing. Status polled.
-     - 0.07
+     - 0.05
    * - ``+test=edges+clean``
      - nonzero neighbour seeds that beams 0 and 7 must ignore, then a clean read
        at ``apr_weight`` 7 (DR-5)
-     - 0.09
+     - 0.06
    * - ``+test=weight``
-     - ``apr_weight`` 5 (DR-2)
-     - 0.04
+     - ``apr_weight`` 5 (DR-2), then ``tb_tone`` at ``apr_weight`` 7
+     - 0.06
    * - ``+test=adapt``
      - nondefault equalizer and canceller seeds on a channel with interference
-       (DR-3). Coefficients and taps are seen only through the decisions.
-     - 0.05
+       (DR-3), then ``tb_saturate``. Coefficients and taps are seen only
+       through the decisions.
+     - 0.10
    * - ``+test=regs``
      - reset values read while ``rst_rd_n`` is low, a ``STATUS`` read that waits
        through ``rst_rd_n``, every writable bit both ways with distinct values in
@@ -188,9 +205,10 @@ zero-initialised state. All twelve take about 1.9 s together.
        ``cfg_req`` low, a request held high 12 cycles after its acknowledge,
        back-to-back transfers, ``ROT_COUNT`` over whole and broken rotations,
        ``CMD.clear``, two ``CTRL`` writes in a row (the newest applies whole), a
-       seed written after the reset that must not act until the next one, and a
-       drain with nothing inside
-     - 0.07
+       seed written after the reset that must not act until the next one, a
+       drain with nothing inside, and ``ROT_COUNT`` read back to back while 90
+       rotations flow
+     - 0.06
    * - ``+test=reset_rd +seed=2``
      - ``rst_rd_n`` at its minimum length in mid-traffic: decisions before it
        are a prefix of ``expected.hex``, samples of beams 1 to 7 run on through
@@ -199,7 +217,7 @@ zero-initialised state. All twelve take about 1.9 s together.
        DR-12). Then ``rst_rd_n`` in each of 39 ``clk_rd`` cycles of a ``CTRL``
        write: after the reload, the decisions of ``tb_ctrl`` are those of the
        written value.
-     - 0.55
+     - 0.39
    * - ``+test=reset_cfg +seed=6``
      - ``rst_cfg_n`` at its minimum length in mid-traffic: all decisions as
        expected, a ``CTRL`` read raised at the release returns the reset value,
@@ -208,7 +226,7 @@ zero-initialised state. All twelve take about 1.9 s together.
        the reset or not at all, and the decisions are wholly those of the old
        or of the new value, the old one when the reset precedes the sampling edge
        and the new one when it follows the write by 13 ``clk_cfg`` cycles (DR-11).
-     - 0.58
+     - 0.38
    * - ``+test=reset_both +seed=7``
      - both resets at their minimum lengths at power-on and together in
        mid-traffic, the second part on the defaults. Then each reset in each
@@ -216,7 +234,7 @@ zero-initialised state. All twelve take about 1.9 s together.
        cut by ``rst_rd_n`` returns the old value whole or the reset value, one
        cut by ``rst_cfg_n`` is abandoned and the next read returns the live
        value, and a command cut by ``rst_cfg_n`` is taken whole or not at all.
-     - 0.13
+     - 0.09
 
 The three reset runs start from Verilator's random initial state
 (``+verilator+rand+reset+2`` with their own seed) and check only what holds
@@ -242,6 +260,64 @@ file list and the seed, as the ``simulate`` recipe of ``tools/tools.mk`` does.
 ``RTL_LIST`` selects another copy of the RTL. The three runs take about 1 s. A
 copy of the RTL in which ``dec_valid`` also took an undriven net failed all
 three runs with ``dec_valid is unknown``.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws its mutants from the RTL and runs
+every entry of ``bench.plusargs`` against each. A survivor is answered with a
+better test, and the RTL is left as it is. The table gives the survivors of
+the draw at commit ``34c4bf9``, each run on the bench built on the mutated RTL
+with ``+signoff_mutant``. With no mutant selected, all twelve runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Mutant
+     - Why no run showed it
+     - Test and first failure
+   * - 22: bit 10 of beam 4's forward end state in lane 1 held at 0
+     - The bit lowers the end metric of state 1 by 4. Applied to the reference
+       model, that changed no decision of any case on channel samples, because
+       a change of 4 at the window edge seldom moves an unsaturated LLR.
+     - ``tb_tone`` in ``weight`` changes 400 of its 1280 decisions in the
+       model: ``decision 59: expected beam 3 bit 1 llr 22 (1d6), got beam 3 bit 1 llr 23 (1d7)``
+   * - 31: positive saturation of the equalizer output lost, so ``y`` wraps
+       above 127
+     - No case drives ``y`` above 127 (at most 125, in ``adapt``).
+     - ``tb_saturate`` in ``adapt``: ``decision 5: expected beam 5 bit 0 llr -11 (2b5), got beam 5 bit 0 llr -16 (2b0)``
+   * - 32: the status holding register taken again in every ``clk_rd`` cycle
+       while the acknowledge is raised
+     - The status bits change seldom, ``ROT_COUNT`` was read only with no
+       samples flowing, and the bench accepted the value of any cycle up to the
+       acknowledge.
+     - ``ROT_COUNT`` while rotations flow, in ``regs``: ``ROT_COUNT 5 while rotations flow, read from 101254.7 ns to the acknowledge at 101424.5 ns, expected 0 to 4``
+
+Four survivors cannot be seen at any port, so they have no test. All twelve
+runs pass with each of them.
+
+* 9 and 99 hold a root clock gate open, that of lane 3 and of the soft-symbol
+  store that it reads (its sequencer's ``active`` through ``seed_load``) and
+  that of the equalizer (``busy`` through ``valid_s3``). They add clock edges
+  only while the unit is at rest. A lane's gate stays open for ``JOB_END``
+  cycles after each job start, and the equalizer's ``busy`` covers the pending
+  rotation, every stage's valid bit, the seeding and the coefficient ring until
+  it is back at rest. Behind the gates, the counters, metrics, taps, pointers
+  and SRAM enables load only under a trigger or valid bit, which is low at
+  rest. The registers that load at every edge form pipelines fed from registers
+  that are held at rest (``neg_s2`` from ``samples_s1``, the LLR unit's sums
+  from the metrics), so an extra edge moves on only data whose valid bit is
+  low, which no later stage takes. The two change the clock power, not a
+  port. This was read in the RTL, and no proof was run.
+* 97 and 106 take the reset away from lane 3's reorder-buffer write enable
+  (``rob_we_reg``) and from lane 1's forward valid (``fz_valid_reg``). Each
+  loads a register that the reset clears (the LLR unit's ``out_valid``, the
+  window reader's read tags), and the lane's gate is held open while the reset
+  is asserted, so each holds 0 from the first ``clk_rd`` edge of the reset on,
+  at least 7 edges before a release at the minimum length. Before that edge
+  every register that takes them is held in reset, and the reorder buffer's
+  bit mask is already cleared, so the stray write enable writes no bit.
 
 Not checked
 -----------
@@ -269,32 +345,13 @@ Not checked
 Results
 -------
 
-Last run on the RTL as of commit ``dd50800`` with the sign-off command
-(``--only design,bench``): 10 of 12 runs pass, in 0.75 s of Verilator time for
-all twelve. ``symbols_per_kcycle`` is 1000.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 66
-
-   * - Run
-     - Result
-     - First failure
-   * - ``reset_rd +seed=2``
-     - fail
-     - from random initial state, decision 5 of ``reset`` expected 2d2 (beam 5,
-       bit 1, LLR 18), got 2d3 (LLR 19)
-   * - ``reset_cfg +seed=6``
-     - fail
-     - from random initial state, decisions leave after reset before any
-       sample (first 009, beam 0, LLR 9, at 316 ns)
-   * - the other ten
-     - pass
-     -
-
-From zero-initialised state ``reset_rd`` and ``reset_cfg`` pass, with all
-sweeps: ``rst_cfg_n`` during a ``CTRL`` write kept the old value in 7 of 39
-cycles and took the new one in 32.
+Last run on the RTL with the sign-off command (``--only lock,design,bench``),
+on commit ``34c4bf9`` with the tests of Mutants added: all 12 runs pass, in
+1.4 s of Verilator time for all twelve. ``symbols_per_kcycle`` is 1000. The
+three reset runs passed from their random start. ``rst_cfg_n`` during a
+``CTRL`` write kept the old value in 7 of 39 cycles and took the new one in 32,
+and ``rst_rd_n`` during a ``STATUS`` read let the old value through in 16 of 26
+cycles.
 
 In the polled runs the first read that gave ``drained`` 1 was requested 39
 (``gaps``), 101 (``roterr``) and 150 (``drain``) cycles after the last

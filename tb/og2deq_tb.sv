@@ -33,6 +33,8 @@ module og2deq_tb;
   localparam int SETTINGS_CFG_CYCLES = 12;
   localparam int DRAIN_IDLE_MAX = 300;
   localparam int LATENCY_MIN_CYCLES = 96 * 8;
+  // fewer rotations than the first decision waits for
+  localparam int ROT_COUNT_ROTATIONS = 90;
 
   // bench limits
   localparam int SLOW_LATENCY_MAX = 16;
@@ -145,6 +147,10 @@ module og2deq_tb;
     return shifted - $floor(shifted / period) * period;
   endfunction
 
+  function automatic real last_rise(real t, real phase, real period);
+    return phase + $floor((t - phase) / period) * period;
+  endfunction
+
   function automatic real next_rise(real t, real phase, real period);
     real n;
     if (t < phase)
@@ -220,6 +226,7 @@ module og2deq_tb;
   int cfg_acks = 0;
   int max_slow_latency = 0;
   int first_after_cfg_reset_seen = -1;
+  real ack_rise_ns = 0.0;
 
   task automatic cfg_xfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output int latency, output bit acked,
@@ -415,6 +422,7 @@ module og2deq_tb;
           ack_flag = 1'b1;
           ack_data = cfg_rdata;
           ack_rises = cfg_rises - raise_rises;
+          ack_rise_ns = last_rise($realtime, cfg_phase, CFG_PERIOD);
           xfer_outstanding = 1'b0;
           cfg_acks++;
         end
@@ -1965,6 +1973,65 @@ module og2deq_tb;
     reg_expect(ADDR_ROT_COUNT, 32'd0, "after a drain with nothing inside");
     note($sformatf("register port: slowest STATUS, ROT_COUNT or CMD transfer %0d clk_cfg cycles, first access after rst_cfg_n %0d",
                    max_slow_latency, first_after_cfg_reset_seen));
+
+    count_while_flowing();
+  endtask
+
+  // ROT_COUNT read back to back while whole rotations flow
+  real rotation_ends[$];
+  bit rotations_flowing = 1'b0;
+
+  function automatic int rotations_by(real t);
+    int count;
+    count = 0;
+    foreach (rotation_ends[i])
+      if (rotation_ends[i] <= t)
+        count++;
+    return count;
+  endfunction
+
+  task automatic count_while_flowing();
+    logic [31:0] value;
+    real raised;
+    int low;
+    int high;
+    int reads;
+    rd_reset_pulse();
+    wait_ready("ROT_COUNT while rotations flow", 1'b1);
+    rotation_ends.delete();
+    rotations_flowing = 1'b1;
+    fork
+      begin
+        for (int r = 0; r < ROT_COUNT_ROTATIONS; r++)
+          for (int b = 0; b < 8; b++) begin
+            @(negedge clk_rd);
+            #0.2;
+            smp_valid = 1'b1;
+            smp_beam = b;
+            smp_data = draw(256);
+            if (b == 7)
+              rotation_ends.push_back(next_rise($realtime, rd_phase, period_ns));
+          end
+        drive_idle();
+        rotations_flowing = 1'b0;
+      end
+    join_none
+
+    // The value is of the cycle in which clk_rd took the request, and its acknowledge then crosses
+    // back through two clk_cfg stages, so no rotation finished in the last two clk_cfg periods counts.
+    reads = 0;
+    while (rotations_flowing) begin
+      raised = $realtime;
+      reg_read(ADDR_ROT_COUNT, value);
+      reads++;
+      low = rotations_by(raised - STATUS_LAG * period_ns);
+      high = rotations_by(ack_rise_ns - 2 * CFG_PERIOD);
+      if (value < low || value > high)
+        fail($sformatf("ROT_COUNT %0d while rotations flow, read from %0.1f ns to the acknowledge at %0.1f ns, expected %0d to %0d",
+                       value, raised, ack_rise_ns, low, high));
+    end
+    reg_expect(ADDR_ROT_COUNT, ROT_COUNT_ROTATIONS, "after the rotations of the back-to-back reads");
+    note($sformatf("%0d ROT_COUNT reads while %0d rotations flowed", reads, ROT_COUNT_ROTATIONS));
   endtask
 
   // run selection
@@ -1977,8 +2044,14 @@ module og2deq_tb;
       "drain": test_drain();
       "edges": run_case("edges", 1'b0);
       "clean": run_case("clean", 1'b0);
-      "weight": run_case("weight", 1'b0);
-      "adapt": run_case("adapt", 1'b0);
+      "weight": begin
+        run_case("weight", 1'b0);
+        run_case("tb_tone", 1'b0);
+      end
+      "adapt": begin
+        run_case("adapt", 1'b0);
+        run_case("tb_saturate", 1'b0);
+      end
       "regs": test_regs();
       "reset_rd": test_reset_rd();
       "reset_cfg": test_reset_cfg();
