@@ -24,6 +24,10 @@ start = "build/final/og2deq.def"
 keep = ["logic", "pins", "outline"]
 reason = "RTL, floorplan, macros, grid, clock gates and clock tree stay as in the base revision"
 
+# the workload at the revision's period, which the bench takes as a plusarg
+[power]
+workload = "test=workload +period_ns=7.142"
+
 # the revision's own target
 [[goal]]
 figure = "period_clk_rd_ns"
