@@ -54,7 +54,7 @@ its status is given in the last column with the run that showed it.
        Each SRAM port is clocked from the gate of the unit that drives it, and
        each soft-symbol store has its own gate.
      - Bench run ``test=gaps`` (gaps of 1 to 300 cycles at start-up and
-       mid-read) and the idle-power measurement from ``test=idle``. Closed: ``test=gaps`` passes, and idle standard-cell power is 4.3% of the workload's on the routed layout of run r03.
+       mid-read) and the idle-power measurement from ``test=idle``. Closed: ``test=gaps`` passes, and idle standard-cell power is 4.4% of the workload's on the routed layout of runs r05 and r07 (4.3% on that of r03).
    * - DR-5
      - LLR sums of modulo metrics wrapped, and on a clean read a chain of
        comparators flipped about a third of the signs.
@@ -71,7 +71,7 @@ its status is given in the last column with the run that showed it.
      - ``rst_rd_n`` returns the copy to the defaults, and the copy is reloaded
        before the intake takes a sample.
      - Reset runs with settings written before each reset, gate simulation
-       from random starts and all ones. Closed: reset runs from random starts pass after the root gates were held open in reset, and gate simulation from random starts and all ones passes 24 of 24 (run r05).
+       from random starts and all ones. Closed: reset runs from random starts pass after the root gates were held open in reset, and gate simulation from random starts and all ones passes 24 of 24 (runs r05 and r07).
    * - DR-7
      - A read ending mid-rotation never drained, and a new read arriving
        during a drain was dropped or had padding inside its sequence.
@@ -93,7 +93,7 @@ its status is given in the last column with the run that showed it.
      - serious
      - Every register-to-register path is planned at 6.0 ns, and the 135 MHz
        database is repaired with 0.3 ns of setup margin.
-     - Placed timing at 7.407 ns and 7.142 ns in the run records. Closed: +0.844 and +0.579 ns placed (r02), +1.150 ns signed off at 7.407 ns and +0.885 ns at 7.142 ns (r03, r04).
+     - Placed timing at 7.407 ns and 7.142 ns in the run records. Closed: +0.844 and +0.579 ns placed (r02), +1.150 ns signed off at 7.407 ns and +0.885 ns at 7.142 ns (r03, r04), and +1.383 ns signed off at 7.407 ns on the current layout (r07).
    * - DR-10
      - Lanes 2 and 3 filled their channels to 65%, and 78% with halos.
      - moderate
@@ -130,7 +130,7 @@ its status is given in the last column with the run that showed it.
      - Figures corrected. The early SRAM clock tap and the hold buffers are
        sized for about 830 pins.
      - Hold at the slow and fast corners in the first routed sign-off run.
-       Closed: +0.177 ns slow and +0.059 ns fast (r03).
+       Closed: +0.177 ns slow and +0.059 ns fast (r03), and +0.155 ns slow and +0.042 ns fast on the current layout (r07).
    * - R2-1
      - Drain padding passed through the equalizer and lanes as zero samples,
        so every LMS moved 137 steps one way and the next read started

@@ -473,3 +473,19 @@ At 53% utilization and 1.4:1 the standard cells and SRAMs give a core of
 2,487 by 1,777 um, larger than the plan's 2,230 by 1,590 um. The SRAM columns
 (703 um each) leave 356 um west of them, a spine of 395 um and 330 um east,
 and the three channels between the rows are 318 um high.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``34c4bf9``. The whole sign-off run of that RTL
+on the routed layout (run r07) passed every check. It showed 1.383 ns of setup
+slack at 7.407 ns and 0.042 ns of hold slack, a layout routed without
+violations, 99.7% of lines and 98.7% of branches covered, and no unlisted
+unread input, constant output, latch, loop or crossing, so no report called
+for a further change. The last change before the freeze rewrote the
+canceller's history write one beam at a time, with the same function and the
+same synthesized netlist, so that the RTL reads alike in Yosys and in the
+simulator (run r06).
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, given in its commit message and in the run records.

@@ -13,3 +13,6 @@ r05,073a0c5,detailed route,7.407,1.403,0,0.055,0,0,,router figures on its own ex
 r05,073a0c5,detailed route,7.142,1.138,0,0.055,0,0,,same database at the ECO period
 r05,073a0c5,ECO round 1,7.142,1.054,0,0.029,0,0,,0 of 83369 instances touched
 r05,073a0c5,sign-off,7.407,1.383,0,0.042,0,0,1503100,whole run: 28 passed; mutants and record failed
+r06,34c4bf9,bench coverage mutants,7.407,,,,,,,lines 99.7% branches 98.7%; mutants 26 of 30 and 17 of 20
+r07,50cd9c5,sign-off,7.407,1.383,0,0.042,0,0,1503110,whole run: SIGNOFF PASS (29 passed); figures recorded
+r07,91ab69a,ECO sign-off,7.142,1.118,0,0.042,0,0,1503110,whole run: power and ir failed on the workload period; record had no row
