@@ -18,3 +18,22 @@ og2deq,setup_slack_ns,1.38294
 og2deq,synth_cells,69409
 og2deq,timed_endpoints,81181
 og2deq,wire_length_um,4.65286e+06
+og2deq_eco140,bench_cycles,15553
+og2deq_eco140,bench_idle_from_ns,393
+og2deq_eco140,bench_idle_to_ns,39755
+og2deq_eco140,bench_steady_from_ns,8615
+og2deq_eco140,bench_steady_to_ns,107684
+og2deq_eco140,bench_symbols_per_kcycle,1000
+og2deq_eco140,cell_area_um2,1.50311e+06
+og2deq_eco140,core_area_um2,4.41904e+06
+og2deq_eco140,die_area_um2,4.51173e+06
+og2deq_eco140,excepted_endpoints,26765
+og2deq_eco140,exceptions,14
+og2deq_eco140,hold_slack_ns,0.041526
+og2deq_eco140,max_delays_ns,67.142
+og2deq_eco140,period_ns,7.142
+og2deq_eco140,power_mw,182.496
+og2deq_eco140,setup_slack_ns,1.11794
+og2deq_eco140,synth_cells,69409
+og2deq_eco140,timed_endpoints,81181
+og2deq_eco140,wire_length_um,4.65286e+06
