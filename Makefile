@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture cts route final eco eqcheck-eco clock-report scan-shift idle-power eco-budget eco-signoff ci signoff FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eqcheck-eco clock-report scan-shift idle-power eco-budget eco-signoff ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -146,6 +146,15 @@ doc/layout_placed.png: $(PLACE_DB)
 	env IN_DEF=$(PLACE_DEF) OUT_IMAGE=$(BUILD)/picture/placed.png RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
 	cp $(BUILD)/picture/placed.png $@
+
+# the same of the routed layout
+picture-routed: doc/layout_routed.png
+
+doc/layout_routed.png: $(FINAL_GDS)
+	mkdir -p $(BUILD)/picture
+	env IN_DEF=$(FINAL_DIR)/og2deq.def OUT_IMAGE=$(BUILD)/picture/routed.png RESOLUTION=3.0 ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/routed.log 2>&1
+	cp $(BUILD)/picture/routed.png $@
 
 # what CI runs
 CI_STEPS := check-model xcheck bench synth floorplan place eqcheck early check-floorplan check-floorplan-selftest

@@ -10,6 +10,15 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
+
+# the routed layout shows its wires, with the supply grid left out
+set routed [info exists ::env(ROUTED)]
+if {$routed} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
@@ -18,6 +27,8 @@ if {[info exists ::env(RESOLUTION)]} {
   set resolution $::env(RESOLUTION)
 }
 save_image -area $area -resolution $resolution $::env(OUT_IMAGE)
+
+if {$routed} { exit }
 
 gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
