@@ -16,3 +16,5 @@ r05,073a0c5,sign-off,7.407,1.383,0,0.042,0,0,1503100,whole run: 28 passed; mutan
 r06,34c4bf9,bench coverage mutants,7.407,,,,,,,lines 99.7% branches 98.7%; mutants 26 of 30 and 17 of 20
 r07,50cd9c5,sign-off,7.407,1.383,0,0.042,0,0,1503110,whole run: SIGNOFF PASS (29 passed); figures recorded
 r07,91ab69a,ECO sign-off,7.142,1.118,0,0.042,0,0,1503110,whole run: power and ir failed on the workload period; record had no row
+r08,88c8901,ECO sign-off,7.142,1.118,0,0.042,0,0,1503110,whole run: SIGNOFF OPEN (29 passed; frozen is a tool row); figures recorded
+r08,8f17e0c,sign-off,7.407,1.383,0,0.042,0,0,1503110,whole run: SIGNOFF PASS (30 passed; record held)
