@@ -72,12 +72,13 @@ a root clock gate open, two lose the reset of a flop whose source the reset
 clears; see the verification plan, Mutants); the sign-off command's rtl check
 proves all but 103 of 44,499 compare points and covers those by 64 random runs
 of 20,000 cycles, while `make eqcheck` proves the placed netlist equal to the
-RTL in full; the kit's extra DRC rules were not run (over an hour on this
-die, and leaves them out at a release of this size); the metal density rules
-were not run, since the block carries no metal fill; IR drop was judged with ideal supplies over the TopMetal1 pins, not at
-the SoC's TopMetal2 crossings; the Metal5 straps run only over the SRAMs, with
-TopMetal1 across the core; the SRAM wrappers' read registers and the register
-port's holding registers have no reset by design.
+RTL in full; the kit's extra DRC rules were not run (over an hour on this die,
+and a release of this size leaves them out as well); the metal density rules
+were not run, since the block carries no metal fill; IR drop was judged with
+ideal supplies over the TopMetal1 pins, not at the SoC's TopMetal2 crossings;
+the Metal5 straps run only over the SRAMs, with TopMetal1 across the core; the
+SRAM wrappers' read registers and the register port's holding registers have
+no reset by design.
 
 ## Use
 
