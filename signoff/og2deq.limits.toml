@@ -1,7 +1,7 @@
 # Ogbomosho-2DEQ, 135 MHz base revision: the specification's targets
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 65000
 
 [limits]
 ir_drop_pct = 3
@@ -69,3 +69,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 1000
+
+# outline at the RTL freeze: 53% starting utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min = 4500000
+max = 4525000
