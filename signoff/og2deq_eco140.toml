@@ -17,12 +17,12 @@ vars = { CLK_RD_PERIOD = "7.142" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the rounds start from the routed base revision and may only resize,
-# buffer and legalize around what they add
+# the rounds start from the routed base revision's database and may only
+# resize, buffer and legalize around what they add
 [frozen]
-start = "build/final/og2deq.def"
-keep = ["logic", "pins", "outline"]
-reason = "RTL, floorplan, macros, grid, clock gates and clock tree stay as in the base revision"
+start = "build/final/og2deq.odb"
+keep = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "RTL, floorplan, macros, grid, ports and pin order, clock gates and clock tree stay as in the base revision"
 
 # the workload at the revision's period, which the bench takes as a plusarg
 [power]
