@@ -158,6 +158,7 @@ def main():
     parser.add_argument("--corner", default="typical", choices=["typical", "slow"])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period-ns", type=float, help="clk_rd period, by default the one of design.json")
     parser.add_argument("--reuse-activity", action="store_true", help="measure the activity already in --work")
     args = parser.parse_args()
     start = time.time()
@@ -177,7 +178,7 @@ def main():
         with open(os.path.join(ROOT, "design.json")) as source:
             design = json.load(source)
         bench = design["bench"]
-        period_ns = design["clocks"][0]["period_ns"]
+        period_ns = args.period_ns or design["clocks"][0]["period_ns"]
         for _, plusarg, _, _ in RUNS:
             if plusarg not in bench["plusargs"]:
                 raise PowerError(f"the bench has no run {plusarg}")
@@ -192,7 +193,8 @@ def main():
         session_threads = max(1, args.threads // len(activities))
         for name, (activity, _) in activities.items():
             env = dict(os.environ, DEF=layout["og2deq.def"], SPEF=layout[f"og2deq_{args.corner}.spef"], SDC=sdc,
-                       ACTIVITY=activity, SCOPE=SCOPE, CORNER=args.corner, THREADS=str(session_threads))
+                       ACTIVITY=activity, SCOPE=SCOPE, CORNER=args.corner, THREADS=str(session_threads),
+                       CLK_RD_PERIOD=str(period_ns))
             log = open(os.path.join(work, f"{name}_power.log"), "w")
             command = ["openroad", "-no_init", "-no_splash", "-exit", os.path.join(ROOT, "scripts", "idle_power.tcl")]
             sessions[name] = (subprocess.Popen(command, env=env, stdout=log, stderr=subprocess.STDOUT), log)
@@ -235,7 +237,7 @@ def main():
         print("POWER FAIL: the workload gives no standard-cell power")
         return 1
     ratio = 100.0 * idle / workload
-    print(f"standard-cell power at the {args.corner} corner: idle {idle * 1e3:.3f} mW, "
+    print(f"standard-cell power at the {args.corner} corner and {period_ns} ns: idle {idle * 1e3:.3f} mW, "
           f"workload {workload * 1e3:.3f} mW, ratio {ratio:.1f}% (limit {IDLE_LIMIT_PCT:.0f}%), {time.time() - start:.0f} s")
     if ratio > IDLE_LIMIT_PCT:
         print(f"POWER FAIL: idle is {ratio:.1f}% of the workload, above {IDLE_LIMIT_PCT:.0f}%")
