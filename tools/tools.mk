@@ -42,6 +42,9 @@ define write_netlist
 	$(LAYPNR) -exit $(2:.v=.tcl) > $(2:.v=.log) 2>&1 || { tail -20 $(2:.v=.log); exit 1; }
 endef
 
+# inputs of every proof, for the stamps
+PROVE_INPUTS := tools/eqcheck_job.tcl tools/tools.mk
+
 # $(call prove,FOLDER,NETLIST,HINTS,LANES): the netlist against the RTL
 define prove
 	tclsh tools/eqcheck_job.tcl $(1) $(2) $(3) $(4) $(RTL_FILES)
