@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eqcheck-eco clock-report scan-shift idle-power eco-budget eco-signoff ci signoff FORCE
+.PHONY: all synth floorplan place equivalence equivalence-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco equivalence-eco round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-signoff views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -32,7 +32,7 @@ VARIANT := $(if $(filter-out 3,$(LANES)),-lanes$(LANES))
 SYNTH_DIR := $(BUILD)/synth$(VARIANT)
 FLOORPLAN_DIR := $(BUILD)/floorplan$(VARIANT)
 PLACE_DIR := $(BUILD)/place$(VARIANT)
-EQCHECK_DIR := $(BUILD)/eqcheck$(VARIANT)
+EQUIV_DIR := $(BUILD)/equivalence$(VARIANT)
 SIGNOFF_DIR := $(BUILD)/signoff
 
 NETLIST := $(SYNTH_DIR)/og2deq.v
@@ -86,21 +86,21 @@ $(PLACE_NETLIST): $(PLACE_DB)
 	$(call write_netlist,$<,$@)
 
 # equivalence of the last netlist of the flow, or of the synthesized one, with the RTL
-eqcheck: $(EQCHECK_DIR)/place.passed
-eqcheck-synth: $(EQCHECK_DIR)/synth.passed
+equivalence: $(EQUIV_DIR)/place.passed
+equivalence-synth: $(EQUIV_DIR)/synth.passed
 
-$(EQCHECK_DIR)/place.sha256: $(PLACE_NETLIST) FORCE
-	$(call stamp,$(PLACE_NETLIST) $(NETLIST) $(RTL_FILES) tools/eqcheck_job.tcl tools/tools.mk,LANES=$(LANES))
+$(EQUIV_DIR)/place.sha256: $(PLACE_NETLIST) FORCE
+	$(call stamp,$(PLACE_NETLIST) $(NETLIST) $(RTL_FILES) $(PROVE_INPUTS),LANES=$(LANES))
 
-$(EQCHECK_DIR)/place.passed: $(EQCHECK_DIR)/place.sha256
-	$(call prove,$(EQCHECK_DIR)/place,$(PLACE_NETLIST),$(SYNTH_DIR)/hints,$(LANES))
+$(EQUIV_DIR)/place.passed: $(EQUIV_DIR)/place.sha256
+	$(call prove,$(EQUIV_DIR)/place,$(PLACE_NETLIST),$(SYNTH_DIR)/hints,$(LANES))
 	cp $< $@
 
-$(EQCHECK_DIR)/synth.sha256: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(RTL_FILES) tools/eqcheck_job.tcl tools/tools.mk,LANES=$(LANES))
+$(EQUIV_DIR)/synth.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(RTL_FILES) $(PROVE_INPUTS),LANES=$(LANES))
 
-$(EQCHECK_DIR)/synth.passed: $(EQCHECK_DIR)/synth.sha256
-	$(call prove,$(EQCHECK_DIR)/synth,$(NETLIST),$(SYNTH_DIR)/hints,$(LANES))
+$(EQUIV_DIR)/synth.passed: $(EQUIV_DIR)/synth.sha256
+	$(call prove,$(EQUIV_DIR)/synth,$(NETLIST),$(SYNTH_DIR)/hints,$(LANES))
 	cp $< $@
 
 # constraints and taps on the placed design
@@ -157,7 +157,7 @@ doc/layout_routed.png: $(FINAL_GDS)
 	cp $(BUILD)/picture/routed.png $@
 
 # what CI runs
-CI_STEPS := check-model xcheck bench synth floorplan place eqcheck early check-floorplan check-floorplan-selftest
+CI_STEPS := check-model xcheck bench synth floorplan place equivalence early check-floorplan check-floorplan-selftest
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -226,43 +226,73 @@ $(ECO_DIR)/final/og2deq.gds: $(ECO_DB)
 	$(call layout_late,flow/finish.tcl,IN_DB=$(ECO_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(ECO_PERIOD),$(@D)/finish.log)
 
 # each round's netlist proved equal to the unchanged RTL
-eqcheck-eco: $(EQCHECK_DIR)/eco.passed
+equivalence-eco: $(EQUIV_DIR)/eco.passed
 
-$(EQCHECK_DIR)/eco.sha256: $(ECO_DIR)/final/og2deq.gds FORCE
-	$(call stamp,$(ECO_DIR)/final/og2deq.v $(NETLIST) $(RTL_FILES) tools/eqcheck_job.tcl tools/tools.mk,LANES=$(LANES))
+$(EQUIV_DIR)/eco.sha256: $(ECO_DIR)/final/og2deq.gds FORCE
+	$(call stamp,$(ECO_DIR)/final/og2deq.v $(NETLIST) $(RTL_FILES) $(PROVE_INPUTS),LANES=$(LANES))
 
-$(EQCHECK_DIR)/eco.passed: $(EQCHECK_DIR)/eco.sha256
-	$(call prove,$(EQCHECK_DIR)/eco,$(ECO_DIR)/final/og2deq.v,$(SYNTH_DIR)/hints,$(LANES))
+$(EQUIV_DIR)/eco.passed: $(EQUIV_DIR)/eco.sha256
+	$(call prove,$(EQUIV_DIR)/eco,$(ECO_DIR)/final/og2deq.v,$(SYNTH_DIR)/hints,$(LANES))
 	cp $< $@
 
+# the round log of the signed-off 140 MHz database, committed
+round-log: $(ECO_DB)
+	cp $(ECO_DIR)/rounds.csv runs/eco140_rounds.csv
+	cat runs/eco140_rounds.csv
+
 # insertion delay, skew and clock slew of the final layout at every corner and mode
+# $(call clock_report,FOLDER,CLK_RD_PERIOD)
+define clock_report
+	env DEF=$(1)/og2deq.def SPEF=$(1)/og2deq_%s.spef SDC_DIR=constraints CLK_RD_PERIOD=$(2) \
+	    openroad -no_init -exit scripts/clock_tree_report.tcl > $(1)/clock_report.log 2>&1 \
+	    || { tail -30 $(1)/clock_report.log; exit 1; }
+	tail -20 $(1)/clock_report.log
+endef
+
+BASE_PERIOD := 7.407
+
 clock-report: $(FINAL_GDS)
-	env DEF=$(FINAL_DIR)/og2deq.def SPEF=$(FINAL_DIR)/og2deq_%s.spef SDC_DIR=constraints \
-	    openroad -no_init -exit scripts/clock_tree_report.tcl > $(FINAL_DIR)/clock_report.log 2>&1 \
-	    || { tail -30 $(FINAL_DIR)/clock_report.log; exit 1; }
-	tail -20 $(FINAL_DIR)/clock_report.log
+	$(call clock_report,$(FINAL_DIR),$(BASE_PERIOD))
+
+clock-report-eco: $(ECO_DIR)/final/og2deq.gds
+	$(call clock_report,$(ECO_DIR)/final,$(ECO_PERIOD))
 
 # the project's own sign-off scripts on the final layout
 OWN_DIR := $(BUILD)/ownchecks
 TYPICAL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-scan-shift: $(FINAL_GDS)
-	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/og2deq.v --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
-	    --chain-clocks $(foreach chain,0 1 2 3 4 5 6 7,clk_rd) clk_cfg --work $(OWN_DIR)/scan \
+# $(call scan_shift,NETLIST,WORK)
+define scan_shift
+	python3 scripts/scan_shift.py --netlist $(1) --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
+	    --chain-clocks $(foreach chain,0 1 2 3 4 5 6 7,clk_rd) clk_cfg --work $(2) \
 	    --simulate '$(call simulate,{files},scan_tb,1)'
+endef
+
+scan-shift: $(FINAL_GDS)
+	$(call scan_shift,$(FINAL_DIR)/og2deq.v,$(OWN_DIR)/scan)
+
+scan-shift-eco: $(ECO_DIR)/final/og2deq.gds
+	$(call scan_shift,$(ECO_DIR)/final/og2deq.v,$(OWN_DIR)/scan_eco140)
 
 idle-power: $(FINAL_GDS)
 	python3 scripts/idle_power.py --final $(FINAL_DIR) --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
-	    --work $(OWN_DIR)/power --threads $(THREADS)
+	    --period-ns $(BASE_PERIOD) --work $(OWN_DIR)/power --threads $(THREADS)
+
+idle-power-eco: $(ECO_DIR)/final/og2deq.gds
+	python3 scripts/idle_power.py --final $(ECO_DIR)/final --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
+	    --period-ns $(ECO_PERIOD) --work $(OWN_DIR)/power_eco140 --threads $(THREADS)
 
 eco-budget: $(ECO_DIR)/final/og2deq.gds
 	python3 scripts/eco_budget.py --base $(FINAL_DIR)/og2deq.def --eco $(ECO_DIR)/final/og2deq.def --list $(OWN_DIR)/eco_touched.txt
 
-# the sign-off command and the project's own sign-off scripts
+# the sign-off command and the project's own sign-off scripts, both revisions;
+# SIGNOFF_FLAGS may add --record or --release
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/og2deq.toml -j $(THREADS) --out $(SIGNOFF_DIR)/og2deq > $(BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/og2deq.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/og2deq > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
@@ -270,13 +300,36 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
-# the 140 MHz revision's sign-off and ECO budget
+# the 140 MHz revision's sign-off, ECO budget and own scripts
 eco-signoff: $(ECO_DIR)/final/og2deq.gds
 	@status=0; \
-	$(MAKE) --no-print-directory eqcheck-eco || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco || status=1; \
 	$(MAKE) --no-print-directory eco-budget || status=1; \
-	signoff run signoff/og2deq_eco140.toml -j $(THREADS) --out $(SIGNOFF_DIR)/og2deq_eco140 > $(BUILD)/signoff_eco140.log 2>&1 || status=1; \
+	signoff run signoff/og2deq_eco140.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/og2deq_eco140 > $(BUILD)/signoff_eco140.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_eco140.log; \
+	$(MAKE) --no-print-directory clock-report-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
+	$(MAKE) --no-print-directory idle-power-eco || status=1; \
 	exit $$status
+
+# hand-off views of both revisions, a folder each
+VIEWS_DIR := $(BUILD)/views
+VIEW_FILES := og2deq.gds og2deq.lef og2deq.def og2deq.v og2deq_slow.lib og2deq_typical.lib og2deq_fast.lib \
+    og2deq_slow.spef og2deq_typical.spef og2deq_fast.spef og2deq_func.sdc og2deq_shift.sdc
+
+# $(call collect_views,FOLDER,REVISION,CLK_RD_PERIOD)
+define collect_views
+	rm -rf $(VIEWS_DIR)/$(2)
+	mkdir -p $(VIEWS_DIR)/$(2)
+	cp $(addprefix $(1)/,$(VIEW_FILES)) $(VIEWS_DIR)/$(2)/
+	grep -q 'create_clock -name clk_rd -period $(3)0* ' $(VIEWS_DIR)/$(2)/og2deq_func.sdc \
+	    || { echo "$(2): og2deq_func.sdc does not give clk_rd $(3) ns"; exit 1; }
+	cd $(VIEWS_DIR)/$(2) && sha256sum $(VIEW_FILES) > SHA256SUMS
+endef
+
+views: $(FINAL_GDS) $(ECO_DIR)/final/og2deq.gds
+	$(call collect_views,$(FINAL_DIR),og2deq,$(BASE_PERIOD))
+	$(call collect_views,$(ECO_DIR)/final,og2deq_eco140,$(ECO_PERIOD))
+	ls -l $(VIEWS_DIR)/og2deq $(VIEWS_DIR)/og2deq_eco140
 
 FORCE:

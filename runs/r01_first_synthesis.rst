@@ -43,4 +43,4 @@ the workload channel, against 1.7%, 0.10% and 0.07% after lanes 1 to 3 with
 the extra fraction bits).
 
 The synthesis estimate met 7.407 ns by 0.04 ns at ``LANES`` = 3. The
-synthesized netlist was proved equal to the RTL (``make eqcheck-synth``).
+synthesized netlist was proved equal to the RTL by the equivalence proof.

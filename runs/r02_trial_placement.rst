@@ -39,7 +39,7 @@ The binding path is the SRAM's own access time (5.25 to 5.43 ns) into the
 register beside its pins, as planned, with the equalizer's FIR sum next. The
 global route estimate overflowed by one track on one gcell edge (Metal2), with
 Metal2 at 37% and Metal5 at 17%. The placed and stitched netlist was proved
-equal to the RTL with ``scan_en`` held at 0 (``make eqcheck``).
+equal to the RTL by the equivalence proof, with ``scan_en`` held at 0.
 
 Not judged here: clock tree, hold, and the channel densities after the tree and
 the hold buffers.

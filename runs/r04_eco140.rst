@@ -16,8 +16,8 @@ with every existing cell locked. The round log is ``runs/eco140_rounds.csv``.
 The base revision was closed with about 1.15 ns of setup slack at 7.407 ns,
 more than the 0.3 ns margin that the plan asked for, so the 0.265 ns taken by
 the faster clock leaves 0.79 ns and the round has nothing to repair. Its
-netlist was proved equal to the unchanged RTL (``make eqcheck-eco``,
-EQUIVALENT). The predicted size of the ECO, the count of base endpoints under
+netlist was proved equal to the unchanged RTL by the equivalence proof
+(EQUIVALENT). The predicted size of the ECO, the count of base endpoints under
 0.3 ns of slack at 7.407 ns, was 0 for the same reason.
 
 ``signoff run signoff/og2deq_eco140.toml --only timing,layout,decks,logic``

@@ -20,8 +20,8 @@ Every other variable part-select in the design starts at zero or above.
 The write is now one register process a beam, each with a constant slice and
 the enable ``job_beam == b`` (commit 34c4bf9). The function is unchanged: the
 synthesized netlist is byte for byte the one before (same SHA-256, so the
-floorplan and every later stage were not redone), and ``make eqcheck``
-proved the placed netlist equal to the new RTL.
+floorplan and every later stage were not redone), and the equivalence proof
+showed the placed netlist equal to the new RTL.
 
 ``signoff run signoff/og2deq.toml --only lock,design,bench,mutants,coverage``
 then passed bench, coverage and both mutant bars:
