@@ -76,7 +76,7 @@ module og2deq #(
     wire [32*LANES-1:0] rob_data;
     wire [32*LANES-1:0] rob_mask;
 
-    // lane inputs: lane 0 takes the equalizer, lane N the outputs of lane N-1
+    // lane inputs, lane 0 from the equalizer and lane N from lane N-1
     wire [LANES-1:0]    wb_clk;
     wire [LANES-1:0]    wb_we;
     wire [8*LANES-1:0]  wb_addr;

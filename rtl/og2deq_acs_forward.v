@@ -5,8 +5,9 @@ module og2deq_acs_forward (
     output [63:0] next
 );
 
-    // state s = 4 u1 + 2 u2 + u3 goes to 4 u + (s >> 1); both predecessors
-    // of a state share s[2:1], and the branch index is s[0] + 2 (s[1] + s[2])
+    // state s = 4 u1 + 2 u2 + u3 goes to 4 u + (s >> 1)
+    // both predecessors of a state share s[2:1]
+    // branch index s[0] + 2 (s[1] + s[2])
     genvar s;
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_state

@@ -19,10 +19,10 @@ module og2deq_branch_metric #(
     output [29:0] g1
 );
 
-    // branch level index L = u + 2 u1 + 2 u2 + u3, level 32 L - 96;
-    // g0 holds the input bit 0 for L = 0 to 5, g1 the input bit 1 for L = 1 to 6.
-    // Levels lie 32 apart, so only the nearest one and its two neighbours can
-    // be closer than 45, where the metric reaches its limit 31.
+    // level index L = u + 2 u1 + 2 u2 + u3 at level 32 L - 96, with g0 for
+    // input bit 0 at L = 0 to 5 and g1 for input bit 1 at L = 1 to 6
+    // Levels lie 32 apart, so only the nearest one and its two neighbors can
+    // be closer than 45, where the metric reaches its limit of 31.
     wire signed [8:0] shifted;
     wire        [3:0] rounded;
     wire        [2:0] nearest;

@@ -21,8 +21,8 @@ module og2deq_canceller_lms (
     input      [3:0]  edge_last
 );
 
-    // 12-bit taps of beam b in [72b+71:72b], seed order; the taps toward
-    // beam -1 and beam 8 stay zero
+    // 12-bit taps of beam b in [72b+71:72b], in seed order, with the taps
+    // toward beam -1 and beam 8 held at zero
     reg  [575:0] taps;
     reg  [47:0]  history;
     reg  [2:0]   job_beam;
@@ -37,7 +37,7 @@ module og2deq_canceller_lms (
     wire         trigger;
     wire [71:0]  seeded;
 
-    // update step: a decision stream entry is {bit, pad, z, signs}
+    // update step, decision stream entries {bit, pad, z, signs}
     wire [13:0]  entry_new;
     wire [1:0]   decided [0:3];
     wire [1:0]   decided_r3;
@@ -101,8 +101,8 @@ module og2deq_canceller_lms (
         end
     end
 
-    // update r = count needs decisions r to r + 3; from r = 13 on the later
-    // ones are the previous window's, kept as {r0, r1, r2} of {bit, pad}
+    // Update r = count needs decisions r to r + 3. From r = 13 on, the later
+    // ones are the previous window's, kept as {r0, r1, r2} of {bit, pad}.
     assign decided[0] = stream[2][13:12];
     assign decided_r1 = (count == 4'd15) ? job_history[5:4] : stream[1][13:12];
     assign decided_r2 = (count == 4'd14) ? job_history[5:4] : (count == 4'd15) ? job_history[3:2] : stream[0][13:12];
@@ -116,7 +116,7 @@ module og2deq_canceller_lms (
     assign error = $signed({stream[2][11], stream[2][11:4]}) - $signed(9'sd32 * $signed({1'b0, level}) - 9'sd96);
     assign error_sign = {error[8], |error};
 
-    // soft-symbol signs at k + 1, k and k - 1, lower neighbour in [1:0]
+    // soft-symbol signs at k + 1, k and k - 1, lower neighbor in [1:0]
     assign sign_after = (count == 4'd0) ? job_edge_last : stream_signs;
     assign sign_now = stream[2][3:0];
     assign sign_before = (count == 4'd15) ? job_edge_first : stream[1][3:0];
@@ -148,7 +148,7 @@ module og2deq_canceller_lms (
         end
     end
 
-    // tap write: sat_12(tap + ic_step * direction)
+    // tap write, sat_12(tap + ic_step * direction)
     assign current = taps[72*update_beam +: 72];
 
     genvar t;

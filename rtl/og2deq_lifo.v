@@ -25,7 +25,7 @@ module og2deq_lifo #(
 );
 
     // lane 1 keeps the sample and the pad flag, later lanes also the
-    // cancelled sample, the weighted a-priori value and the centre signs of
+    // cancelled sample, the weighted a-priori value and the center signs of
     // the soft symbols, and the final lane no sample to pass on
     localparam integer WIDTH = FIRST ? 9 : LAST ? 19 : 27;
 
