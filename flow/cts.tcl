@@ -34,8 +34,7 @@ proc is_repeater {inst} {
   return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
 }
 
-# clock network below a net: the nets of its buffers, inverters and clock
-# gates, and its sinks, which are register clock pins and macro pins
+# clock nets and sinks below a net
 proc clock_network {net} {
   set nets {}
   set sinks {}
@@ -62,7 +61,8 @@ proc arrival {iterm} {
   return [get_property [sta_pin $iterm] arrival_max_rise]
 }
 
-# latest rising arrival at each sink, which is the slow corner's late one
+# clock tree latency and skew
+# The latest rising arrival at each sink is the late one of the slow corner.
 proc report_clock_tree {stage port} {
   lassign [clock_network [[$::block findBTerm $port] getNet]] nets sinks
   set registers {}
@@ -100,7 +100,8 @@ proc report_corners {stage} {
   }
 }
 
-# scan enable tree, with at most the kit's fanout limit of 8 on each net
+# scan enable fanout check
+# The kit's fanout limit of 8 applies to every net of the scan_en tree.
 proc check_scan_enable {} {
   set pending [list [[$::block findBTerm scan_en] getNet]]
   set loads 0
@@ -128,8 +129,9 @@ proc check_scan_enable {} {
   if {$widest > 8} { error "a net of the scan_en tree has $widest loads, over the fanout limit of 8" }
 }
 
-# the SRAM clock pins leave the tree while it is built, each keeping the net
-# of its clock gate or of the clock port as the root it is taken from again
+# SRAM clock pins held out of the tree
+# Each pin keeps the net of its clock gate or clock port as the root that it
+# is connected to again after the tree is built.
 set sram_taps {}
 foreach port {clk_rd clk_cfg} {
   lassign [clock_network [[$block findBTerm $port] getNet]] nets sinks
@@ -142,7 +144,8 @@ foreach port {clk_rd clk_cfg} {
 foreach {pin net} $sram_taps { $pin disconnect }
 puts "cts: [expr {[llength $sram_taps] / 2}] SRAM clock pins held out of the tree"
 
-# trees of buffers alone, so that every net of a tree carries the rising edge
+# buffer-only trees
+# Inverters are left out so that every net of a tree carries the rising edge.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -sink_clustering_size 8
@@ -150,7 +153,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [report_clock_tree "cts: registers" clk_rd] earliest latest
 
-# nets of a branch down to its clock gates
+# branch nets down to the clock gates
 proc branch_nets {root} {
   set nets {}
   set pending [list $root]
@@ -177,13 +180,13 @@ proc fanout {net} {
   return $count
 }
 
-# The clock pins of each SRAM get a buffer of their own beside them, fed
-# from the earliest net of their branch that lies within reach, is driven by
-# a strong buffer with a free place under the fanout limit of 8, and keeps the
-# skew to the latest register within the SRAM allowance. The earlier edge
-# gives the SRAM inputs part of their hold time (up to 1.20 ns at the slow
-# corner) and the read data more setup time. The allowance leaves 0.1 ns of
-# the 0.6 ns skew limit to routing.
+# SRAM clock buffers
+# The clock pins of each SRAM get a buffer beside them, fed from the earliest
+# net of their branch that lies within reach, has a strong driver with fanout
+# below 8, and stays within the SRAM skew allowance of the latest register.
+# The earlier edge gives the SRAM inputs part of their hold time (up to 1.20 ns
+# at the slow corner) and the read data more setup time. The allowance of
+# 0.5 ns leaves 0.1 ns of the 0.6 ns skew limit to routing.
 set sram_skew 0.5
 set sram_reach 300.0
 set tap_drivers {sg13g2_buf_8 sg13g2_buf_16}
@@ -228,7 +231,7 @@ dict for {key pins} $groups {
     lappend loads [sta_pin $pin]
   }
 
-  # A port whose own unit lies beyond reach (the equalizer writing lane 1's
+  # A port whose unit lies beyond reach (the equalizer port of the lane 1
   # window buffer) is fed from the nearest net, with its buffer halfway.
   set buffer_x $pin_x
   set buffer_y $pin_y
@@ -248,9 +251,10 @@ estimate_parasitics -placement
 report_clock_tree "cts: tree" clk_rd
 report_clock_tree "cts: tree" clk_cfg
 
-# Case analysis holds the test controls constant, and repair leaves their
-# nets as they are, though they still switch and sign-off holds them to the
-# slew limits. They are repaired with the analysis lifted.
+# test control repair
+# Repair leaves the nets of the test controls alone while case analysis holds
+# them constant, though they still switch and sign-off holds them to the slew
+# limits. They are repaired with the analysis lifted.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 repair_design
@@ -262,8 +266,9 @@ foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
 estimate_parasitics -placement
 report_corners "cts: before repair"
 
-# setup at the slow corner with the margin that the 140 MHz revision needs,
-# then hold at both corners with the margin that the SRAM inputs needed
+# setup and hold repair
+# The setup margin of 0.3 ns is what the 140 MHz revision needs, and the hold
+# margin of 0.1 ns is what the SRAM inputs needed.
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement

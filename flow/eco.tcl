@@ -2,7 +2,7 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir settings.tcl]
 set_thread_count $::env(THREADS)
 
-# the routed base database at the ECO period
+# routed base database at the ECO period
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
@@ -32,8 +32,9 @@ proc slack_line {label} {
 }
 lassign [slack_line before] setup_before tns_before hold_before
 
-# Repair only where the ECO period leaves less than the margin. Every other
-# cell is locked, so that only new and resized cells move.
+# setup repair
+# Repair runs only where the ECO period leaves less than the margin. Every
+# existing cell is locked, so that only new and resized cells move.
 set setup_margin 0.1
 set touched 0
 if {$setup_before < $setup_margin} {

@@ -13,9 +13,10 @@ set corner_libs [dict create \
 # parasitics take its capacitance 12% up and down.
 set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
 
-# Liberty view of one corner, in a session of its own, since with several
-# corners loaded the fast view took the slow clock-to-output times. The
-# boundary drivers are left out, which the SoC supplies from its own cells.
+# Liberty view of one corner
+# Each corner is written in a separate session, because with several corners
+# loaded the fast view took the slow clock-to-output times. The boundary
+# drivers are left out, since the SoC supplies them from its own cells.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
@@ -29,7 +30,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
-# constraints of one mode as the timer reads them after the tree
+# constraints of one mode after the clock tree
 if {[info exists ::env(VIEW_MODE)]} {
   define_corners slow fast
   foreach corner {slow fast} {
@@ -70,7 +71,7 @@ foreach {corner scale} $capacitance_scale {
   close $stream
 }
 
-# timing views and constraints, each in a session of its own
+# timing views and constraints
 set tool [info nameofexecutable]
 foreach corner [dict keys $corner_libs] {
   file delete ${design}_$corner.lib

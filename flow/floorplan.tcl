@@ -120,7 +120,8 @@ foreach {row column scope store} $sram_sites {
   puts [format "floorplan: row %d %-4s %-2s %s" $row $column $orientation [$inst getName]]
 }
 
-# keep-outs, and no tap cells since the kit's cells need none
+# keep-outs
+# No tap cells are inserted, because the kit's cells need none.
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_side
 foreach inst $placed {
   set box [$inst getBBox]

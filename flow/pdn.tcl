@@ -12,16 +12,16 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid, whose TopMetal1 straps are the block's supply pins. Metal5 runs
-# parallel to the rails, so straps there would carry no rail current and
-# would block the rail via stacks and the channel buses, and Metal5 straps
-# are laid over the SRAMs alone.
+# core grid with the supply pins on TopMetal1
+# Metal5 straps are laid over the SRAMs alone. Metal5 runs parallel to the
+# rails, so core straps there would carry no rail current and would block the
+# rail via stacks and the channel buses.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# SRAM grid, Metal5 straps across the upright Metal4 supply pins
+# SRAM grid across the upright Metal4 supply pins
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_m5_width -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

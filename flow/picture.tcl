@@ -11,7 +11,7 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 
-# the routed layout shows its wires, with the supply grid left out
+# routed layout with wires but no supply grid
 set routed [info exists ::env(ROUTED)]
 if {$routed} {
   gui::set_display_controls "Layers/*" visible true

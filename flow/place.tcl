@@ -14,8 +14,7 @@ foreach {layer adjustment} $routing_adjustments {
 }
 set_dont_use $dont_use_cells
 
-# sample and decision registers beside their pins, each group in a region
-# along its pins that other cells may share
+# sample and decision register regions
 proc port_flops {bterm} {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set flops {}
@@ -67,8 +66,9 @@ foreach {group pattern edge} {samples smp_* west decisions dec_* east} {
   puts "place: [llength $flops] $group registers kept beside their pins"
 }
 
-# global placement, with the scan inputs still open so that the chains
-# follow the placement and do not pull on it
+# global placement and scan stitching
+# The scan inputs stay open during global placement, so that the chains follow
+# the placement and do not pull on it.
 global_placement -timing_driven -density $place_density
 source [file join $flow_dir scan_stitch.tcl]
 write_db [file rootname $::env(OUT_DB)]_global.odb

@@ -35,9 +35,10 @@ proc count_lines {file pattern} {
   return $count
 }
 
-# Each input that reaches a gate gets a diode beside its pin, so that the
-# SoC's wire to the pin is protected whatever antenna figures its router
-# takes from the abstract.
+# input pin diodes
+# Each input that reaches a gate gets a diode beside its pin, so that the SoC
+# wire to the pin is protected whatever antenna figures the SoC router takes
+# from the abstract.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 set diodes 0
@@ -58,9 +59,10 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Capacity is held back most on Metal2 and Metal3, which carry the pin
-# escapes and the SRAM halos, so that detailed routing finds room there.
-# Without -allow_congestion an overflow stops the stage here.
+# global routing
+# Capacity is held back most on Metal2 and Metal3, which carry the pin escapes
+# and the SRAM halos, so that detailed routing finds room there. Without
+# -allow_congestion an overflow stops the stage here.
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -81,18 +83,19 @@ report_corners "route: repaired"
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas
 
-# detailed routing between the signal layers
+# detailed routing
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc ${reports}_drc.rpt -verbose 1
 
-# Fill cells alone, because the kit's decap cells break rule M1.b.
+# fill
+# Only fill cells are placed, because the kit's decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# checks on the final wiring
+# final wiring checks
 drt::check_drc -output_file ${reports}_drc_final.rpt
 set violations [count_lines ${reports}_drc_final.rpt {^\s*violation type}]
 set antennas [check_antennas -report_file ${reports}_antennas.rpt]

@@ -30,9 +30,10 @@ proc clock_root {iterm} {
   }
 }
 
-# a first synchronizer stage takes its D from a flop of the other clock, or
-# from a constant alone in a reset synchronizer, and its D cone is followed
-# back through logic to the flops, SRAMs and ports in front of it
+# first synchronizer stages
+# A first stage takes its D from a flop of the other clock, or from a constant
+# alone in a reset synchronizer. The D cone is followed back through logic to
+# the flops, SRAMs and ports in front of it.
 proc first_stage {flop clock} {
   set nets [list [[$flop findITerm D] getNet]]
   set seen {}
@@ -63,9 +64,10 @@ proc first_stage {flop clock} {
   return [expr {$constant && !$timed}]
 }
 
-# flops are snaked in upright bands, south to north and back, because an
-# upright band jumps at most over a pair of SRAM rows where a flat one would
-# cross a whole SRAM
+# chain order within a piece
+# Flops are snaked in upright bands, south to north and back, because an upright
+# band jumps at most over a pair of SRAM rows where a flat one would cross a
+# whole SRAM.
 proc snake {flops} {
   set keyed {}
   foreach flop $flops {
@@ -112,8 +114,9 @@ foreach root [dict keys $domains] {
   }
 }
 
-# chains by location, each clock's flops cut into a west and an east half
-# and each half into pieces from south to north
+# chains by location
+# The flops of a clock with an even number of chains are cut into a west and
+# an east half, and each half into pieces from south to north.
 set chains {}
 foreach root [lsort -unique $scan_chain_clocks] {
   set count [llength [lsearch -all $scan_chain_clocks $root]]
@@ -127,8 +130,9 @@ foreach root [lsort -unique $scan_chain_clocks] {
   dict set chains $root $pieces
 }
 
-# no chain ends on a first synchronizer stage, nor on a flop that drives a
-# port, which would share its net with scan_out
+# chain ends
+# No chain ends on a first synchronizer stage, nor on a flop that drives a
+# port, which would share its net with scan_out.
 proc drives_port {flop} {
   set net [[$flop findITerm Q] getNet]
   return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
@@ -148,7 +152,7 @@ foreach root $scan_chain_clocks {
   lappend stitched [linsert [lreplace $flops $move $move] end $tail]
 }
 
-# the RTL drives scan_out low, and these constant drivers are removed
+# constant scan_out drivers of the RTL removed
 proc remove_unloaded {inst} {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_buf_* $master] && ![string match sg13g2_tie* $master]} { return }

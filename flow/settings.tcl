@@ -32,13 +32,13 @@ set core_margin 10.0
 set macro_columns 2
 set macro_rows 6
 
-# nominal widths of the west region, the spine and the east region, which
-# are scaled together to fill the core width that the two columns leave
+# relative widths of the west region, spine and east region, scaled to the
+# core width that the two SRAM columns leave
 set region_widths {west 270 spine 300 east 250}
 
-# row, column, owner scope and store of each SRAM, with rows counted from
-# the south, odd rows mirrored (MX) to face north and even rows facing south
-# so that each pair of rows faces one channel
+# SRAM row from the south, column, owner scope and store
+# Odd rows are mirrored (MX) to face north and even rows face south, so that
+# each pair of rows faces one channel.
 set sram_sites {
   1 west g_lane[0] u_wb
   2 west g_lane[0] u_fma
@@ -67,7 +67,7 @@ set sram_m5_width 1.6
 set sram_m5_pitch 30.0
 set sram_m5_offset 4.0
 
-# scan, the clock of each chain by number
+# scan chain clocks and cells
 set scan_chain_clocks {clk_rd clk_rd clk_rd clk_rd clk_rd clk_rd clk_rd clk_rd clk_cfg}
 set scan_band_width 20.0
 set scan_cells {
@@ -77,7 +77,7 @@ set scan_cells {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# placement, with the regions that keep the port registers by their pins
+# placement and port register regions
 set place_density 0.55
 set port_region_depth 40.0
 set port_region_margin 20.0
