@@ -43,7 +43,7 @@ command will not compare a layout with itself, and it stands in
 | utilization at the floorplan | 53% | 52.96% | r02, 1d1cf1c |
 | outline aspect | 1.4:1 | 1.400 (core 2,487 x 1,777 um) | r02, 1d1cf1c |
 | layers | signals Metal1-Metal5, grid Metal5/TopMetal1 | nothing on TopMetal2, no signal above Metal5 | r08, 8f17e0c |
-| planned size | 64,000 cells | 65,547 logic cells (69,409 with buffers and ties) | r08, 8f17e0c |
+| size | about 32,000 cells estimated, planned size corrected to about 65,000 at the first synthesis (run r01: 65,415 logic cells, because the storage that the plan gives each unit is mostly flip-flops, 13,584 of them; see the specification, Sizes) | 65,547 logic cells (69,409 with buffers and ties) | r08, 8f17e0c |
 | throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`, workload run) | r08, 8f17e0c |
 | idle power against full load | 15% | 4.4% (6.56 of 148.8 mW standard-cell power, `make idle-power`) | r07, 34c4bf9 |
 | static IR drop | 3% per rail | 0.07% VDD, 0.09% VSS (ideal supplies over the TopMetal1 pins) | r08, 8f17e0c |
@@ -71,7 +71,7 @@ Known weaknesses: four surviving mutants cannot be seen at any port (two hold
 a root clock gate open, two lose the reset of a flop whose source the reset
 clears; see the verification plan, Mutants); the sign-off command's rtl check
 proves all but 103 of 44,499 compare points and covers those by 64 random runs
-of 20,000 cycles, while `make eqcheck` proves the placed netlist equal to the
+of 20,000 cycles, while `make equivalence` proves the placed netlist equal to the
 RTL in full; the kit's extra DRC rules were not run (over an hour on this die,
 and a release of this size leaves them out as well); the metal density rules
 were not run, since the block carries no metal fill; IR drop was judged with
@@ -86,7 +86,7 @@ no reset by design.
 |---|---|
 | `make ci` | the test command: model checks, the sign-off command's bench, coverage and mutant checks, synthesis, floorplan, placement, equivalence, early sign-off and the floorplan check; ends with `N passed, N failed` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when the content of its inputs changes |
-| `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make equivalence` | proves the placed netlist equal to the RTL |
 | `make final`, `make eco` | clock tree, routing, GDS and views; the 140 MHz ECO rounds |
 | `make signoff` | the sign-off command on both revisions and the project's own scripts (clock report, scan shift, idle power, ECO budget) |
 | `make early` | early sign-off on the placed design |
