@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_rd clk_cfg}]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# test controls are constants in each mode: 0 in func, 1 in shift
+# test controls held at 0 in func and at 1 in shift
 set_case_analysis $test_value [get_ports scan_mode]
 # scan_en opens every clock gate and selects the scan inputs when 1
 set_case_analysis $test_value [get_ports scan_en]
@@ -51,8 +51,8 @@ set_input_delay {*}$cfg -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$cfg -max [expr {$test_share * $clk_cfg_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg -min 0.0 [get_ports {scan_out[8]}]
 
-# The chains do not shift in func, where scan_en holds every scan flip-flop on its functional input,
-# so the scan ports carry no transfer there and get a bound of one period in place of a budget.
+# The chains do not shift in func, where scan_en holds every scan flip-flop on its functional
+# input. The scan ports carry no transfer there and get a bound of one period instead of a budget.
 if {!$test_value} {
     # bound on the inputs of chains 0 to 7
     set_max_delay $clk_rd_period -from $rd_chains
@@ -70,13 +70,13 @@ set_input_delay {*}$rd -min 0.0 [get_ports {scan_mode scan_en}]
 
 # resets
 # Both resets are asserted asynchronously and released through synchronizers. The input delay of 0
-# only names each reset's domain, and the bound keeps an assertion within one cycle of that domain.
+# only names the domain of each reset, and the bound keeps an assertion within one of its cycles.
 set_input_delay {*}$rd 0.0 [get_ports rst_rd_n]
 set_input_delay {*}$cfg 0.0 [get_ports rst_cfg_n]
 set_max_delay $clk_rd_period -from [get_ports rst_rd_n]
 # no hold requirement on an asynchronous assertion
 set_false_path -hold -from [get_ports rst_rd_n]
-# bound on rst_cfg_n as on rst_rd_n, in its own clk_cfg domain
+# bound on rst_cfg_n as on rst_rd_n, in the clk_cfg domain
 set_max_delay $clk_cfg_period -from [get_ports rst_cfg_n]
 # no hold requirement on an asynchronous assertion
 set_false_path -hold -from [get_ports rst_cfg_n]
