@@ -287,8 +287,10 @@ eco-budget: $(ECO_DIR)/final/og2deq.gds
 	python3 scripts/eco_budget.py --base $(FINAL_DIR)/og2deq.def --eco $(ECO_DIR)/final/og2deq.def --list $(OWN_DIR)/eco_touched.txt
 
 # the sign-off command and the project's own sign-off scripts, both revisions;
-# SIGNOFF_FLAGS may add --record or --release
+# SIGNOFF_FLAGS may add --record or --release, and ECO_SIGNOFF_FLAGS differ for
+# the 140 MHz revision
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff: $(FINAL_GDS)
 	@status=0; \
@@ -305,7 +307,7 @@ eco-signoff: $(ECO_DIR)/final/og2deq.gds
 	@status=0; \
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
 	$(MAKE) --no-print-directory eco-budget || status=1; \
-	signoff run signoff/og2deq_eco140.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/og2deq_eco140 > $(BUILD)/signoff_eco140.log 2>&1 || status=1; \
+	signoff run signoff/og2deq_eco140.toml $(ECO_SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/og2deq_eco140 > $(BUILD)/signoff_eco140.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_eco140.log; \
 	$(MAKE) --no-print-directory clock-report-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
