@@ -411,6 +411,400 @@ bypassed so that the reset ports act directly, and the SRAM enables are held
 low. Chains 0 to 7 hold the ``clk_rd`` flip-flops and chain 8 the ``clk_cfg``
 ones.
 
+Floorplan
+---------
+
+The block is a rectangle of 2,507.52 by 1,799.28 um. Its twelve SRAMs stand
+in two columns of six rows, with their pin edges facing three east-west
+channels, one for each lane. Samples enter on the west edge, pass through the
+intake and the equalizer in the west region, go from lane to lane northward
+from channel 1 to channel 3, and leave as decisions on the east edge. The
+figures read from the layout are those of the layout built in run r05 and
+signed off in run r08.
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesized netlist at 53% utilization, counting
+standard cells and SRAMs, with a width of 1.4 times its height. The height is
+rounded to whole rows of 3.78 um and the width to whole sites of 0.48 um. A
+margin of 10 um, rounded up to whole sites and rows, keeps the pin shapes and
+their first wires clear of the rows. With the netlist of the frozen RTL
+(69,409 cells, run r08):
+
+::
+
+   cells + SRAMs  1,184,818 + 12 x 702.83 x 136.97  = 2,340,018 um2
+   core target    2,340,018 / 0.53                  = 4,415,128 um2
+   core height    sqrt(4,415,128 / 1.4) = 1,775.86  -> 470 rows    = 1,776.60 um
+   core width     1.4 x 1,776.60 = 2,487.24         -> 5,182 sites = 2,487.36 um
+   margin         10 um -> 21 sites = 10.08 um west and east
+                         -> 3 rows = 11.34 um south and north
+   die width      2,487.36 + 2 x 10.08 = 2,507.52 um
+   die height     1,776.60 + 2 x 11.34 = 1,799.28 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r08)
+     - Value
+     - Target
+   * - core
+     - 2,487.36 x 1,776.60 um (4,419,044 um2), 1.400 : 1
+     - 1.4 : 1
+   * - utilization at the floorplan
+     - 52.95%
+     - 53%
+   * - die
+     - 2,507.52 x 1,799.28 um (4,511,731 um2), 1.394 : 1
+     - 4,500,000 to 4,525,000 um2, frozen at the RTL freeze
+   * - utilization after routing, SRAMs included
+     - 60.2% (1,503,107 um2 of standard cells)
+     -
+
+SRAM columns
+~~~~~~~~~~~~
+
+The SRAM macro is 702.83 um wide and 136.97 um high. All of its 372 signal
+pins lie on one long edge (south when unrotated), on Metal2, and Metal1 to
+Metal4 are blocked over the whole macro. Its supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) are north-south Metal4 stripes across the
+macro. The macros are placed unrotated, so that each blocked strip runs
+east-west along Metal5, the only signal layer that can cross it, and so that
+the pin edge faces a channel. Odd rows are mirrored (MX), with their pins to
+the north, and even rows are unrotated (R0), with their pins to the south.
+Each pair of rows therefore faces one channel, rows 1 and 6 are flush with the
+south and north core edges, and rows 2 and 3, and 4 and 5, stand back to back.
+The rows of cells are cut 5 um around every macro, and a placement blockage
+10 um deep runs along each pin edge to keep the pin escapes free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Lower edge
+     - Orientation
+     - West column (x = 366.24 um)
+     - East column (x = 1,464.48 um)
+     - Faces
+   * - 1
+     - 11.34 um
+     - MX
+     - window buffer, lane 1
+     - forward-metric store b, lane 1
+     - channel 1
+   * - 2
+     - 466.57 um
+     - R0
+     - forward-metric store a, lane 1
+     - soft-symbol store 1
+     - channel 1
+   * - 3
+     - 603.54 um
+     - MX
+     - window buffer, lane 2
+     - forward-metric store b, lane 2
+     - channel 2
+   * - 4
+     - 1,058.77 um
+     - R0
+     - forward-metric store a, lane 2
+     - soft-symbol store 2
+     - channel 2
+   * - 5
+     - 1,195.74 um
+     - MX
+     - window buffer, lane 3
+     - forward-metric store b, lane 3
+     - channel 3
+   * - 6
+     - 1,650.97 um
+     - R0
+     - forward-metric store a, lane 3
+     - output reorder buffer
+     - channel 3
+
+Channels, spine and regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core width that the columns leave, 2,487.36 - 2 x 702.83 = 1,081.70 um, is
+shared between the west region, the spine and the east region in the
+proportion 270 : 300 : 250 of their nominal widths, and each edge is rounded
+to whole sites. The height that the rows leave is shared equally between the
+channels, (1,776.60 - 6 x 136.97) / 3 = 318.26 um. A channel spans both
+columns and the spine between two facing rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (run r08)
+     - Extent
+     - Size
+   * - west region
+     - x = 10.08 to 366.24 um
+     - 356.16 um wide
+   * - spine
+     - x = 1,069.07 to 1,464.48 um
+     - 395.41 um wide
+   * - east region
+     - x = 2,167.31 to 2,497.44 um
+     - 330.13 um wide
+   * - channel 1
+     - y = 148.31 to 466.57 um
+     - 318.26 um high
+   * - channel 2
+     - y = 740.51 to 1,058.77 um
+     - 318.26 um high
+   * - channel 3
+     - y = 1,332.71 to 1,650.97 um
+     - 318.26 um high
+
+The data flows from west to east and from south to north. The intake and the
+equalizer sit in the west region beside the sample pins and write lane 1's
+window buffer at the west end of channel 1. Each lane works in its own channel
+among four SRAMs: its window buffer and forward-metric store a on the west
+column, and its forward-metric store b and the soft-symbol store that it
+writes on the east column. A lane's output to the next lane's window buffer,
+and the next lane's reads of its soft-symbol store, cross to the next channel
+through the spine or on Metal5 over the rows. Lane 3 writes the output reorder
+buffer at the east end of channel 3, and the output unit drives the decision
+pins on the east edge at the latitude of channel 3. The register port is
+planned at the south end of the west region, beside its pins.
+
+The floorplan and placement steps fix only the SRAMs, their keep-outs and the
+port registers. The registers that take the sample pins or drive the decision
+pins are kept in regions 40 um deep along their pins, reaching 20 um beyond
+the end pins, and timing-driven global placement places every other cell. The
+table gives where each unit's registers ended. Cells named after their unit,
+nearly all of them registers, make up 59% of the cell area, and the other
+cells carry no hierarchy in their names. The spine counts here only beside the
+rows, outside the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned place
+     - Register area by place (run r08)
+   * - intake
+     - west region
+     - west region 97%
+   * - front equalizer
+     - west region
+     - west region 89%, channel 1 10%
+   * - register port
+     - west region, south end
+     - west region 61% over its whole height, channel 1 and spine 37%
+   * - lane 1
+     - channel 1
+     - channel 1 69%, east region 17%, spine 11%
+   * - lane 2
+     - channel 2
+     - channel 2 52%, channel 3 20%, spine 14%, channel 1 12%
+   * - lane 3
+     - channel 3
+     - east region 48%, channel 3 39%, channel 2 8%, spine 5%
+   * - soft-symbol stores 1 and 2
+     - beside their SRAMs
+     - channels 1 and 2, 98% each
+   * - output
+     - east region, latitude of channel 3
+     - channel 3 87%, east region 13%
+
+The placement follows the plan, except that about half of lane 3 (chiefly its
+canceller taps and LIFO) and lane 1's forward unit went to the east region,
+a fifth of lane 2 went to channel 3, and the register port spread over the
+west region and the south end of the spine. The east region, planned for the
+output unit alone, thus takes the overflow of lanes 1 and 3.
+
+Cell density
+~~~~~~~~~~~~
+
+Each channel may reach a cell density of 60% after the scan swap, the clock
+tree and repair. The floorplan starts at 53% utilization, and global placement
+spreads the cells at a target density of 55%. Density is the area of the
+standard cells inside a region (each cell's outline clipped to the region,
+fillers and decaps excluded) over the area of the rows inside it, after the
+cuts round the SRAMs and less the pin-edge blockages. The placement step
+reports this measure and the floorplan check in CI holds the placed channels to
+60%. The figures after the clock tree and after routing were measured on those
+steps' DEF files with a short script that applies the same measure and gives
+the placement report's figures exactly on the placed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (run r08)
+     - Row area
+     - Placed
+     - Clock tree
+     - Routed
+     - Allowed
+   * - west region
+     - 628,103 um2
+     - 42.0%
+     - 43.5%
+     - 43.6%
+     -
+   * - east region
+     - 581,953 um2
+     - 41.6%
+     - 42.6%
+     - 42.6%
+     -
+   * - channel 1
+     - 544,890 um2
+     - 47.5%
+     - 49.1%
+     - 49.2%
+     - 60%
+   * - channel 2
+     - 544,888 um2
+     - 49.4%
+     - 51.2%
+     - 51.3%
+     - 60%
+   * - channel 3
+     - 544,890 um2
+     - 49.7%
+     - 51.7%
+     - 51.7%
+     - 60%
+   * - spine beside the rows
+     - 316,368 um2
+     - 46.8%
+     - 47.8%
+     - 47.9%
+     -
+   * - whole core
+     - 3,161,093 um2
+     - 45.9%
+     - 47.5%
+     - 47.6%
+     -
+
+The standard-cell area grows from 1,184,818 um2 in the synthesized netlist to
+1,381,992 um2 after the scan swap, 1,452,384 um2 after placement and repair,
+1,500,658 um2 after the clock tree and its hold repair, and 1,503,107 um2
+after routing, 27% in all. The fullest channel stays 8.3 points under the
+density allowed.
+
+Pins
+~~~~
+
+Pins are shapes of 0.2 by 0.72 um on the die edge, on Metal3 on the west and
+east edges and on Metal2 on the south edge. The side pitch is eight Metal3
+tracks and the south pitch five Metal2 tracks, which leaves free tracks
+between neighbors for their escapes. ``clk_rd`` is at the core's mid-height
+(y = 899.64 um) with the samples just south of it. The decisions are centred
+on channel 3 (y = 1,491.84 um), beside the reorder buffer and the output unit.
+The register port is centred under the west region and the test pins under
+the spine (x = 1,266.78 um). The north edge has no pins. Buses run from bit 0
+unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pitch
+     - Span (run r08)
+     - Order, from the south or west end
+   * - samples, ``clk_rd``, ``rst_rd_n``
+     - west
+     - Metal3
+     - 3.36 um
+     - y = 859.32 to 903.00 um
+     - ``smp_data`` from bit 7, ``smp_beam`` from bit 2, ``smp_valid``,
+       ``clk_rd``, ``rst_rd_n``
+   * - decisions
+     - east
+     - Metal3
+     - 3.36 um
+     - y = 1,475.04 to 1,508.64 um
+     - ``dec_valid``, ``dec_beam``, ``dec_bit``, ``dec_llr``
+   * - register port, ``clk_cfg``, ``rst_cfg_n``
+     - south
+     - Metal2
+     - 2.40 um
+     - x = 92.16 to 284.16 um
+     - ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
+       ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+   * - test
+     - south
+     - Metal2
+     - 2.40 um
+     - x = 1,244.16 to 1,289.76 um
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of one net
+     - First strap
+     - Extent (run r08)
+   * - Metal1 rails
+     - east-west
+     - 0.44 um
+     - 7.56 um, on the row edges, VDD and VSS alternating
+     - core's south edge (VSS)
+     - every row
+   * - Metal5 straps
+     - east-west
+     - 1.6 um
+     - 30 um, VDD 15 um north of VSS
+     - VSS, 4 um above the macro's lower edge
+     - over each SRAM only, 5 VSS and 4 VDD
+   * - TopMetal1 straps
+     - north-south
+     - 4.0 um
+     - 75.6 um, VDD 37.8 um east of VSS
+     - VSS, 20 um east of the core's west edge
+     - full core height, 33 of each net
+
+The TopMetal1 straps are the block's supply pins, and via stacks join every
+rail to every TopMetal1 strap that crosses it. Over an SRAM the Metal5 straps
+cross all of the macro's Metal4 supply stripes (``VDDARRAY!`` is tied to VDD)
+and the TopMetal1 straps above it, and are joined to both. Metal5 straps stop
+at the SRAMs because Metal5 runs east-west like the rails, so straps on it
+over the standard cells would carry no rail current. They would only take the
+Metal5 tracks that the channel buses and the routes over the SRAM rows need,
+and block the rail via stacks. Signals are routed on Metal2 to Metal5, over
+the cells' Metal1 pins. The block has no shape on TopMetal2, which is left to
+the SoC's grid, joining the TopMetal1 straps from above.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The sign-off command's ir check computes the static drop of each rail at the
+workload's power, 176.1 mW at the typical corner (1.20 V), with ideal supplies
+over the 33 VDD and 33 VSS TopMetal1 pin shapes. It therefore assumes that the
+SoC holds every strap at its supply along its whole length. The drop in the
+SoC's grid up to these pins is not included and adds to the block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail (run r08)
+     - Worst drop
+     - Worst point
+     - Limit
+   * - VDD
+     - 0.877 mV (0.073%)
+     - equalizer coefficient register, west region (352.4, 620.4 um)
+     - 3%
+   * - VSS
+     - 1.081 mV (0.090%)
+     - ``clk_rd`` leaf buffer, spine beside row 4 (1,453.2, 1,137.4 um)
+     - 3%
+
 Timing budgets
 --------------
 
@@ -436,8 +830,9 @@ taken directly by registers beside the pins. The register port has 20 - 9 - 0.5
 Sizes
 -----
 
-The plan's unit estimates added to about 33,000 cells at ``LANES`` = 3 and
-41,700 at 4. The first synthesis of the full RTL gave these counts:
+The block's requirements estimate about 32,000 cells, and the plan's unit
+estimates added to about 33,000 cells at ``LANES`` = 3 and 41,700 at 4. The
+first synthesis of the full RTL (run r01) gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -461,18 +856,15 @@ The plan's unit estimates added to about 33,000 cells at ``LANES`` = 3 and
      - 1.577 mm2
      - 1.540 mm2 (16)
 
-3 is nearer 32,000 and is kept. The planned size is therefore about 65,000
-logic cells. Both counts are about twice the estimates, because the storage
-that the plan gives each unit is mostly flip-flops: a middle lane holds about
-4,200 (LIFO, end-state file, 48 taps of 12 bits, metric registers and
-pipelines) and the equalizer 2,350, of which its 16-bit coefficient ring takes
-1,408. Every IHP flip-flop has a reset and takes about 50 um2 before the scan
-swap and 64 um2 after it.
-
-At 53% utilization and 1.4:1 the standard cells and SRAMs give a core of
-2,487 by 1,777 um, larger than the plan's 2,230 by 1,590 um. The SRAM columns
-(703 um each) leave 356 um west of them, a spine of 395 um and 330 um east,
-and the three channels between the rows are 318 um high.
+3 is nearer 32,000 and is kept. Both counts are about twice the estimates,
+because the storage that the plan gives each unit is mostly flip-flops: a
+middle lane holds about 4,200 (LIFO, end-state file, 48 taps of 12 bits,
+metric registers and pipelines) and the equalizer 2,350, of which its 16-bit
+coefficient ring takes 1,408. Every IHP flip-flop has a reset and takes about
+50 um2 before the scan swap and 64 um2 after it. The planned size was
+therefore corrected at that synthesis from the estimate to about 65,000 logic
+cells, the count without buffers and ties, and the sign-off limits hold that
+figure. The outline that these areas give is derived in Floorplan.
 
 RTL freeze
 ----------
