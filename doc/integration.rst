@@ -1,0 +1,469 @@
+Integration notes
+=================
+
+``og2deq`` is a flat hard block on IHP SG13G2 with twelve two-port 256 x 32
+SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). The read-channel SoC has one
+instance of it, between timing recovery on its west edge and the RLL and ECC
+decoder to the east. It is delivered in two revisions of one layout: the base
+revision ``og2deq`` with ``clk_rd`` at 135 MHz (7.407 ns), which ships first,
+and the ECO revision ``og2deq_eco140`` with ``clk_rd`` at 140 MHz (7.142 ns).
+Ports, registers, the drain and the resets as seen from outside are given in
+the interface document (Interface), and the arithmetic, clocking and budgets
+in the specification (Ogbomosho-2DEQ specification).
+
+Every figure below names the run that made it. The current layout was built
+in run r05 and signed off in run r08, and figures of that layout are given as
+run r08.
+
+Views
+-----
+
+``make final`` writes the views of the base revision to ``build/final/`` and
+``make eco`` those of the ECO revision to ``build/eco140/final/``.
+``make views`` copies both sets into ``build/views/og2deq/`` and
+``build/views/og2deq_eco140/``, each with a ``SHA256SUMS`` file, and fails
+if a set's ``og2deq_func.sdc`` does not give its revision's ``clk_rd``
+period. Every file has the same name in both folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - File
+     - Content and use
+     - Caveats
+   * - ``og2deq.gds``
+     - the layout with the kit's standard cells and SRAM merged in, for the
+       SoC's stream-out, DRC and LVS
+     - No metal fill. The kit's extra DRC rules and the density rules were not
+       run, and DRC and LVS took the SRAMs as black boxes (see Fill and
+       density).
+   * - ``og2deq.lef``
+     - abstract for the SoC's floorplan and router: size, pins and
+       obstructions
+     - The obstructions are drawn shape by shape on Metal1 to Metal5, with
+       gaps between them, and on TopMetal1 only the strap ends are obstructed.
+       The SoC must keep its own signals off Metal1 to TopMetal1 over the
+       block (see Placement and power).
+   * - ``og2deq_slow.lib``, ``og2deq_typical.lib``, ``og2deq_fast.lib``
+     - timing models of the block for the SoC's timer, one a corner
+       (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C)
+     - Each is written in a session of its own from the ``func`` constraints,
+       so they hold no ``shift`` timing, and ``scan_mode`` and ``scan_en``
+       have no arcs. The boundary driving cells are left out, so the SoC's
+       own drivers set the input slews. The model leaves out path exceptions
+       given with ``-through`` or ``-to`` and can be tighter than the block.
+       SRAM timing inside comes from the kit's own Liberty of the macro, whose
+       fast corner is at -55 C against -40 C for the standard cells.
+       ``area`` is the sum of the placed instances, fill cells included
+       (4,302,864 um2 in run r08), not the outline. The models of the two revisions are
+       the same, because the layout is the same.
+   * - ``og2deq.v``
+     - netlist of the routed layout without fill cells, with the scan chains
+       stitched, for the SoC's gate simulation, LVS and timing
+     - The SRAMs are instances of the kit's macro and need its Verilog model.
+       The netlist has no supply ports. The RTL drives ``scan_out`` low, and
+       only this netlist carries the chains.
+   * - ``og2deq_slow.spef``, ``og2deq_typical.spef``, ``og2deq_fast.spef``
+     - parasitics of the block's nets, for flat timing of the SoC with this
+       netlist
+     - One nominal extraction with the kit's rules, which hold no corners.
+       The slow and fast files differ from the typical one only in
+       ``*C_UNIT``, which scales every capacitance by 1.12 and 0.88.
+       Resistance is not scaled.
+   * - ``og2deq_func.sdc``, ``og2deq_shift.sdc``
+     - the block's constraints by mode as the timer reads them after the
+       clock tree, for flat timing with the netlist and SPEF
+     - Clocks are propagated, and every port budget refers to the clock pin
+       of one register at the mean clock arrival (``-reference_pin``), which
+       only the block's own netlist resolves. The driving cell names the slow
+       library ``sg13g2_stdcell_slow_1p08V_125C`` at every corner. The ECO
+       revision's ``og2deq_func.sdc`` has ``clk_rd`` at 7.142 ns and the
+       bounds that follow from it. ``og2deq_shift.sdc`` is the same in both.
+   * - ``og2deq.def``
+     - the routed layout with fill cells and the supply nets, for the SoC's
+       floorplan and extraction where a DEF is preferred to the LEF
+     - The same for both revisions.
+
+The ECO round changed no instance, so the DEF, netlist, LEF and SPEF of the
+two revisions are byte for byte the same. The ECO revision differs only in its
+``func`` constraints.
+
+Placement and power
+-------------------
+
+The block is a rectangle with no north pins. Its floorplan, pin order and
+power grid are given in the specification (Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r08)
+     - Value
+   * - die (LEF ``SIZE``)
+     - 2,507.52 x 1,799.28 um (4,511,731 um2)
+   * - core
+     - 2,487.36 x 1,776.60 um, 10.08 um in from the west and east edges
+       and 11.34 um from the south and north
+   * - signal layers used
+     - Metal2 to Metal5
+   * - supply layers used
+     - Metal1 rails, Metal5 over the SRAMs only, TopMetal1
+   * - TopMetal2
+     - no shape, left to the SoC
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (run r08)
+   * - ``smp_*``, ``clk_rd``, ``rst_rd_n``
+     - west
+     - Metal3
+     - y = 859.32 to 903.00 um
+   * - ``dec_*``
+     - east
+     - Metal3
+     - y = 1,475.04 to 1,508.64 um
+   * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``
+     - south
+     - Metal2
+     - x = 92.16 to 284.16 um
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - x = 1,244.16 to 1,289.76 um
+
+Each signal pin is a shape of 0.2 x 0.72 um on the die edge. Each of the 50
+inputs that the logic reads has an antenna diode at its pin, and each of the
+53 outputs is driven by a buffer beside its pin. The 23 register-port inputs
+that the interface document declares ignored (``cfg_addr[1:0]`` and
+``cfg_wdata[31:11]``) are not connected inside.
+
+The supply pins are the block's 33 ``VDD`` and 33 ``VSS`` straps on
+TopMetal1, each 4.0 um wide and running north-south over the full core height (y = 11.12 to 1,788.16 um). Straps of one net are 75.6 um apart,
+and each ``VDD`` strap lies 37.8 um east of a ``VSS`` strap. The first
+``VSS`` strap is centred at x = 30.08 um and the first ``VDD`` strap at
+x = 67.88 um. ``VDDARRAY!`` of the SRAMs is tied to ``VDD`` inside.
+
+The SoC's grid must join every one of the 66 straps from TopMetal2, with
+east-west straps that cross them along their length. The sign-off ir check
+placed ideal supplies over the whole of each TopMetal1 pin shape, so its
+figure holds only where the SoC keeps every strap at its supply along its
+whole length. The drop in the SoC's grid, and along the TopMetal1 straps
+between the SoC's crossings, is not in the block's figure and adds to it
+within the specification's 3% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply figure
+     - Value
+     - Run
+   * - static IR drop, ``VDD``
+     - 0.877 mV (0.073%), estimate
+     - r08
+   * - static IR drop, ``VSS``
+     - 1.081 mV (0.090%), estimate
+     - r08
+   * - power at the workload, base revision, typical corner
+     - 176.1 mW, estimate
+     - r08
+   * - power at the workload, ECO revision, typical corner
+     - 182.5 mW, estimate
+     - r08
+   * - standard-cell power, idle against workload, typical corner
+     - 6.56 of 148.8 mW (4.4%), estimate
+     - r07
+
+The power and IR figures are estimates. They come from a workload simulation
+without cell delays (so glitch power is left out), at the typical corner
+only, with the SRAMs' power taken from the kit's Liberty of the macro.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The block carries standard-cell fill cells but no metal fill on any layer.
+Its DRC ran the kit's deck without the density rules and without the kit's
+extra rules, and took the SRAMs as black boxes. The SoC must add metal fill
+over the block and run the density rules and the extra rules on the chip,
+with the SRAMs' own layout included.
+
+Clocks
+------
+
+Both clocks enter the block at one pin each and are balanced inside. The
+insertion delay below is the latest arrival at a sink with the 5% late
+derate. The ``clk_rd`` sinks are 13,168 flip-flops and the 24 SRAM clock pins,
+and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
+``func`` and ``shift``.
+
+.. list-table:: Clock arrival at the sinks (``make clock-report``, run r08)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_rd`` earliest
+     - ``clk_rd`` latest
+     - ``clk_rd`` skew
+     - ``clk_cfg`` earliest
+     - ``clk_cfg`` latest
+     - ``clk_cfg`` skew
+   * - slow
+     - 1.780 ns
+     - 2.209 ns
+     - 0.429 ns
+     - 1.064 ns
+     - 1.107 ns
+     - 0.043 ns
+   * - typical
+     - 1.119 ns
+     - 1.372 ns
+     - 0.253 ns
+     - 0.671 ns
+     - 0.698 ns
+     - 0.027 ns
+   * - fast
+     - 0.738 ns
+     - 0.901 ns
+     - 0.164 ns
+     - 0.454 ns
+     - 0.475 ns
+     - 0.021 ns
+
+The specification's limits for ``clk_rd`` at the slow corner are 3.0 ns of
+insertion delay and 0.6 ns of skew. The Liberty views also carry the
+insertion delay as clock-tree path arcs on ``clk_rd`` and ``clk_cfg`` for the
+SoC's clock tree.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. Timing recovery's registers that launch the samples
+must therefore get ``clk_rd`` at about the block's insertion delay, and so
+must the decoder's registers that take the decisions. Any difference between
+the two trees comes out of the budgets below.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``smp_*``
+     - ``clk_rd``
+     - 2.9 ns
+     -
+   * - ``dec_*``
+     - ``clk_rd``
+     -
+     - 3.6 ns
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 9.0 ns
+     - 9.0 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_mode``, ``scan_en``
+     - ``clk_rd``
+     - 0.25 ``clk_rd`` periods
+     - 0.25 ``clk_rd`` periods
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_cfg``
+     - 5.0 ns
+     - 5.0 ns
+
+The budgets stay in ns in the ECO revision. The minimum input and output
+delays are 0 ns. Every input is assumed to be driven by ``sg13g2_buf_4`` and
+every output to drive 20 fF, in every mode. How much each budget leaves
+inside the block is derived in the specification (Timing budgets). The clock
+uncertainties are 0.2 ns on ``clk_rd`` and 0.5 ns on ``clk_cfg`` for setup,
+and 0.05 ns on both for hold. In ``shift`` both clocks run at 40 ns and every
+port has 10 ns each way for the tester.
+
+The two clocks are asynchronous. Every path between them is bounded to one
+``clk_rd`` period without clock latency and has no hold check.
+
+Resets
+------
+
+``rst_rd_n`` and ``rst_cfg_n`` are asynchronous, active low, and released
+inside through two-stage synchronizers, so the SoC needs no synchronizer of
+its own. What each reset clears and keeps alone is given in the interface
+document (Interface, Resets). In short, ``rst_rd_n`` alone clears the
+datapath and its status and leaves the register port and the settings, and
+``rst_cfg_n`` alone returns the settings to their defaults and leaves the
+datapath running on its copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_rd_n``
+     - 8 ``clk_rd`` cycles and 3 ``clk_cfg`` cycles, whichever is longer
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles and 3 ``clk_rd`` cycles, whichever is longer
+
+Both clocks must run during either reset, because the datapath reloads its
+settings from the register port when ``rst_rd_n`` is released. The
+constraints bound each reset from its pin to one period of its own clock and
+set no hold requirement on it. In ``shift`` the synchronizers are bypassed
+and the reset pins act directly on the flip-flops, so both resets must be
+held high while the chains shift.
+
+Test
+----
+
+The block has full scan. Every flip-flop is a scan flip-flop in one of nine
+chains, and every clock gate, root or inferred, takes ``scan_en`` as its test
+enable. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Scan chains (run r08)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Inverted
+   * - 0 to 7
+     - ``clk_rd``
+     - 1,646 each
+     - no
+   * - 8
+     - ``clk_cfg``
+     - 416
+     - no
+
+The 13,584 flip-flops in the chains are every scan flip-flop of the netlist.
+``make scan-shift`` shifts a pattern through every chain of the final
+netlist and checks it at ``scan_out``. Its run on this layout passed with no
+mismatch.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_rd`` 7.407 ns (7.142 ns in the ECO revision), ``clk_cfg`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns
+
+In ``shift`` the clock gates are open, the reset synchronizers are bypassed
+and the SRAM enables are held low. No capture mode (``scan_mode`` 1 with
+``scan_en`` 0) is constrained or timed, no ATPG was run and there is no
+fault coverage figure. The equivalence proofs compare the netlist with
+``scan_en`` and ``scan_mode`` at 0 and leave ``scan_out`` out.
+
+Each SRAM wrapper ties every BIST input of its macro (``A_BIST_*`` and
+``B_BIST_*``, clock, enables, address, data and bit mask) to 0 and
+``A_DLY`` and ``B_DLY`` to 1, and forces the macro enables low while
+``scan_mode`` is 1. The block has no BIST controller and no memory test port,
+and scan neither writes nor reads the arrays. The only access to the twelve
+SRAMs is the function itself, through the sample and decision ports. Memory
+test of these SRAMs is therefore left to the SoC, which has no direct path to
+them in this revision of the block.
+
+Revisions
+---------
+
+The ECO revision was made by timing ECO rounds on the routed database of the
+base revision (``flow/eco.tcl``), with the RTL, floorplan, macros, power grid,
+clock gates and clock tree frozen. Round 1 repairs only where setup slack at
+7.142 ns is below 0.1 ns, and on this layout there was none. The rounds are
+logged in ``runs/eco140_rounds.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``og2deq``
+     - ``og2deq_eco140``
+     - Run
+   * - ``clk_rd`` period
+     - 7.407 ns
+     - 7.142 ns
+     -
+   * - sign-off result
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF OPEN, 29 checks passed, frozen check open
+     - r08
+   * - setup slack, slow corner, ``func``
+     - +1.383 ns
+     - +1.118 ns
+     - r08
+   * - hold slack, fast corner, ``func``
+     - +0.042 ns
+     - +0.042 ns
+     - r08
+   * - instances added, resized or moved by the ECO
+     -
+     - 0 of 83,369 (limit 4%)
+     - r05 (round 1), r08 (``make eco-budget``)
+   * - database
+     - ``build/final/``
+     - ``build/eco140/final/``
+     -
+
+The 135 MHz revision ships first. The 140 MHz revision is held for the faster
+media generation, which awaits the drive customer's qualification. It is not
+signed off by the sign-off command, because its frozen check cannot run on a
+layout that is byte for byte its start and is listed as a fault of the
+command. The ECO budget counter stands in for that check. The first ECO
+round's netlist was proved equal to the unchanged RTL (run r04), and the
+sign-off command's equivalence check passed on the ECO revision (run r08).
+
+.. list-table:: Rebuilding
+   :header-rows: 1
+
+   * - Command
+     - Builds
+   * - ``make final``
+     - the base revision from the RTL, through synthesis, floorplan,
+       placement, clock tree and routing, with its views in ``build/final/``
+   * - ``make eco``
+     - the ECO rounds on that database and the ECO revision's views in
+       ``build/eco140/final/``
+   * - ``make signoff``
+     - the sign-off command on both revisions and the project's own scripts
+       (clock report, scan shift, idle power, ECO budget and the ECO
+       revision's equivalence proof)
+   * - ``make views``
+     - both sets of views in ``build/views/``
+
+Known weaknesses and unchecked items
+------------------------------------
+
+* The ECO revision's frozen check cannot run and is listed as a fault of the
+  sign-off command, with the ECO budget counter in its place (see Revisions).
+* Metal fill, the density rules and the kit's extra DRC rules are left to the
+  SoC (see Fill and density).
+* The IR figure assumes ideal supplies over the TopMetal1 pins. The drop up
+  to those pins belongs to the SoC's grid, and its share of the 3% is the
+  SoC's to set.
+* The Metal5 straps run only over the SRAMs. The standard cells are fed from
+  the Metal1 rails through via stacks to TopMetal1.
+* The SRAM wrappers' read registers and the register port's holding registers
+  have no reset by design. They hold unknown values in a four-state
+  simulation until first loaded, and no port shows them while unloaded.
+* The SRAM arrays have no test in the block (see Test).
+* Four mutants of the RTL survive the testbench and cannot be seen at any
+  port. Two hold a root clock gate open, which changes only clock power, and
+  two lose the reset of a flip-flop whose source the reset clears. This rests
+  on reading the RTL, and no proof was run.
+* The sign-off command's rtl check proves all but 103 of 44,499 compare
+  points and covers those by random simulation. ``make equivalence`` proves
+  the placed netlist equal to the RTL in full.
+* The release of ``rst_rd_n`` into its domain is listed with a reason in the
+  crossing check and not verified by it. That check judges the structure of
+  the crossings only, and it did not search the ``shift`` mode.
+* The testbench does not run the ``shift`` mode or the scan ports, and it runs
+  the 7.142 ns period only for the ECO revision's power workload.
+* Capture timing, ATPG and fault coverage were not run (see Test).
+* The power, idle power and IR figures are estimates from the typical corner,
+  without glitch power.
