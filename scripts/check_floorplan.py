@@ -201,10 +201,10 @@ def read_def(path):
 def core_box(design):
     if not design["rows"]:
         raise RuntimeError(f"{design['path']} has no rows")
-    lx = min(r[0] for r in design["rows"])
-    ly = min(r[1] for r in design["rows"])
-    ux = max(r[0] + r[2] * r[4] for r in design["rows"])
-    uy = max(r[1] + row_height(design) for r in design["rows"])
+    lx = min(row[0] for row in design["rows"])
+    ly = min(row[1] for row in design["rows"])
+    ux = max(row[0] + row[2] * row[4] for row in design["rows"])
+    uy = max(row[1] + row_height(design) for row in design["rows"])
     return lx, ly, ux, uy
 
 
@@ -275,8 +275,8 @@ def check_settings(settings, report):
     report.measure("settings signal layers", settings.get("signal_layers", "none"), top == MAX_SIGNAL_LAYER,
                    f"up to {MAX_SIGNAL_LAYER}")
     clocks = tcl_list(settings.get("scan_chain_clocks", ""))
-    report.measure("settings scan chain clocks", " ".join(f"{c}x{clocks.count(c)}" for c in sorted(set(clocks))),
-                   clocks == SCAN_CLOCKS, "8 on clk_rd then 1 on clk_cfg")
+    chain_counts = " ".join(f"{clock}x{clocks.count(clock)}" for clock in sorted(set(clocks)))
+    report.measure("settings scan chain clocks", chain_counts, clocks == SCAN_CLOCKS, "8 on clk_rd then 1 on clk_cfg")
     for name in ("halo_pin_edge", "halo_side"):
         value = float(settings.get(name, 0))
         report.measure(f"settings {name}", f"{value:g} um", value > 0, "present")
@@ -352,7 +352,7 @@ def check_macros(design, lef, settings, report):
     width = lef[SRAM_MASTER]["size"][0]
     channels = [boxes[2][1] - boxes[1][3], boxes[4][1] - boxes[3][3], boxes[6][1] - boxes[5][3]]
     print(f"      west {west[0] - core[0]:.2f}, spine {east[0] - west[0] - width:.2f}, "
-          f"east {core[2] - east[0] - width:.2f}, channels {', '.join(f'{c:.2f}' for c in channels)} um")
+          f"east {core[2] - east[0] - width:.2f}, channels {', '.join(f'{channel:.2f}' for channel in channels)} um")
 
     side = float(settings.get("halo_side", 0))
     pin_edge = float(settings.get("halo_pin_edge", 0))
@@ -361,27 +361,27 @@ def check_macros(design, lef, settings, report):
     crowded = []
     for name, (row, column, box) in sorted(layout.items()):
         keep_out = (box[0] - side, box[1] - side, box[2] + side, box[3] + side)
-        if any(overlap(keep_out, r) > 0 for r in rows):
+        if any(overlap(keep_out, row_box) > 0 for row_box in rows):
             crowded.append(name)
         if design["components"][name]["orient"] == "FS":
             strip = (box[0] - side, box[3], box[2] + side, box[3] + pin_edge)
         else:
             strip = (box[0] - side, box[1] - pin_edge, box[2] + side, box[1])
-        covered = sum(overlap(strip, b) for b in design["blockages"])
+        covered = sum(overlap(strip, blockage) for blockage in design["blockages"])
         if covered < 0.999 * (strip[2] - strip[0]) * (strip[3] - strip[1]):
             missing.append(name)
     report.measure("rows cut around each SRAM", f"{12 - len(crowded)} of 12", not crowded, f"{side:g} um clear")
     report.measure("pin-edge placement blockages", f"{12 - len(missing)} of 12", not missing, f"{pin_edge:g} um deep")
 
     intruders = 0
-    keep_outs = [(b[0] - side, b[1] - side, b[2] + side, b[3] + side) for _, (_, _, b) in layout.items()]
+    keep_outs = [(sram[0] - side, sram[1] - side, sram[2] + side, sram[3] + side) for _, (_, _, sram) in layout.items()]
     keep_outs += design["blockages"]
     for name, entry in design["components"].items():
         master = lef.get(entry["master"])
         if entry["placed"] is None or master is None or master["class"] == "BLOCK":
             continue
         cell = box_of(design, name, lef)
-        if any(overlap(cell, k) > 0 for k in keep_outs):
+        if any(overlap(cell, keep_out) > 0 for keep_out in keep_outs):
             intruders += 1
     report.measure("cells inside the keep-outs", str(intruders), intruders == 0, "0")
     return layout
@@ -413,22 +413,22 @@ def check_pins(design, layout, lef, report):
         return
     boxes = {row: box for _, (row, _, box) in layout.items()}
     middle = (core[1] + core[3]) / 2
-    samples = [design["pins"][n]["placed"][1] for n in sides if PIN_SIDES[0][1].match(n)]
+    samples = [design["pins"][name]["placed"][1] for name in sides if PIN_SIDES[0][1].match(name)]
     clock = design["pins"].get("clk_rd", {}).get("placed")
     near = clock is not None and abs(clock[1] - middle) < 0.05 * (core[3] - core[1]) \
         and all(abs(y - clock[1]) < 60 for y in samples)
     report.measure("samples at mid-height beside clk_rd",
                    f"clk_rd {clock[1] - middle:+.1f} um from middle" if clock else "no clk_rd", near,
                    "within 5% of the height, samples within 60 um")
-    decisions = [design["pins"][n]["placed"][1] for n in sides if PIN_SIDES[1][1].match(n)]
+    decisions = [design["pins"][name]["placed"][1] for name in sides if PIN_SIDES[1][1].match(name)]
     inside = all(boxes[5][3] <= y <= boxes[6][1] for y in decisions)
     report.measure("decisions at channel 3", f"{min(decisions):.1f} to {max(decisions):.1f} um", inside,
                    f"{boxes[5][3]:.1f} to {boxes[6][1]:.1f} um")
     west = min(box[0] for _, (_, column, box) in layout.items() if column == "west")
     spine = (max(box[2] for _, (_, column, box) in layout.items() if column == "west"),
              min(box[0] for _, (_, column, box) in layout.items() if column == "east"))
-    register = [design["pins"][n]["placed"][0] for n in sides if re.match(r"^(clk_cfg|rst_cfg_n|cfg_.*)$", n)]
-    test = [design["pins"][n]["placed"][0] for n in sides if n.startswith("scan_")]
+    register = [design["pins"][name]["placed"][0] for name in sides if re.match(r"^(clk_cfg|rst_cfg_n|cfg_.*)$", name)]
+    test = [design["pins"][name]["placed"][0] for name in sides if name.startswith("scan_")]
     report.measure("register port under the west region", f"{min(register):.1f} to {max(register):.1f} um",
                    max(register) <= west, f"below {west:.1f} um")
     report.measure("test pins under the spine", f"{min(test):.1f} to {max(test):.1f} um",
@@ -640,7 +640,7 @@ def check_density(design, layout, lef, report):
             if piece[2] <= piece[0] or piece[3] <= piece[1]:
                 continue
             free += overlap(piece, piece)
-            free -= sum(overlap(piece, b) for b in design["blockages"])
+            free -= sum(overlap(piece, blockage) for blockage in design["blockages"])
         used = sum(overlap(cell, region) for cell in cells)
         density = 100.0 * used / free if free > 0 else math.inf
         if limit is None:

@@ -41,7 +41,7 @@ def digest(paths, extra):
 def build_model(args, bench, work):
     cells = build_cells(args.liberty, os.path.join(work, "cells"))
 
-    # the bench instantiates og2deq, which is now the wrapper around the renamed netlist
+    # The bench instantiates og2deq, which here is the wrapper around the renamed netlist.
     netlist = os.path.join(work, "og2deq_netlist.v")
     with open(os.path.join(args.final, "og2deq.v")) as source, open(netlist, "w") as copy:
         for line in source:
@@ -118,8 +118,8 @@ def simulate_runs(args, bench, period_ns, work):
             raise PowerError(f"run {name} wrote no activity over {window[0]:.0f} to {window[1]:.0f} ns")
         window = (float(reached.group(1)), float(reached.group(2)))
 
-        # the SAIF's duration counts from time 0 though its toggles start at the window, so it is set
-        # to the window itself
+        # The SAIF duration counts from time 0 though its toggles start at the window, so it is set
+        # to the length of the window.
         with open(activity) as source:
             text = source.read()
         text, count = re.subn(r"\(DURATION \d+\)", f"(DURATION {round((window[1] - window[0]) * 1000)})", text,
@@ -188,7 +188,7 @@ def main():
         else:
             activities = simulate_runs(args, bench, period_ns, work)
 
-        # both powers in sessions of their own
+        # power of each run in a separate session
         sessions = {}
         session_threads = max(1, args.threads // len(activities))
         for name, (activity, _) in activities.items():
