@@ -245,7 +245,7 @@ def equalize(rotations, settings, trace=None):
     # input index table, (time offset, beam offset) per tap
     taps = [(i, 0) for i in range(7)] + [(3, -1), (4, -1), (3, 1), (4, 1)]
     beam_index = np.arange(BEAMS)
-    column = np.array([[b + 1 + db for _, db in taps] for b in beam_index])
+    column = np.array([[b + 1 + beam_offset for _, beam_offset in taps] for b in beam_index])
     delay = np.array([i for i, _ in taps])
     exists = np.ones((BEAMS, EQ_TAPS), dtype=bool)
     exists[0, 7:9] = False
@@ -261,7 +261,7 @@ def equalize(rotations, settings, trace=None):
     for k in range(count):
         rows = k + history - delay
         v = x[rows[None, :], column]
-        vpad = pad[rows[None, :], column] & exists
+        input_pad = pad[rows[None, :], column] & exists
         acc = ((coef >> EQ_EXTRA) * v).sum(axis=1)
         y = saturate((acc + 32) >> 6, 8)
         q = np.clip((y + 16) >> 5, -3, 3)
@@ -269,7 +269,7 @@ def equalize(rotations, settings, trace=None):
         y_out[:, k] = y
         p_out[:, k] = pad[k + history, 1:BEAMS + 1]
         if step:
-            update = ~vpad.any(axis=1)
+            update = ~input_pad.any(axis=1)
             new = saturate(coef - step * np.sign(e)[:, None] * np.sign(v), 10 + EQ_EXTRA)
             new[~exists] = 0
             coef = np.where(update[:, None], new, coef)
@@ -424,17 +424,17 @@ class LaneResult:
 def neighbor_soft(soft, start, length):
     padded = np.zeros((BEAMS + 2, soft.shape[1] + 2), dtype=np.int64)
     padded[1:BEAMS + 1, 1:soft.shape[1] + 1] = soft
-    cols = start + np.arange(length)[:, None] + np.arange(-1, 2)[None, :] + 1
-    if cols.max() >= padded.shape[1] - 1:
+    columns = start + np.arange(length)[:, None] + np.arange(-1, 2)[None, :] + 1
+    if columns.max() >= padded.shape[1] - 1:
         raise ModelError('soft symbol of time %d read before it exists' % (start + length))
-    lower = padded[0:BEAMS][:, cols]
-    upper = padded[2:BEAMS + 2][:, cols]
+    lower = padded[0:BEAMS][:, columns]
+    upper = padded[2:BEAMS + 2][:, columns]
     return lower, upper
 
 
 def cancel(y, lower, upper, taps):
-    est = (lower * taps[:, None, 0:3]).sum(axis=2) + (upper * taps[:, None, 3:6]).sum(axis=2)
-    return saturate(y - (est >> (3 + IC_EXTRA)), 8)
+    estimate = (lower * taps[:, None, 0:3]).sum(axis=2) + (upper * taps[:, None, 3:6]).sum(axis=2)
+    return saturate(y - (estimate >> (3 + IC_EXTRA)), 8)
 
 
 def run_lane(lane, windows, y, la, pad, soft_prev, settings, check, bm_max=BM_MAX, dump=None):

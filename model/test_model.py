@@ -240,26 +240,26 @@ def scalar_lanes(y, pad, settings, lanes):
                 def z_of(k):
                     if lane == 1:
                         return y[b][k]
-                    est = sum(used[d + 1] * neighbor(b - 1, k + d) + used[d + 4] * neighbor(b + 1, k + d)
-                              for d in (-1, 0, 1))
-                    return clamp(y[b][k] - (est >> 7), 8)
+                    estimate = sum(used[d + 1] * neighbor(b - 1, k + d) + used[d + 4] * neighbor(b + 1, k + d)
+                                   for d in (-1, 0, 1))
+                    return clamp(y[b][k] - (estimate >> 7), 8)
 
                 def branch(k, z, s, u):
                     if pad[b][k]:
                         return 0
                     a = [2 * u - 1, 2 * ((s >> 2) & 1) - 1, 2 * ((s >> 1) & 1) - 1, 2 * (s & 1) - 1]
-                    lev = 16 * (a[0] + 2 * a[1] + 2 * a[2] + a[3])
+                    level = 16 * (a[0] + 2 * a[1] + 2 * a[2] + a[3])
                     law = (la[b][k] * weight) >> 3
                     apr = max(0, law) if u == 0 else max(0, -law)
-                    return min(31, min(31, (z - lev) ** 2 >> 6) + apr)
+                    return min(31, min(31, (z - level) ** 2 >> 6) + apr)
 
-                ks = range(16 * j, 16 * j + 16)
-                zs = {k: z_of(k) for k in ks}
+                times = range(16 * j, 16 * j + 16)
+                z_values = {k: z_of(k) for k in times}
                 alpha = {}
                 a_vec = end[b]
-                for k in ks:
+                for k in times:
                     alpha[k] = a_vec
-                    a_vec = [min(a_vec[s] + branch(k, zs[k], s, n >> 2) for s in range(8) if (s >> 1) == (n & 3))
+                    a_vec = [min(a_vec[s] + branch(k, z_values[k], s, n >> 2) for s in range(8) if (s >> 1) == (n & 3))
                              for n in range(8)]
                 end[b] = a_vec
 
@@ -268,8 +268,8 @@ def scalar_lanes(y, pad, settings, lanes):
                     z = z_of(k)
                     b_vec = [min(branch(k, z, s, u) + b_vec[4 * u + (s >> 1)] for u in (0, 1)) for s in range(8)]
 
-                for k in reversed(ks):
-                    z = zs[k]
+                for k in reversed(times):
+                    z = z_values[k]
                     m0 = min(alpha[k][s] + branch(k, z, s, 0) + b_vec[s >> 1] for s in range(8))
                     m1 = min(alpha[k][s] + branch(k, z, s, 1) + b_vec[4 + (s >> 1)] for s in range(8))
                     raw = m0 - m1
@@ -282,11 +282,11 @@ def scalar_lanes(y, pad, settings, lanes):
                     b_vec = [min(branch(k, z, s, u) + b_vec[4 * u + (s >> 1)] for u in (0, 1)) for s in range(8)]
 
                 if lane > 1:
-                    for k in reversed(ks):
+                    for k in reversed(times):
                         if step == 0 or k < 3 or any(pad[b][k - i] for i in range(4)):
                             continue
                         a = [2 * bit[b][k - i] - 1 for i in range(4)]
-                        e = zs[k] - 16 * (a[0] + 2 * a[1] + 2 * a[2] + a[3])
+                        e = z_values[k] - 16 * (a[0] + 2 * a[1] + 2 * a[2] + a[3])
                         for d in (-1, 0, 1):
                             if b > 0:
                                 taps[b][d + 1] = clamp(taps[b][d + 1] + step * sign(e) * sign(neighbor(b - 1, k + d)), 12)
@@ -321,8 +321,8 @@ def test_scalar_reference():
                 assert (lane_result.taps == taps).all()
 
 
-# a read ending in +1 bits on an exact PR(1,2,2,1) channel without noise:
-# padding after it must leave its last decisions right
+# read ending in +1 bits on a noiseless PR(1,2,2,1) channel
+# The padding after it must leave the last decisions of the read right.
 
 def test_noiseless_read_ends_right():
     rotations = 96
