@@ -23,8 +23,9 @@ proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# nets, tree pins and sinks below a clock port; the sinks are register clock
-# pins and macro pins, and every other load is a cell of the tree
+# tree pins and sinks below a clock port
+# Register clock pins and macro pins are the sinks, and every other load is a
+# cell of the tree.
 proc clock_network {port} {
   set block [ord::get_db_block]
   set pending [list [[$block findBTerm $port] getNet]]
@@ -102,8 +103,14 @@ proc measure {corner mode} {
     foreach sink $sinks {
       set time [get_property [sta_pin $sink] arrival_max_rise]
       if {$time eq "" || $time > 1e10 || $time < -1e10} { error "$clock has no arrival at [get_full_name [sta_pin $sink]]" }
-      if {$latest_pin eq "" || $time > $latest} { set latest $time; set latest_pin [sta_pin $sink] }
-      if {$earliest_pin eq "" || $time < $earliest} { set earliest $time; set earliest_pin [sta_pin $sink] }
+      if {$latest_pin eq "" || $time > $latest} {
+        set latest $time
+        set latest_pin [sta_pin $sink]
+      }
+      if {$earliest_pin eq "" || $time < $earliest} {
+        set earliest $time
+        set earliest_pin [sta_pin $sink]
+      }
     }
     puts [format "CLOCK %s %s %s %d %.4f %.4f %s %s %s" $corner $mode $clock [llength $sinks] $earliest $latest \
       [get_full_name $earliest_pin] [get_full_name $latest_pin] $source]
@@ -114,7 +121,10 @@ proc measure {corner mode} {
       set pin [sta_pin $iterm]
       foreach edge {rise fall} {
         set value [get_property $pin slew_max_$edge]
-        if {$slew_pin eq "" || $value > $slew} { set slew $value; set slew_pin $pin }
+        if {$slew_pin eq "" || $value > $slew} {
+          set slew $value
+          set slew_pin $pin
+        }
       }
     }
     set limit [expr {[dict exists $::clock_slew_limits $clock] ? [dict get $::clock_slew_limits $clock] : "none"}]
