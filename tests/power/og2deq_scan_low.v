@@ -44,7 +44,8 @@ module og2deq (
 
   wire [8:0] chain_out;
 
-  // the bench expects scan_out low as the RTL drives it, so the stitched chain ends are kept from it
+  // The bench expects scan_out low, as the RTL drives it, so the stitched
+  // chain ends are left off the ports.
   assign scan_out = 9'd0;
 
   og2deq_netlist netlist (

@@ -129,7 +129,7 @@ module output_tb;
         end
     endtask
 
-    // the final lane: each job writes its window latest time first
+    // final lane, writing each window latest time first
     task run_lane;
         input integer windows;
         begin

@@ -233,7 +233,7 @@ module lane_tb;
         up_job_done = 1'b0;
         ss_we = 1'b0;
 
-        // drain: wait for the lane to finish and close its gate
+        // wait for the lane to finish and close its gate
         repeat (400) @(posedge clk);
         if (done_count != jobs) begin
             fail($sformatf("%0d jobs done, %0d expected", done_count, jobs));
@@ -369,8 +369,9 @@ module lane_tb;
         end
     end
 
-    // jobs finish in order; the taps of the job's beam are final a few
-    // cycles later and untouched until the beam's next job
+    // job order and final taps
+    // Jobs finish in order. The taps of a job's beam are final a few cycles
+    // later and stay untouched until the next job of that beam.
     always @(posedge clk) begin
         if (rst_n && job_done) begin
             if (done_count >= jobs) begin
@@ -428,7 +429,8 @@ module lane_tb;
         end
     end
 
-    // port rules; the unknown-value check counts only in a four-state simulator
+    // port rules
+    // The unknown-value check counts only in a four-state simulator.
     always @(posedge clk) begin
         if (rst_n) begin
             if ($isunknown({job_done, idle, active, nwb_we, ssw_we, rob_we, ssr_a_re, ssr_b_re, gclk})) begin

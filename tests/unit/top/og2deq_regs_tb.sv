@@ -150,8 +150,9 @@ module og2deq_regs_tb;
         end
     endfunction
 
-    // clk_rd status source: an epoch per clk_rd reset and a cycle count, so
-    // that a torn or stale capture is visible
+    // clk_rd status source
+    // An epoch per clk_rd reset and a cycle count make a torn or stale capture
+    // visible.
     reg  [7:0]  epoch = 8'd0;
     reg  [11:0] count = 12'd0;
     integer     drain_pulses = 0;

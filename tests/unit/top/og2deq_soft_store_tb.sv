@@ -86,8 +86,9 @@ module og2deq_soft_store_tb;
         b_expect[1] = b_expect[0];
     end
 
-    // stimulus on the falling edge; the reader keeps its gate open one cycle
-    // past its last read so that the data register is clocked
+    // stimulus on the falling edge
+    // The reader keeps its gate open one cycle past its last read so that the
+    // data register is clocked.
     initial begin
         if ($test$plusargs("collide")) begin
             collide = 1'b1;
