@@ -132,7 +132,7 @@ Sample stream
 -------------
 
 Timing recovery delivers at most one sample per ``clk_rd`` cycle, with no
-back-pressure. Samples come in beam rotation: beam 0, 1 and so on to 7, then
+back-pressure. Samples come in beam rotation, from beam 0 to beam 7 and then
 beam 0 again. Any number of cycles with ``smp_valid`` low may fall between two
 samples, inside a rotation or between rotations, and such gaps delay the
 decisions without changing them.
@@ -149,11 +149,13 @@ sets ``rot_err``.
 Decision stream
 ---------------
 
-Decisions leave in the order of the samples: time by time, and within one time
-beam 0 to 7, with ``dec_beam`` giving the beam. Padding never appears. There is
-no back-pressure, and ``dec_valid`` can be high in every cycle. A decision
-leaves once the later samples that the detector waits for have arrived, 96 to
-111 rotations after its own (see the specification, Latency). At the end of a read a drain pushes the last decisions out.
+Decisions leave in the order of the samples, time by time and, within one time,
+from beam 0 to beam 7. ``dec_beam`` gives the beam of each decision, and padding
+never appears on the port. There is no back-pressure, and ``dec_valid`` can be
+high in every cycle. A decision leaves once the later samples that the detector
+waits for have arrived, 96 to 111 rotations after its own (see the
+specification, Latency). At the end of a read a drain pushes the last decisions
+out.
 
 Drain
 -----
@@ -172,7 +174,7 @@ requested while nothing real is inside completes at once, with no padding.
 drain is requested.
 
 The first sample of beam 0 that arrives at a rotation boundary after padding
-has started ends the drain: padding stops, ``drained`` and ``draining`` fall,
+has started ends the drain. Padding stops, ``drained`` and ``draining`` fall,
 and the sample starts the new read. Samples that continue the current rotation
 before any padding was inserted are taken normally, so a drain requested
 slightly before the last samples of a read still drains that read.
@@ -247,8 +249,9 @@ same times. The specification gives the arithmetic.
 ``STATUS`` and ``ROT_COUNT`` live in the ``clk_rd`` domain. ``rot_err`` is
 sticky. ``drained`` and ``draining`` follow the drain above. ``in_flight`` is 1
 from the first real sample after a reset or a completed drain until the next
-drain completes, so it falls together with ``draining`` when ``drained`` rises. ``ROT_COUNT`` counts
-the rotations that held at least one real sample, and wraps. A write with
+drain completes, and it falls together with ``draining`` when ``drained`` rises.
+``ROT_COUNT`` counts the rotations that held at least one real sample, and
+wraps. A write with
 ``CMD.clear`` = 1 clears ``rot_err``. A write with both ``CMD`` bits set
 clears first and then requests the drain.
 
@@ -296,19 +299,19 @@ Requests that meet
    * - settings write while the intake holds a partial rotation
      - the copy waits for the rotation to complete
    * - ``CMD.clear`` in the same ``clk_rd`` cycle as a new rotation break
-     - the break wins: ``rot_err`` stays 1
+     - ``rot_err`` stays 1, because the break takes precedence
    * - ``CMD.drain`` while a drain is armed
      - no effect
    * - ``STATUS`` read or ``CMD`` write while ``rst_rd_n`` is low or the datapath is reloading
-     - waits, and completes once the datapath has left reset and reloaded its settings; a read returns the value after reset
+     - waits, and completes once the datapath has left reset and reloaded its settings. A read returns the value after reset.
    * - settings read or write, or ``ID`` read, while ``rst_rd_n`` is low
-     - completes normally; the datapath loads the settings when it leaves reset
+     - completes normally, and the datapath loads the settings when it leaves reset
    * - ``rst_cfg_n`` falls during a transfer
-     - the transfer is abandoned with no acknowledge; a settings snapshot or command that was crossing is taken whole or not at all
+     - the transfer is abandoned with no acknowledge. A settings snapshot or command that was crossing is taken whole or not at all.
    * - ``rst_rd_n`` falls during a ``STATUS`` read
      - the read waits and returns the value after reset, or, if the old value had already crossed, returns that old value whole
    * - samples while ``rst_cfg_n`` is low
-     - taken normally; the datapath runs on its copy
+     - taken normally, because the datapath runs on its copy
 
 Resets
 ------
@@ -336,13 +339,13 @@ alone or together with the other.
 When ``rst_rd_n`` has been released, the datapath first reloads its settings
 copy from the register port, then loads the equalizer coefficients and the
 canceller taps of every beam from the seeds, and only then accepts samples,
-waiting for beam 0. The reload needs the register port out of reset. Samples that
-arrive before the datapath is ready are dropped without an error. The datapath
+waiting for beam 0. The reload needs the register port out of reset. Samples
+that arrive before the datapath is ready are dropped without an error. The datapath
 is ready within 40 ``clk_cfg`` cycles of the release of ``rst_rd_n``, or of
 ``rst_cfg_n`` if that is released later.
 
 When ``rst_cfg_n`` has been released, the register port counts as in reset until
-its synchronizers have refilled. It first samples ``cfg_req`` at the third
-rising edge of ``clk_cfg`` after the release, so a request that is already high
-then is acknowledged at the fifth edge, two cycles later as usual. A request
-that is already high simply waits.
+its synchronizers have refilled, and a request that is already high waits. The
+port first samples ``cfg_req`` at the third rising edge of ``clk_cfg`` after the
+release, so such a request is acknowledged at the fifth edge, two cycles later
+as usual.
