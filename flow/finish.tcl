@@ -55,7 +55,10 @@ write_db $design.odb
 write_def $design.def
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 write_verilog -remove_cells $fill_cells $design.v
-write_abstract_lef $design.lef
+
+# The abstract blocks every layer that the block uses over its whole outline,
+# so that the SoC routes nothing between the block's own shapes.
+write_abstract_lef -bloat_occupied_layers $design.lef
 
 # parasitics by corner
 extract_parasitics -ext_model_file $rcx_rules
