@@ -71,7 +71,7 @@ def write_meta(path, header, rows):
     write_lines(path, header, ['%s %s' % row for row in rows], '#')
 
 
-# settings transfer cut by a reset: one stimulus, decisions for the old, new and default CTRL
+# settings transfer cut by a reset, one stimulus for the old, new and default CTRL
 
 def case_ctrl(folder, seed):
     words = rotations(Channel(seed, noise=0.5, cross=0.3), 16 * (3 + 2 * LANES - 1))
@@ -105,7 +105,7 @@ def case_ctrl(folder, seed):
         ('torn_values_checked', len(masks))])
 
 
-# both resets together: the second part runs on the defaults
+# both resets together, the second part on the defaults
 
 def case_both(folder, seed):
     writes = [(model.CTRL_ADDR, 0x432), (model.EQ_SEED_ADDR + 4 * 2, 0x3FD), (model.EQ_SEED_ADDR + 4 * 4, 0x003),

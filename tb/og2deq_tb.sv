@@ -324,9 +324,9 @@ module og2deq_tb;
     endcase
   endfunction
 
-  // latency in clk_cfg edges after the one that samples the request: -1 applies the rule of the register,
-  // -2 waits without a bound, -3 and -4 are a slow and a fast register raised as rst_cfg_n rises,
-  // other values are exact
+  // latency_rule counts clk_cfg edges after the one that samples the request. -1 applies the rule of
+  // the register, -2 waits without a bound, -3 and -4 are a slow and a fast register raised as
+  // rst_cfg_n rises, and other values are exact.
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, input bit at_once, input int latency_rule);
     int latency;
@@ -993,7 +993,7 @@ module og2deq_tb;
     return 1'b1;
   endfunction
 
-  // plays stim_words[first..last-1]; the first line follows a falling edge of clk_rd
+  // plays stim_words[first..last-1] from a falling edge of clk_rd
   task automatic play(input int first, input int last);
     int i;
     for (i = first; i < last; i++) begin
@@ -1041,7 +1041,7 @@ module og2deq_tb;
                      why, dec_index, either_first_bad, either_other_bad));
   endtask
 
-  // power-on or fresh start of a case: both resets, settings while rst_rd_n is low, then the ready read
+  // fresh start of a case, settings written during rst_rd_n
   task automatic start_case(input string name);
     logic [31:0] unused;
     load_case(name);
@@ -1198,7 +1198,7 @@ module og2deq_tb;
     drain_ack.delete();
   endtask
 
-  // whole case: start, play, wait, final status
+  // whole case
   task automatic run_case(input string name, input bit polled);
     start_case(name);
     clear_polls();
@@ -1347,7 +1347,7 @@ module og2deq_tb;
     return $rtoi($ceil(cfg_cycles * CFG_PERIOD / period_ns)) + 1;
   endfunction
 
-  // rst_rd_n in each clk_rd cycle of a CTRL write: the reload gives the written value
+  // rst_rd_n in each clk_rd cycle of a CTRL write
   task automatic sweep_rd_reset_settings();
     logic [31:0] unused;
     logic [31:0] value;
@@ -1381,7 +1381,7 @@ module og2deq_tb;
     note($sformatf("rst_rd_n swept over %0d clk_rd cycles of a CTRL write", points));
   endtask
 
-  // rst_cfg_n in each clk_rd cycle of a CTRL write: the datapath keeps the old or the new value whole
+  // rst_cfg_n in each clk_rd cycle of a CTRL write
   task automatic sweep_cfg_reset_settings();
     logic [31:0] unused;
     logic [31:0] value;
@@ -1448,7 +1448,7 @@ module og2deq_tb;
       fail($sformatf("%s acknowledged after %0d clk_cfg cycles, expected %0d", reg_name(address), latency, FAST_LATENCY));
   endtask
 
-  // a mid-traffic rst_rd_n: a prefix of the first list, then the second part from a fresh start
+  // mid-traffic rst_rd_n, then the second part from a fresh start
   task automatic mid_traffic_reset(input string name, input bit both, input int cut);
     int prefix;
     watchdog_ns = $realtime + (stim_words.size() + 20000) * period_ns + 1.0e5;
@@ -1496,7 +1496,7 @@ module og2deq_tb;
     sweep_rd_reset_settings();
   endtask
 
-  // rst_cfg_n alone in mid-traffic: the datapath runs on and the drain after it works
+  // rst_cfg_n alone in mid-traffic
   task automatic cfg_reset_midway(input int cut);
     logic [31:0] value;
     wait (stim_position >= cut);
@@ -1530,7 +1530,7 @@ module og2deq_tb;
     sweep_cfg_reset_settings();
   endtask
 
-  // the status that the sweeps start from: two rotations inside and a break
+  // starting status of the sweeps
   task automatic make_status(input bit with_rotations);
     for (int r = 0; r < (with_rotations ? 2 : 0); r++)
       for (int b = 0; b < 8; b++) begin
@@ -1578,7 +1578,7 @@ module og2deq_tb;
     note($sformatf("STATUS read takes %0d clk_cfg cycles, swept over %0d clk_rd cycles", reference, points));
     watchdog_ns = $realtime + 4 * points * 2000 * period_ns + 1.0e5;
 
-    // rst_rd_n during a STATUS read: the old value whole or the reset value
+    // rst_rd_n during a STATUS read
     olds = 0;
     for (int k = 0; k < points; k++) begin
       if (k > 0)
@@ -1606,7 +1606,7 @@ module og2deq_tb;
     end
     note($sformatf("rst_rd_n swept over %0d clk_rd cycles of a STATUS read, %0d returned the old value", points, olds));
 
-    // rst_cfg_n during a STATUS read: abandoned, the next read sees the live status
+    // rst_cfg_n during a STATUS read
     fresh_status(1'b1, 32'h9);
     for (int k = 0; k < points; k++) begin
       @(negedge clk_cfg);
@@ -1646,7 +1646,7 @@ module og2deq_tb;
     end
     note($sformatf("rst_rd_n swept over %0d clk_rd cycles of a CMD write", points));
 
-    // rst_cfg_n during a CMD write of clear and drain: taken whole or not at all
+    // rst_cfg_n during a CMD write of clear and drain
     olds = 0;
     for (int k = 0; k < points; k++) begin
       fresh_status(1'b0, 32'h1);
@@ -1908,7 +1908,7 @@ module og2deq_tb;
     reg_write(ADDR_CMD, 32'h2);
     reg_expect(ADDR_STATUS, 32'h8, "right after CMD.clear");
 
-    // CMD.clear while every sample breaks the rotation: rot_err stays 1
+    // CMD.clear while every sample breaks the rotation
     fork
       begin
         junk_on = 1'b1;
@@ -1934,7 +1934,7 @@ module og2deq_tb;
     if (value[0] !== 1'b1)
       fail($sformatf("STATUS 0x%0x after CMD.clear during constant rotation breaks, rot_err must stay 1", value));
 
-    // two settings writes in a row: the newest applies whole
+    // two settings writes in a row
     load_ctrl_case();
     start_case("tb_ctrl");
     reg_write(ADDR_CTRL, CTRL_RESET);
@@ -2017,8 +2017,8 @@ module og2deq_tb;
       end
     join_none
 
-    // The value is of the cycle in which clk_rd took the request, and its acknowledge then crosses
-    // back through two clk_cfg stages, so no rotation finished in the last two clk_cfg periods counts.
+    // the value is of the cycle in which clk_rd took the request, and its acknowledge then crosses
+    // back through two clk_cfg stages, so no rotation finished in the last two clk_cfg periods counts
     reads = 0;
     while (rotations_flowing) begin
       raised = $realtime;

@@ -1,6 +1,4 @@
 #!/bin/sh
-# SIMULATE is the four-state simulator's command, with @FILES@ for the file list and @SEED@ for
-# the seed. RTL_LIST and OUT select another copy of the RTL and another output folder.
 set -eu
 
 : "${SIMULATE:?set SIMULATE to the simulator command, with @FILES@ and @SEED@}"
@@ -9,7 +7,7 @@ out=${OUT:-build/tb/xcheck}
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
-# file list: the RTL in its order, the kit's SRAM and clock gate models, the bench
+# file list
 rtl_dir=$(dirname "$rtl_list")
 {
     echo "+define+FUNCTIONAL"
