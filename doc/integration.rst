@@ -13,7 +13,7 @@ in the specification (Ogbomosho-2DEQ specification).
 
 Every figure below names the run that made it. The current layout was built
 in run r05 and signed off in run r08, and figures of that layout are given as
-run r08.
+run r08. Run r09 rebuilt it from a clean checkout byte for byte.
 
 Views
 -----
@@ -41,10 +41,10 @@ period. Every file has the same name in both folders.
    * - ``og2deq.lef``
      - abstract for the SoC's floorplan and router: size, pins and
        obstructions
-     - The obstructions are drawn shape by shape on Metal1 to Metal5, with
-       gaps between them, and on TopMetal1 only the strap ends are obstructed.
-       The SoC must keep its own signals off Metal1 to TopMetal1 over the
-       block (see Placement and power).
+     - Every layer that the block uses, Metal1 to TopMetal1, is obstructed
+       over the whole outline, pins aside, so the SoC routes nothing over the
+       block below TopMetal2. Abstracts of run r08 and earlier drew the
+       obstructions shape by shape, with gaps.
    * - ``og2deq_slow.lib``, ``og2deq_typical.lib``, ``og2deq_fast.lib``
      - timing models of the block for the SoC's timer, one a corner
        (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C)
@@ -86,8 +86,10 @@ period. Every file has the same name in both folders.
      - The same for both revisions.
 
 The ECO round changed no instance, so the DEF, netlist, LEF and SPEF of the
-two revisions are byte for byte the same. The ECO revision differs only in its
-``func`` constraints.
+two revisions are byte for byte the same, and their GDS files differ only in
+the time stamps of their library and cell records (run r09). The ECO
+revision's ``func`` constraints give ``clk_rd`` at 7.142 ns, and its fast
+Liberty view, written from them, differs from the base one.
 
 Placement and power
 -------------------
@@ -412,9 +414,9 @@ logged in ``runs/eco140_rounds.csv``.
 
 The 135 MHz revision ships first. The 140 MHz revision is held for the faster
 media generation, which awaits the drive customer's qualification. It is not
-signed off by the sign-off command, because its frozen check cannot run on a
-layout that is byte for byte its start and is listed as a fault of the
-command. The ECO budget counter stands in for that check. The first ECO
+signed off by the sign-off command, because its frozen check cannot read the
+routed base database that the round starts from and is listed as a fault of
+the command. The ECO budget counter stands in for that check. The first ECO
 round's netlist was proved equal to the unchanged RTL (run r04), and the
 sign-off command's equivalence check passed on the ECO revision (run r08).
 
