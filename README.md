@@ -18,19 +18,25 @@ trial placement of run r02 is in `doc/layout_placed.png` (`make picture`).
 
 ## State
 
-The base revision (135 MHz) is signed off: the whole run of the sign-off
-command ended in SIGNOFF PASS with 29 checks passed in `func` and `shift` at
-the slow, typical and fast corners, first at commit 50cd9c5 (run r07), where
-its figures were recorded in `runs/signoff.csv`, and again at commit 8f17e0c
-with the final bench (run r08), where the record check held its figures to
-that file. The RTL is frozen at commit 34c4bf9.
+This is not yet release 1.0. The base revision (135 MHz) is signed off: the
+whole run of the sign-off command ended in SIGNOFF PASS with 30 checks passed
+in `func` and `shift` at the slow, typical and fast corners at commit 8f17e0c
+(run r08), with its figures held to `runs/signoff.csv`. Run r09 rebuilt every
+stage from a clean clone at commit dc1f79f, byte for byte the layout of runs
+r05 to r08, and ran the base revision's whole sign-off on it again (see
+`runs/r09_clean_checkout.rst`). The RTL is frozen at commit 34c4bf9; later RTL
+commits changed comments only, with the same synthesized netlist.
 
 The 140 MHz revision is the same layout after ECO round 1, which had nothing
-to repair. Its whole run at commit 88c8901 (run r08) passed 29 checks at
-7.142 ns and ended in SIGNOFF OPEN: its frozen check cannot run, because the
-command will not compare a layout with itself, and it stands in
-`signoff/pending` as a fault of the command, with the ECO budget counter
-(`make eco-budget`, 0 of 83,369 instances touched) in its place.
+to repair (round log `runs/eco140_rounds.csv`, written by `make eco` and
+committed by `make round-log`). Its whole run at commit 88c8901 (run r08)
+passed 29 checks at 7.142 ns and ended in SIGNOFF OPEN, so it is not signed
+off. Its frozen check names the routed base database that the round starts
+from, which the command cannot read ("incompatible database schema revision
+0.139 > 0.129"). That stands in `signoff/pending` as a fault of the command,
+with the ECO budget counter (`make eco-budget`, 0 of 83,369 instances
+touched) in its place. The clock report, scan shift and idle power passed on
+its layout at 7.142 ns (run r09).
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -40,32 +46,52 @@ command will not compare a layout with itself, and it stands in
 | hold, every corner and mode | 0 ns | +0.042 ns (fast corner; +0.155 ns slow) | r08, 8f17e0c |
 | uncertainty, derates, port budgets | as locked | sdc, clocks and constrained checks pass | r08, 8f17e0c |
 | insertion delay / skew of `clk_rd`, slow | 3.0 ns / 0.6 ns | 2.209 ns / 0.429 ns (`make clock-report`) | r07, 50cd9c5 |
+| the same, ECO revision at 7.142 ns | 3.0 ns / 0.6 ns | 2.209 ns / 0.429 ns (`make clock-report-eco`) | r09, 8656eb4 |
 | utilization at the floorplan | 53% | 52.96% | r02, 1d1cf1c |
 | outline aspect | 1.4:1 | 1.400 (core 2,487 x 1,777 um) | r02, 1d1cf1c |
 | layers | signals Metal1-Metal5, grid Metal5/TopMetal1 | nothing on TopMetal2, no signal above Metal5 | r08, 8f17e0c |
 | size | about 32,000 cells estimated, planned size corrected to about 65,000 at the first synthesis (run r01: 65,415 logic cells, because the storage that the plan gives each unit is mostly flip-flops, 13,584 of them; see the specification, Sizes) | 65,547 logic cells (69,409 with buffers and ties) | r08, 8f17e0c |
 | throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`, workload run) | r08, 8f17e0c |
 | idle power against full load | 15% | 4.4% (6.56 of 148.8 mW standard-cell power, `make idle-power`) | r07, 34c4bf9 |
+| the same, ECO revision at 7.142 ns | 15% | 4.4% (6.75 of 154.3 mW, `make idle-power-eco`) | r09, dc1f79f |
+| scan shift, both revisions | every chain | 9 chains, 13,584 flops, no mismatch (`make scan-shift`, `make scan-shift-eco`) | r07, r09 |
 | static IR drop | 3% per rail | 0.07% VDD, 0.09% VSS (ideal supplies over the TopMetal1 pins) | r08, 8f17e0c |
 | DRC, LVS, antennas, router | none | pass, pass, 0, 0 (and 0 markers from the kit's antenna deck made stricter) | r08, 8f17e0c |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r08, 88c8901 |
 | gate simulation | every run | 24 of 24 (both revisions) | r08, 8f17e0c |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r08, 88c8901 |
-| ECO instances added, resized or moved | 4% | 0 of 83,369 (`make eco-budget`) | r07, 91ab69a |
+| ECO instances added, resized or moved | 4% | 0 of 83,369 (`make eco-budget`, round log) | r07, 91ab69a; r09, dc1f79f |
+| die area at the RTL freeze | 4,500,000 to 4,525,000 um2 | 4,511,731 um2 (2,507.52 x 1,799.28 um) | r09, dc1f79f |
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model with its cases
-and studies, the RTL of every unit (frozen), the top-level bench (12 runs,
-also from random start states) with coverage and mutants in CI, the
-four-state check, sizing (3 lanes kept), floorplan, scan, power grid,
-placement, clock tree, routing, GDS and hand-off views, the whole sign-off of
-the base revision with its recorded figures, the clock, scan-shift,
-idle-power and ECO-budget scripts, ECO round 1 of the 140 MHz revision with
-its equivalence proof, and all 16 review findings (`doc/design_review.rst`).
+Closed: the specification (with its floorplan chapter) and interface, the
+integration notes, the reference model with its cases and studies, the RTL of
+every unit (frozen), the top-level bench (12 runs, also from random start
+states) with coverage and mutants in CI, the four-state check, sizing (3 lanes
+kept), floorplan, scan, power grid, placement, clock tree, routing, GDS and
+the hand-off views of both revisions (`make views`), the whole sign-off of the
+base revision with its recorded figures, the clock, scan-shift, idle-power and
+ECO-budget scripts on both revisions, ECO round 1 of the 140 MHz revision with
+its round log and equivalence proof, and all 16 review findings
+(`doc/design_review.rst`).
 
-Open: the frozen check of the 140 MHz revision, listed as a fault of the
-command (above). The runs are in `runs/`.
+Open:
+
+- the frozen check of the 140 MHz revision, a fault of the command (above);
+- a whole `make signoff` of both revisions from one clean checkout in one
+  run: run r09 rebuilt the flow from a clean clone and signed off the base
+  revision again, but the 140 MHz revision's whole run on that build was not
+  made;
+- the release bars (`signoff run --release`) were not run on either
+  revision, so there is no release 1.0 yet; the 140 MHz revision cannot pass
+  them while its frozen row is open;
+- a test that each root clock gate's enable falls at rest: a checker bound to
+  the clock-gate cell was rejected by the command's design check
+  (`bench/inside`), so mutants 9 and 99 still survive (verification plan,
+  Mutants).
+
+The runs are in `runs/`.
 
 Known weaknesses: four surviving mutants cannot be seen at any port (two hold
 a root clock gate open, two lose the reset of a flop whose source the reset
@@ -78,7 +104,9 @@ were not run, since the block carries no metal fill; IR drop was judged with
 ideal supplies over the TopMetal1 pins, not at the SoC's TopMetal2 crossings;
 the Metal5 straps run only over the SRAMs, with TopMetal1 across the core; the
 SRAM wrappers' read registers and the register port's holding registers have
-no reset by design.
+no reset by design; hold slack at the fast corner is only +0.042 ns; the
+Liberty views' area is the sum of the placed instances, not the outline.
+
 
 ## Use
 
@@ -88,7 +116,9 @@ no reset by design.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when the content of its inputs changes |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make final`, `make eco` | clock tree, routing, GDS and views; the 140 MHz ECO rounds |
-| `make signoff` | the sign-off command on both revisions and the project's own scripts (clock report, scan shift, idle power, ECO budget) |
+| `make views` | collects every view of both revisions into `build/views/og2deq/` and `build/views/og2deq_eco140/` |
+| `make round-log` | copies the round log of `make eco` to `runs/eco140_rounds.csv` |
+| `make signoff` | the sign-off command on both revisions and the project's own scripts on each (clock report, scan shift, idle power; ECO budget and equivalence for the 140 MHz revision); `SIGNOFF_FLAGS` and `ECO_SIGNOFF_FLAGS` pass `--record` or `--release` |
 | `make early` | early sign-off on the placed design |
 | `make model` | regenerates the test cases from the reference model |
 | `make picture`, `make picture-routed` | draw `doc/layout_placed.png` and `doc/layout_routed.png` |
@@ -109,7 +139,8 @@ simulation and equivalence tools and how each step calls them are in
 ## Documents
 
 - `doc/spec.rst`: the specification, with the arithmetic, schedule, memories,
-  clocking, budgets, sizes and the RTL freeze.
+  clocking, floorplan and power grid, budgets, sizes and the RTL freeze.
+- `doc/integration.rst`: integration notes for the SoC team.
 - `doc/interface.rst`: ports, registers, drain and resets.
 - `doc/design_review.rst`: the review table.
 - `doc/verification.rst`: the verification plan, bench runs and mutants.
