@@ -23,8 +23,8 @@ Files
      - Content
    * - ``settings.txt``
      - register writes made while ``rst_rd_n`` is still low and after
-       ``rst_cfg_n`` has been released, one ``ADDR DATA`` pair in hex a line;
-       lines starting with ``#`` are comments
+       ``rst_cfg_n`` has been released, one ``ADDR DATA`` pair in hex a line,
+       with ``#`` starting a comment line
    * - ``stim.hex``
      - one line per ``clk_rd`` cycle, from the cycle in which the datapath is
        ready (a ``STATUS`` read has completed and 4 more cycles have passed), 4

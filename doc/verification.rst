@@ -77,9 +77,9 @@ In the runs marked "status polled" below, ``STATUS`` is also read back to back
 during the case, except within 48 cycles of a drain command. All reads of
 ``STATUS`` in a case, including those after a drain command and at the end,
 are judged against the model's intake status (``tests/cases/tb_status``) and
-against the decisions that the bench has seen. A read returns the value of some cycle between its
-request and its acknowledge, and the model may lead the block by up to 16
-cycles. The model sets ``drained`` at the end of padding, which can be earlier
+against the decisions that the bench has seen. A read returns the value of
+some cycle between its request and its acknowledge, and the model may lead the
+block by up to 16 cycles. The model sets ``drained`` at the end of padding, which can be earlier
 than the block does, so ``drained``, ``draining`` and ``in_flight`` are judged
 against the model only away from a completed drain:
 
@@ -140,9 +140,9 @@ from what the generator writes. It must be run again after
      - for each case of ``model/make_cases.py``, and for ``tb_saturate`` and
        ``tb_tone``, the cycles at which the model's ``rot_err``, ``drained``,
        ``draining`` or ``in_flight`` changes or a drain completes, with the
-       number of decisions that the rotations taken so far give. The model's ``in_flight`` is 1 while the intake holds a
-       real sample or has passed a real rotation since the last completed
-       drain.
+       number of decisions that the rotations taken so far give. The model's
+       ``in_flight`` is 1 while the intake holds a real sample or has passed a
+       real rotation since the last completed drain.
 
 Runs
 ----
@@ -210,19 +210,19 @@ together.
        rotations flow
      - 0.06
    * - ``+test=reset_rd +seed=2``
-     - ``rst_rd_n`` at its minimum length in mid-traffic: decisions before it
+     - ``rst_rd_n`` at its minimum length in mid-traffic. Decisions before it
        are a prefix of ``expected.hex``, samples of beams 1 to 7 run on through
        the reset and after it, the ``STATUS`` read raised at the release returns
        0, ``ROT_COUNT`` is 0, and ``stim2.hex`` gives ``expected2.hex`` (DR-8,
        DR-12). Then ``rst_rd_n`` in each of 39 ``clk_rd`` cycles of a ``CTRL``
-       write: after the reload, the decisions of ``tb_ctrl`` are those of the
+       write, after whose reload the decisions of ``tb_ctrl`` are those of the
        written value.
      - 0.39
    * - ``+test=reset_cfg +seed=6``
-     - ``rst_cfg_n`` at its minimum length in mid-traffic: all decisions as
+     - ``rst_cfg_n`` at its minimum length in mid-traffic. All decisions are as
        expected, a ``CTRL`` read raised at the release returns the reset value,
        and the later drain command works. Then ``rst_cfg_n`` in each of 39
-       ``clk_rd`` cycles of a ``CTRL`` write: the transfer is acknowledged before
+       ``clk_rd`` cycles of a ``CTRL`` write. The transfer is acknowledged before
        the reset or not at all, and the decisions are wholly those of the old
        or of the new value, the old one when the reset precedes the sampling edge
        and the new one when it follows the write by 13 ``clk_cfg`` cycles (DR-11).
@@ -230,7 +230,7 @@ together.
    * - ``+test=reset_both +seed=7``
      - both resets at their minimum lengths at power-on and together in
        mid-traffic, the second part on the defaults. Then each reset in each
-       ``clk_rd`` cycle of a ``STATUS`` read and of a ``CMD`` write of 3: a read
+       ``clk_rd`` cycle of a ``STATUS`` read and of a ``CMD`` write of 3. A read
        cut by ``rst_rd_n`` returns the old value whole or the reset value, one
        cut by ``rst_cfg_n`` is abandoned and the next read returns the live
        value, and a command cut by ``rst_cfg_n`` is taken whole or not at all.
@@ -309,7 +309,11 @@ runs pass with each of them.
   that are held at rest (``neg_s2`` from ``samples_s1``, the LLR unit's sums
   from the metrics), so an extra edge moves on only data whose valid bit is
   low, which no later stage takes. The two change the clock power, not a
-  port. This was read in the RTL, and no proof was run. A check that each
+  port. This was read in the RTL, and no proof was run. A checker bound to
+  the kit's clock gate cell sees both, and it failed ``+test=idle`` with
+  each of them on the mutated copy of the RTL, but the sign-off command's
+  design check refuses a testbench that binds into the design
+  (``bench/inside``), so the testbench has no such check. A check that each
   root gate's enable falls within a stated number of cycles after its unit
   comes to rest was written as a checker bound to the kit's clock-gate cell,
   and the bench and coverage checks passed with it, but the sign-off
@@ -352,7 +356,7 @@ Results
 -------
 
 Last run on the RTL with the sign-off command (``--only lock,design,bench``),
-on commit ``34c4bf9`` with the tests of Mutants added: all 12 runs pass, in
+on commit ``34c4bf9`` with the tests of Mutants added. All 12 runs pass, in
 1.4 s of Verilator time for all twelve. ``symbols_per_kcycle`` is 1000. The
 three reset runs passed from their random start. ``rst_cfg_n`` during a
 ``CTRL`` write kept the old value in 7 of 39 cycles and took the new one in 32,
