@@ -310,16 +310,13 @@ runs pass with each of them.
   from the metrics), so an extra edge moves on only data whose valid bit is
   low, which no later stage takes. The two change the clock power, not a
   port. This was read in the RTL, and no proof was run. A checker bound to
-  the kit's clock gate cell sees both, and it failed ``+test=idle`` with
-  each of them on the mutated copy of the RTL, but the sign-off command's
-  design check refuses a testbench that binds into the design
-  (``bench/inside``), so the testbench has no such check. A check that each
-  root gate's enable falls within a stated number of cycles after its unit
-  comes to rest was written as a checker bound to the kit's clock-gate cell,
-  and the bench and coverage checks passed with it, but the sign-off
-  command's design check rejects a bench that reaches inside the design
-  (``bench/inside``), so it was not kept (run r09). The two mutants stay
-  survivors until the check takes another form.
+  the kit's clock-gate cell, which requires each root gate's enable to fall
+  within a stated number of cycles after its unit comes to rest, sees both.
+  It failed ``+test=idle`` with each of them on the mutated copy of the RTL,
+  and the bench and coverage checks passed with it on the design, but the
+  sign-off command's design check refuses a testbench that binds into the
+  design (``bench/inside``), so it was not kept (run r09). The two mutants
+  stay survivors until the check takes another form.
 * 97 and 106 take the reset away from lane 3's reorder-buffer write enable
   (``rob_we_reg``) and from lane 1's forward valid (``fz_valid_reg``). Each
   loads a register that the reset clears (the LLR unit's ``out_valid``, the
