@@ -54,7 +54,7 @@ its status is given in the last column with the run that showed it.
        Each SRAM port is clocked from the gate of the unit that drives it, and
        each soft-symbol store has its own gate.
      - Bench run ``test=gaps`` (gaps of 1 to 300 cycles at start-up and
-       mid-read) and the idle-power measurement from ``test=idle``. Closed: ``test=gaps`` passes, and idle standard-cell power is 4.4% of the workload's on the routed layout of runs r05 and r07 (4.3% on that of r03).
+       mid-read) and the idle-power measurement from ``test=idle``. Closed: ``test=gaps`` passes, and idle standard-cell power is 4.4% of the workload's on the routed layout of runs r05 and r07 (4.3% on that of r03), and 4.4% on the 140 MHz revision at 7.142 ns (r09). No bench check yet holds a root gate's enable low at rest (verification plan, Mutants).
    * - DR-5
      - LLR sums of modulo metrics wrapped, and on a clean read a chain of
        comparators flipped about a third of the signs.
@@ -99,7 +99,7 @@ its status is given in the last column with the run that showed it.
      - moderate
      - The SRAM columns stand about 300 um apart and the spine holds each
        lane's ACS units, LIFO, sequencer and LMS.
-     - The floorplan check in CI on the placed design. Closed: 47.8%, 51.1% and 50.8% (r02).
+     - The floorplan check in CI on the placed design. Closed: 47.8%, 51.1% and 50.8% (r02), and 49.2%, 51.3% and 51.7% after routing on the signed-off layout (r08, rebuilt byte for byte in r09; see the specification, Floorplan).
    * - DR-11
      - A ``clk_cfg`` reset between a settings request being synchronized and
        the copy loading loaded changing bits.
