@@ -18,3 +18,5 @@ r07,50cd9c5,sign-off,7.407,1.383,0,0.042,0,0,1503110,whole run: SIGNOFF PASS (29
 r07,91ab69a,ECO sign-off,7.142,1.118,0,0.042,0,0,1503110,whole run: power and ir failed on the workload period; record had no row
 r08,88c8901,ECO sign-off,7.142,1.118,0,0.042,0,0,1503110,whole run: SIGNOFF OPEN (29 passed; frozen is a tool row); figures recorded
 r08,8f17e0c,sign-off,7.407,1.383,0,0.042,0,0,1503110,whole run: SIGNOFF PASS (30 passed; record held)
+r09,dc1f79f,detailed route,7.407,,,,0,0,1503107,clean clone: whole flow rebuilt; base DEF and netlist byte-identical to r05
+r09,dc1f79f,ECO round 1,7.142,1.054,0,0.029,0,0,1503107,0 of 83369 instances touched; clock report / scan shift / idle power 4.4% passed at 7.142 ns
