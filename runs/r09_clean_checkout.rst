@@ -13,6 +13,40 @@ wrote is committed as ``runs/eco140_rounds.csv`` (``make round-log``)::
    round,period_ns,setup_wns_before_ns,setup_tns_before_ns,setup_wns_after_ns,setup_tns_after_ns,hold_wns_after_ns,touched,base_instances
    1,7.142,1.054,0.000,1.054,0.000,0.029,0,83369
 
+``signoff run signoff/og2deq.toml --record -j 8`` then ran whole on that
+build and ended in SIGNOFF PASS with 28 checks passed in 44 minutes
+(``runs/excerpts/r09_signoff_base.txt``). Lock is not applicable in a clone
+outside the work tree, and the record check wrote its 19 figures to
+``runs/signoff.csv`` without a change to that file. ``--record`` and
+``--release`` cannot be combined ("CI and releases compare figures with the
+record; write it in a run of your own"), and no release run followed, nor a
+whole run of the 140 MHz revision on this build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, base revision
+     - Run r08
+     - Run r09
+   * - setup slack, slow corner, ``func``
+     - +1.383 ns
+     - +1.383 ns
+   * - hold slack, fast corner
+     - +0.042 ns
+     - +0.042 ns
+   * - mutants, all / control
+     - 96.7% / 85%
+     - 96.7% / 85%
+   * - static IR drop
+     - 0.090%
+     - 0.090%
+   * - die area
+     - 4,511,731 um2
+     - 4,511,731 um2 (goal 4,500,000 to 4,525,000)
+   * - logic cells
+     - 65,547
+     - 65,547
+
 The project's own scripts then ran on the 140 MHz layout at its own period
 for the first time (``runs/excerpts/r09_eco140_own_scripts.txt`` and
 ``runs/excerpts/r09_eco140_clock_report.txt``). ``make views`` collected the
