@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence equivalence-synth early bench check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco equivalence-eco round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-signoff views ci signoff FORCE
+.PHONY: all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco equivalence-eco round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-signoff views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -138,6 +138,14 @@ check-model:
 xcheck:
 	SIMULATE='$(call simulate,@FILES@,og2deq_tb,@SEED@)' OUT=$(BUILD)/xcheck sh tb/xcheck.sh
 
+# root clock gates at rest: every bench run on the RTL with the gate watch
+# bound in, and the check's own test on a short bound and two mutants
+root-gates:
+	SIMULATE='$(call simulate,@FILES@,og2deq_tb,@SEED@)' python3 tb/root_gates.py --out $(BUILD)/root_gates
+
+root-gates-selftest:
+	SIMULATE='$(call simulate,@FILES@,og2deq_tb,@SEED@)' python3 tb/root_gates.py --out $(BUILD)/root_gates --self-test
+
 # small layout picture for the README, from the placed design
 picture: doc/layout_placed.png
 
@@ -157,7 +165,7 @@ doc/layout_routed.png: $(FINAL_GDS)
 	cp $(BUILD)/picture/routed.png $@
 
 # what CI runs
-CI_STEPS := check-model xcheck bench synth floorplan place equivalence early check-floorplan check-floorplan-selftest
+CI_STEPS := check-model xcheck root-gates root-gates-selftest bench synth floorplan place equivalence early check-floorplan check-floorplan-selftest
 
 ci:
 	@mkdir -p $(BUILD)/ci

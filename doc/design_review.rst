@@ -54,7 +54,7 @@ its status is given in the last column with the run that showed it.
        Each SRAM port is clocked from the gate of the unit that drives it, and
        each soft-symbol store has its own gate.
      - Bench run ``test=gaps`` (gaps of 1 to 300 cycles at start-up and
-       mid-read) and the idle-power measurement from ``test=idle``. Closed: ``test=gaps`` passes, and idle standard-cell power is 4.4% of the workload's on the routed layout of runs r05 and r07 (4.3% on that of r03), and 4.4% on the 140 MHz revision at 7.142 ns (r09). No bench check yet holds a root gate's enable low at rest (verification plan, Mutants).
+       mid-read) and the idle-power measurement from ``test=idle``. Closed: ``test=gaps`` passes, and idle standard-cell power is 4.4% of the workload's on the routed layout of runs r05 and r07 (4.3% on that of r03), and 4.4% on the 140 MHz revision at 7.142 ns (r09). The root-gate check (``make root-gates``, in CI) holds each root gate's enable within its bound at rest at the end of all twelve bench runs, and catches mutants 9 and 99 (verification plan, Root gates at rest).
    * - DR-5
      - LLR sums of modulo metrics wrapped, and on a clean read a chain of
        comparators flipped about a third of the signs.

@@ -381,6 +381,41 @@ from a random start state after reset in the bench's reset runs. Synthesis infer
 inferred, has its test enable on ``scan_en``, so that every flip-flop shifts in
 the ``shift`` mode.
 
+Root gates at rest
+~~~~~~~~~~~~~~~~~~
+
+The block is at rest from the first ``clk_rd`` edge at which both resets are
+high, ``smp_valid`` and ``dec_valid`` are low and no register write is
+requested (``cfg_req`` and ``cfg_we`` not both high), for as long as that
+holds. Each root gate's enable falls, and stays low, within the number of
+``clk_rd`` cycles after the block comes to rest that the table gives. The
+idle-power target rests on these bounds. Each bound stands above the longest
+fall that the twelve bench runs show on the RTL (``make root-gates``, every run
+ending with 400 cycles at rest).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate
+     - Bound (``clk_rd`` cycles)
+     - Longest fall in the bench runs
+   * - Equalizer
+     - 64
+     - 43
+   * - Each lane
+     - 300
+     - 165
+   * - Each soft-symbol store
+     - 300
+     - 165
+   * - Output unit
+     - 160
+     - 118
+
+The equalizer's gate stays open until its pipeline has emptied and its
+coefficient ring is back at its rest position; a lane's and a store's until the
+last job that the lane's credit allows has ended.
+
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns over every ``clk_rd``
 sink, flip-flops and SRAM clock pins alike, at the slow corner.
 

@@ -261,6 +261,32 @@ file list and the seed, as the ``simulate`` recipe of ``tools/tools.mk`` does.
 copy of the RTL in which ``dec_valid`` also took an undriven net failed all
 three runs with ``dec_valid is unknown``.
 
+Root gates at rest
+------------------
+
+``tb/root_gates.py`` (``make root-gates``) plays every run of the sign-off
+bench in the four-state simulator with ``tb/og2deq_root_gates.sv`` bound into
+the RTL and ``+rest_cycles=400``, which keeps the inputs idle for 400
+``clk_rd`` cycles before the end, so that every run ends at rest. The watch
+follows the ports to find when the block comes to rest and fails the run when
+a root gate's enable is still high past its bound (specification, Clocking,
+root gates at rest). It also fails a run unless it found the seven root gates
+and judged each in at least one rest period longer than its bound. A run
+passes when the bench and the watch both pass.
+
+``make root-gates-selftest`` gives the check three bad inputs, each over all
+twelve runs: a bound of 16 cycles, shorter than the equalizer's fall after
+reset (32 cycles), and two copies of the RTL with mutants 9 and 99 written in
+by hand (``seed_load`` held in the ``active`` term of the last lane's
+sequencer, ``valid_s3`` held in the equalizer's ``busy`` term). It passes only
+if every run of each fails on the expected gate. With bounds of 100,000 cycles
+every run failed, as no rest period was judged.
+
+Both targets are in CI. Results on the design: 12 of 12 runs pass, with the
+longest falls 43 cycles (equalizer), 165 (lanes and stores) and 118 (output
+unit); the self-test caught each bad input in 12 of 12 runs, with ``BENCH
+PASS`` in all of them. The twelve runs take about 4 s.
+
 Mutants
 -------
 
@@ -300,23 +326,16 @@ runs pass with each of them.
 * 9 and 99 hold a root clock gate open, that of lane 3 and of the soft-symbol
   store that it reads (its sequencer's ``active`` through ``seed_load``) and
   that of the equalizer (``busy`` through ``valid_s3``). They add clock edges
-  only while the unit is at rest. A lane's gate stays open for ``JOB_END``
-  cycles after each job start, and the equalizer's ``busy`` covers the pending
-  rotation, every stage's valid bit, the seeding and the coefficient ring until
-  it is back at rest. Behind the gates, the counters, metrics, taps, pointers
-  and SRAM enables load only under a trigger or valid bit, which is low at
-  rest. The registers that load at every edge form pipelines fed from registers
-  that are held at rest (``neg_s2`` from ``samples_s1``, the LLR unit's sums
-  from the metrics), so an extra edge moves on only data whose valid bit is
-  low, which no later stage takes. The two change the clock power, not a
-  port. This was read in the RTL, and no proof was run. A checker bound to
-  the kit's clock-gate cell, which requires each root gate's enable to fall
-  within a stated number of cycles after its unit comes to rest, sees both.
-  It failed ``+test=idle`` with each of them on the mutated copy of the RTL,
-  and the bench and coverage checks passed with it on the design, but the
-  sign-off command's design check refuses a testbench that binds into the
-  design (``bench/inside``), so it was not kept (run r09). The two mutants
-  stay survivors until the check takes another form.
+  only while the unit is at rest. Behind the gates, the counters, metrics,
+  taps, pointers and SRAM enables load only under a trigger or valid bit,
+  which is low at rest, and the registers that load at every edge form
+  pipelines fed from registers that are held at rest, so an extra edge moves
+  on only data whose valid bit is low. The two change the clock power, not a
+  port, so the port-only bench cannot see them and the sign-off command's
+  mutant check keeps them as survivors. The root-gate check below, which
+  binds a watch into the RTL outside the sign-off bench, catches both in every
+  run. The sign-off command refuses that watch inside its bench (its design
+  check, ``bench/inside``).
 * 97 and 106 take the reset away from lane 3's reorder-buffer write enable
   (``rob_we_reg``) and from lane 1's forward valid (``fz_valid_reg``). Each
   loads a register that the reset clears (the LLR unit's ``out_valid``, the

@@ -2060,6 +2060,8 @@ module og2deq_tb;
     endcase
   endtask
 
+  int rest_cycles = 0;
+
   initial begin
     string names[$];
     string part;
@@ -2093,6 +2095,13 @@ module og2deq_tb;
     foreach (names[i]) begin
       note($sformatf("scenario %s", names[i]));
       run_test(names[i]);
+    end
+    // +rest_cycles=N keeps the inputs idle for N more clk_rd cycles at the end,
+    // for the root-gate watch, which judges the block at rest
+    if ($value$plusargs("rest_cycles=%d", rest_cycles)) begin
+      drive_idle();
+      repeat (rest_cycles)
+        @(negedge clk_rd);
     end
     repeat (10)
       @(negedge clk_cfg);
