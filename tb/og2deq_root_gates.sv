@@ -1,14 +1,3 @@
-// Root clock gates at rest
-//
-// The bench drives and reads only the ports, so it cannot see a root clock
-// gate that stays enabled while its unit has nothing to do. This file binds a
-// watch to the top and to every root gate, and fails the run when a gate's
-// enable is still high more than its bound of clk_rd cycles after the block
-// came to rest (specification, Clocking, root gates at rest). The block is at
-// rest from the first clk_rd edge with both resets high, smp_valid and dec_valid
-// low and no register write requested. It is compiled only by the root-gate
-// check (tb/root_gates.py), never into the sign-off bench.
-
 package og2deq_root_gate_state;
 
   localparam int EQUALIZER = 0;
@@ -16,14 +5,14 @@ package og2deq_root_gate_state;
   localparam int STORE = 2;
   localparam int OUTPUT = 3;
 
-  // clk_rd cycles since the block came to rest, -1 before the first edge
+  // clk_rd cycles at rest, -1 before the first edge
   int rest = -1;
   int bound[4] = '{64, 300, 300, 160};
   int found[4] = '{0, 0, 0, 0};
-  // rest periods longer than the bound, and the latest fall seen in them
+  // judged rest periods and the latest fall in them
   int judged[4] = '{0, 0, 0, 0};
   int latest[4] = '{0, 0, 0, 0};
-  // the latest fall in any rest period that ended with the gate closed
+  // latest fall in any period that ended closed
   int closed_fall[4] = '{0, 0, 0, 0};
   int faults = 0;
 
@@ -56,7 +45,7 @@ module og2deq_rest_watch (
       bound = '{value, value, value, value};
   end
 
-  // A reset acts at once, since it opens the gates without waiting for an edge.
+  // a reset opens the gates at once, without waiting for an edge
   always @(posedge clk_rd or negedge rst_rd_n or negedge rst_cfg_n)
     if (rst_rd_n !== 1'b1 || rst_cfg_n !== 1'b1 || smp_valid !== 1'b0 || dec_valid !== 1'b0 || (cfg_req !== 1'b0 && cfg_we !== 1'b0))
       rest = 0;
@@ -69,7 +58,7 @@ module og2deq_rest_watch (
       $display("ROOT GATES FAIL: found %0d equalizer, %0d lane, %0d store and %0d output root gates, expected 1, 3, 2 and 1",
                found[EQUALIZER], found[LANE], found[STORE], found[OUTPUT]);
     end
-    // every gate must have been judged at least once, or the run proves nothing
+    // a run that never rested long enough proves nothing
     foreach (judged[u])
       if (judged[u] < found[u]) begin
         faults++;
@@ -93,7 +82,7 @@ module og2deq_root_gate_watch (
 
   int unit = -1;
   string where;
-  // rest count at the last edge with the enable high, in this rest period
+  // rest count at the last open edge of this period
   int last_open = 0;
   int length = 0;
   bit reported = 1'b0;
@@ -121,8 +110,7 @@ module og2deq_root_gate_watch (
     end
   end
 
-  // A rest period is judged once it outlasts the bound; an open edge after
-  // that is a fault, reported once a period.
+  // judged once the period outlasts the bound, a fault reported once a period
   always @(negedge clk)
     if (rest == 0) begin
       if (unit >= 0 && length > last_open && last_open > closed_fall[unit])
@@ -153,6 +141,8 @@ module og2deq_root_gate_watch (
 
 endmodule
 
+// Bound into the RTL only by the root-gate check. The sign-off bench must not
+// reach inside the design, because it also runs on the netlists.
 bind og2deq og2deq_rest_watch u_rest_watch (
   .clk_rd    (clk_rd),
   .rst_rd_n  (rst_rd_n),

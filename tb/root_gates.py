@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Root clock gates at rest: the bench's runs on the RTL with the watch of
-tb/og2deq_root_gates.sv bound in.
-
-Every run of the sign-off bench is played in the four-state simulator with
-+rest_cycles, so that each ends with the block at rest for longer than every
-bound. A run passes when the bench passes, the watch found all seven root
-gates, judged each at least once and saw none enabled past its bound.
-
---self-test shows that the check fails on bad inputs: a bound shorter than the
-equalizer's measured fall, and copies of the RTL with the two clock-gate
-mutants that the sign-off bench cannot see (seed_load held in the active term
-of the last lane's sequencer, valid_s3 held in the equalizer's busy term).
-
-SIMULATE in the environment is the simulator command, with @FILES@ for the
-file list and @SEED@ for the seed.
-"""
+"""Root clock gates at rest in every bench run, on the RTL or a mutated copy."""
 
 import argparse
 import concurrent.futures
@@ -27,7 +12,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PERIOD_NS = 7.407
-# longer than every bound, so each run ends with a judged rest period
+# longer than every bound, so that each run ends with a judged rest period
 REST_CYCLES = 400
 JOBS = 4
 
@@ -60,7 +45,7 @@ def write_file_list(folder, rtl_dir):
 
 
 def bench_runs():
-    """The sign-off bench's runs, without the options that only Verilator reads."""
+    # the sign-off bench's runs, less the options that only Verilator reads
     with open(os.path.join(ROOT, 'design.json')) as stream:
         plusargs = json.load(stream)['bench']['plusargs']
     runs = []
@@ -123,7 +108,7 @@ def check_design(out):
     return good == len(results)
 
 
-# Each mutant is one edit of a copied source file: (file, old text, new text).
+# mutants 9 and 99 of the sign-off draw, as edits of a copied RTL file
 MUTANTS = {
     'seed_load held in the last lane': [
         ('og2deq_lane_sequencer.v', 'parameter FIRST = 1\n', 'parameter FIRST = 1,\n    parameter HELD = 0\n'),
