@@ -21,3 +21,7 @@ r08,8f17e0c,sign-off,7.407,1.383,0,0.042,0,0,1503110,whole run: SIGNOFF PASS (30
 r09,dc1f79f,detailed route,7.407,,,,0,0,1503107,clean clone: whole flow rebuilt; base DEF and netlist byte-identical to r05
 r09,dc1f79f,ECO round 1,7.142,1.054,0,0.029,0,0,1503107,0 of 83369 instances touched; clock report / scan shift / idle power 4.4% passed at 7.142 ns
 r09,dc1f79f,sign-off,7.407,1.383,0,0.042,0,0,1503107,clean clone whole run with --record: SIGNOFF PASS (28 passed; lock n/a outside the work tree)
+r10,3237499,detailed route,7.407,,,,0,0,1503107,clean clone: make signoff rebuilt every stage in about two minutes; base DEF and netlist byte-identical to r05
+r10,3237499,ECO round 1,7.142,1.054,0,0.029,0,0,1503107,0 of 83369 instances touched; ECO DEF byte-identical to the base DEF
+r10,3237499,sign-off,7.407,1.383,0,0.042,0,0,1503107,make signoff with --record: SIGNOFF PASS (29 passed; record figures unchanged); own scripts pass
+r10,3237499,sign-off ECO,7.142,1.118,0,0.042,0,0,1503107,make signoff with --record: SIGNOFF OPEN (29 passed; open: frozen only); own scripts pass
