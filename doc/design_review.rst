@@ -8,6 +8,13 @@ requirements. The plan and this specification were corrected for every finding.
 A row is closed only when the test or run that covers it exists and passes;
 its status is given in the last column with the run that showed it.
 
+At release 1.0 every finding is closed. Run r10 rebuilt both revisions from a
+clean clone and ran the sign-off command's bench, gate simulation, timing and
+layout checks on them, together with the project's clock, scan-shift and
+idle-power scripts, so every bench run, gate simulation and layout figure
+below that names r10 was made again there. The model studies and the first
+synthesis counts are those of the runs named in their rows.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -35,7 +42,7 @@ its status is given in the last column with the run that showed it.
      - The a-priori value is the extrinsic LLR times ``apr_weight`` in eighths,
        default 0.
      - Model study on a channel without interference, and the bench runs
-       ``test=workload`` (weight 0) and ``test=weight`` (weight 5). Closed: at weight 0 lane 3's LLRs equal lane 1's for every symbol in the model study, and both bench runs pass.
+       ``test=workload`` (weight 0) and ``test=weight`` (weight 5). Closed: at weight 0 lane 3's LLRs equal lane 1's for every symbol in the model study, and both bench runs pass (run r10).
    * - DR-3
      - The canceller's LMS lacked the signs of its inputs, the pad flag and the
        decisions needed for the PR level of the first times of a window.
@@ -44,7 +51,7 @@ its status is given in the last column with the run that showed it.
        time k is formed 3 decisions later, with a per-beam history of 3
        decisions.
      - Bench run ``test=adapt``, taps checked through the decisions against
-       the model. Closed: ``test=adapt`` passes.
+       the model. Closed: ``test=adapt`` passes (run r10).
    * - DR-4
      - A soft-symbol store's port B is written by one lane and read by the
        next, under separate root gates, so either gate lost accesses, and a
@@ -63,7 +70,7 @@ its status is given in the last column with the run that showed it.
        128. The LLR unit takes vectors relative to state 0, adds in 10 bits
        and saturates to 6 bits.
      - Model check of the hardware form against full precision, and the bench
-       run ``test=clean``. Closed: no difference in 57,600 LLRs of three model runs, and the bench run passes.
+       run ``test=clean``. Closed: no difference in 57,600 LLRs of three model runs, and the bench run passes (run r10).
    * - DR-6
      - No reset set the datapath's copy of the settings, so seeds and the
        drain state came up unknown.
@@ -71,14 +78,14 @@ its status is given in the last column with the run that showed it.
      - ``rst_rd_n`` returns the copy to the defaults, and the copy is reloaded
        before the intake takes a sample.
      - Reset runs with settings written before each reset, gate simulation
-       from random starts and all ones. Closed: reset runs from random starts pass after the root gates were held open in reset, and gate simulation from random starts and all ones passes 24 of 24 (runs r05 and r07).
+       from random starts and all ones. Closed: reset runs from random starts pass after the root gates were held open in reset, and gate simulation from random starts and all ones passes 24 of 24 (runs r05, r07 and r10).
    * - DR-7
      - A read ending mid-rotation never drained, and a new read arriving
        during a drain was dropped or had padding inside its sequence.
      - serious
      - Drain completes the held rotation with padding, inserts padding only in
        idle cycles and ends at a rotation boundary on a new read's beam 0.
-     - Bench run ``test=drain``. Closed: passes.
+     - Bench run ``test=drain``. Closed: passes (run r10).
    * - DR-8
      - After a reset, lane 2 read soft symbols of time -1 from a stale store
        block, and beam 0's lower neighbor wrapped to beam 7.
@@ -86,20 +93,20 @@ its status is given in the last column with the run that showed it.
      - Soft symbols before the first window and of beams -1 and 8 are 0
        without a read, and taps toward a missing neighbor are held at 0.
      - Mid-traffic ``rst_rd_n`` run against the model from a fresh start.
-       Closed: ``test=reset_rd`` passes.
+       Closed: ``test=reset_rd`` passes (run r10).
    * - DR-9
      - A path at the old 6.4 ns rule, ending on a scan flop, missed 7.142 ns
        after derates.
      - serious
      - Every register-to-register path is planned at 6.0 ns, and the 135 MHz
        database is repaired with 0.3 ns of setup margin.
-     - Placed timing at 7.407 ns and 7.142 ns in the run records. Closed: +0.844 and +0.579 ns placed (r02), +1.150 ns signed off at 7.407 ns and +0.885 ns at 7.142 ns (r03, r04), and +1.383 ns signed off at 7.407 ns on the current layout (r07).
+     - Placed timing at 7.407 ns and 7.142 ns in the run records. Closed: +0.844 and +0.579 ns placed (r02), +1.150 ns signed off at 7.407 ns and +0.885 ns at 7.142 ns (r03, r04), and +1.383 ns signed off at 7.407 ns on the current layout (r07, again in r10).
    * - DR-10
      - Lanes 2 and 3 filled their channels to 65%, and 78% with halos.
      - moderate
      - The SRAM columns stand about 300 um apart and the spine holds each
        lane's ACS units, LIFO, sequencer and LMS.
-     - The floorplan check in CI on the placed design. Closed: 47.8%, 51.1% and 50.8% (r02), and 49.2%, 51.3% and 51.7% after routing on the signed-off layout (r08, rebuilt byte for byte in r09; see the specification, Floorplan).
+     - The floorplan check in CI on the placed design. Closed: 47.8%, 51.1% and 50.8% (r02), and 49.2%, 51.3% and 51.7% after routing on the signed-off layout (r08, rebuilt byte for byte in r09 and r10; see the specification, Floorplan).
    * - DR-11
      - A ``clk_cfg`` reset between a settings request being synchronized and
        the copy loading loaded changing bits.
@@ -107,7 +114,7 @@ its status is given in the last column with the run that showed it.
      - The crossing takes its data from a holding register that no reset
        clears, under a level request that a reset can only withdraw.
      - Reset run with ``rst_cfg_n`` in each cycle of a settings transfer.
-       Closed: ``test=reset_cfg`` passes (7 of 39 cycles kept the old value, 32 took the new one, none torn).
+       Closed: ``test=reset_cfg`` passes (7 of 39 cycles kept the old value, 32 took the new one, none torn, run r10).
    * - DR-12
      - After a mid-traffic ``rst_rd_n`` the first sample was of a beam other
        than 0 and set the rotation error, and a status read just after
@@ -116,13 +123,13 @@ its status is given in the last column with the run that showed it.
      - After a ``clk_rd`` reset the intake waits silently for beam 0, and the
        register port is in reset until its synchronizers have refilled.
      - Status read in the first cycle after each reset, and a restart in
-       mid-rotation, in the reset runs. Closed: the reset runs pass.
+       mid-rotation, in the reset runs. Closed: the reset runs pass (run r10).
    * - DR-13
      - Shift mode held only the root gates open, so flip-flops behind inferred
        gates would not shift.
      - moderate
      - Every gate, root or inferred, has its test enable on ``scan_en``.
-     - Scan shift simulation through every chain on the final netlist. Closed: all 9 chains, 13,584 flops, shift right (``make scan-shift``).
+     - Scan shift simulation through every chain on the final netlist. Closed: all 9 chains, 13,584 flops, shift right (``make scan-shift``, runs r07 and r10).
    * - DR-14
      - SRAM write data and mask need 0.96 to 1.20 ns of hold at the slow
        corner, more than the 0.85 ns planned.
@@ -130,7 +137,7 @@ its status is given in the last column with the run that showed it.
      - Figures corrected. The early SRAM clock tap and the hold buffers are
        sized for about 830 pins.
      - Hold at the slow and fast corners in the first routed sign-off run.
-       Closed: +0.177 ns slow and +0.059 ns fast (r03), and +0.155 ns slow and +0.042 ns fast on the current layout (r07).
+       Closed: +0.177 ns slow and +0.059 ns fast (r03), and +0.155 ns slow and +0.042 ns fast on the current layout (r07, fast again in r10).
    * - R2-1
      - Drain padding passed through the equalizer and lanes as zero samples,
        so every LMS moved 137 steps one way and the next read started
@@ -142,7 +149,7 @@ its status is given in the last column with the run that showed it.
        metric and a zero soft symbol.
      - Bench run ``test=drain`` against the model, which applies the same
        rules, and a model check that a noiseless read ending in +1 bits
-       decides its last bits right. Closed: ``test=drain`` passes and ``test_noiseless_read_ends_right`` in the model's own tests passes (that test has not been seen to fail on a broken model).
+       decides its last bits right. Closed: ``test=drain`` passes and ``test_noiseless_read_ends_right`` in the model's own tests passes (run r10; the model test has not been seen to fail on a broken model).
    * - R2-2
      - A ``clk_rd`` reset during a status read cleared the status while
        ``clk_cfg`` was capturing it, so the port could acknowledge a torn
@@ -151,4 +158,4 @@ its status is given in the last column with the run that showed it.
      - Status returns through a ``clk_rd`` holding register that no reset
        clears and that changes only for a new request, under a level
        acknowledge that a ``clk_rd`` reset can only withdraw.
-     - Reset run with ``rst_rd_n`` in each cycle of a status read. Closed: ``test=reset_both`` passes.
+     - Reset run with ``rst_rd_n`` in each cycle of a status read. Closed: ``test=reset_both`` passes (run r10).

@@ -13,7 +13,8 @@ in the specification (Ogbomosho-2DEQ specification).
 
 Every figure below names the run that made it. The current layout was built
 in run r05 and signed off in run r08, and figures of that layout are given as
-run r08. Run r09 rebuilt it from a clean checkout byte for byte.
+run r08. Runs r09 and r10 rebuilt it from a clean checkout byte for byte, and
+run r10, the release 1.0 run, gave the same sign-off figures.
 
 Views
 -----
@@ -182,7 +183,11 @@ within the specification's 3% per rail.
 
 The power and IR figures are estimates. They come from a workload simulation
 without cell delays (so glitch power is left out), at the typical corner
-only, with the SRAMs' power taken from the kit's Liberty of the macro.
+only, with the SRAMs' power taken from the kit's Liberty of the macro. The
+sign-off figure averages the workload run over its whole 130.0 us, start-up
+and drain included. Over the steady part of the run alone (8.6 to 107.7 us)
+the base revision draws 231.8 mW, 82.9 mW of it in the SRAMs, and the SoC's
+supply budget should take that figure (run r10, ``make idle-power``).
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -454,10 +459,12 @@ Known weaknesses and unchecked items
   have no reset by design. They hold unknown values in a four-state
   simulation until first loaded, and no port shows them while unloaded.
 * The SRAM arrays have no test in the block (see Test).
-* Four mutants of the RTL survive the testbench and cannot be seen at any
-  port. Two hold a root clock gate open, which changes only clock power, and
-  two lose the reset of a flip-flop whose source the reset clears. This rests
-  on reading the RTL, and no proof was run.
+* Four mutants of the RTL survive the sign-off command's testbench, which
+  sees only ports. Two hold a root clock gate open, which changes only clock
+  power. The root-gate check (``make root-gates``), which watches the gates
+  inside the RTL, catches both in every bench run. The other two lose the
+  reset of a flip-flop whose source the reset clears. That they cannot change
+  a port rests on reading the RTL, and no proof was run.
 * The sign-off command's rtl check proves all but 103 of 44,499 compare
   points and covers those by random simulation. ``make equivalence`` proves
   the placed netlist equal to the RTL in full.

@@ -282,10 +282,11 @@ sequencer, ``valid_s3`` held in the equalizer's ``busy`` term). It passes only
 if every run of each fails on the expected gate. With bounds of 100,000 cycles
 every run failed, as no rest period was judged.
 
-Both targets are in CI. Results on the design: 12 of 12 runs pass, with the
-longest falls 43 cycles (equalizer), 165 (lanes and stores) and 118 (output
-unit); the self-test caught each bad input in 12 of 12 runs, with ``BENCH
-PASS`` in all of them. The twelve runs take about 4 s.
+Both targets are in CI. In run r10 (CI from a clean clone of commit
+3237499), 12 of 12 runs passed on the design, with the longest falls 43
+cycles (equalizer), 165 (lanes and stores) and 118 (output unit). The
+self-test caught each bad input in 12 of 12 runs, with ``BENCH PASS`` in all
+of them. The twelve runs take about 5 s.
 
 Mutants
 -------
@@ -370,6 +371,12 @@ Not checked
 
 Results
 -------
+
+In run r10, the whole sign-off of both revisions from a clean clone of commit
+3237499, the bench passed 16 of 16 items, gate simulation 24 of 24, coverage
+100% of lines and 99.1% of branches, and the mutant check 29 of 30 and 17 of
+20, with 9, 97, 99 and 106 surviving as above. The figures below are of
+earlier runs.
 
 Last run on the RTL with the sign-off command (``--only lock,design,bench``),
 on commit ``34c4bf9`` with the tests of Mutants added. All 12 runs pass, in
