@@ -397,21 +397,21 @@ logged in ``runs/eco140_rounds.csv``.
      - 7.142 ns
      -
    * - sign-off result
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
      - SIGNOFF OPEN, 29 checks passed, frozen check open
-     - r08
+     - r10
    * - setup slack, slow corner, ``func``
      - +1.383 ns
      - +1.118 ns
-     - r08
+     - r08, r10
    * - hold slack, fast corner, ``func``
      - +0.042 ns
      - +0.042 ns
-     - r08
+     - r08, r10
    * - instances added, resized or moved by the ECO
      -
      - 0 of 83,369 (limit 4%)
-     - r05 (round 1), r08 (``make eco-budget``)
+     - r05 (round 1), r08 and r10 (``make eco-budget``)
    * - database
      - ``build/final/``
      - ``build/eco140/final/``
