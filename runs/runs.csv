@@ -25,3 +25,5 @@ r10,3237499,detailed route,7.407,,,,0,0,1503107,clean clone: make signoff rebuil
 r10,3237499,ECO round 1,7.142,1.054,0,0.029,0,0,1503107,0 of 83369 instances touched; ECO DEF byte-identical to the base DEF
 r10,3237499,sign-off,7.407,1.383,0,0.042,0,0,1503107,make signoff with --record: SIGNOFF PASS (29 passed; record figures unchanged); own scripts pass
 r10,3237499,sign-off ECO,7.142,1.118,0,0.042,0,0,1503107,make signoff with --record: SIGNOFF OPEN (29 passed; open: frozen only); own scripts pass
+r10,3237499,release,7.407,1.383,0,0.042,0,0,1503107,signoff run --release on the r10 build: SIGNOFF PASS (30 passed; record 21 of 21)
+r10,3237499,release ECO,7.142,1.118,0,0.042,0,0,1503107,signoff run --release on the r10 build: SIGNOFF FAIL on frozen alone (30 passed; the tool row)
