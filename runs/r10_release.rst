@@ -123,6 +123,14 @@ so. ::
    PASS  record       21 of 21 items passed
    SIGNOFF FAIL og2deq_eco140 (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
 
+Views
+-----
+
+``make views`` then collected both sets of views from that build into
+``build/views/og2deq/`` and ``build/views/og2deq_eco140/``, each with its
+``SHA256SUMS`` and each ``func`` constraint file checked for its own
+``clk_rd`` period (7.407 and 7.142 ns).
+
 CI
 --
 
