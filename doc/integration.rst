@@ -68,10 +68,11 @@ period. Every file has the same name in both folders.
    * - ``og2deq_slow.spef``, ``og2deq_typical.spef``, ``og2deq_fast.spef``
      - parasitics of the block's nets, for flat timing of the SoC with this
        netlist
-     - One nominal extraction with the kit's rules, which hold no corners.
-       The slow and fast files differ from the typical one only in
-       ``*C_UNIT``, which scales every capacitance by 1.12 and 0.88.
-       Resistance is not scaled.
+     - One nominal extraction with the platform's rules. The slow and fast
+       files differ from the typical one only in ``*C_UNIT``, which scales
+       every capacitance by 1.12 and 0.88. Resistance is not scaled, and vias
+       take 2 ohm a cut. The specification derives the factors and what they
+       leave out (Parasitic corners).
    * - ``og2deq_func.sdc``, ``og2deq_shift.sdc``
      - the block's constraints by mode as the timer reads them after the
        clock tree, for flat timing with the netlist and SPEF

@@ -862,6 +862,65 @@ the decision outputs 7.407 - 3.6 - 0.2 = 3.6 ns from theirs. Both are driven and
 taken directly by registers beside the pins. The register port has 20 - 9 - 0.5
 = 10.5 ns each way.
 
+Parasitic corners
+-----------------
+
+The layout is extracted once, with the platform's OpenRCX rules at the kit's
+nominal model. The slow (1.08 V, 125 C) and fast (1.32 V, -40 C) SPEF files
+take that capacitance times 1.12 and 0.88, by their ``*C_UNIT`` line, and keep
+its resistance. The Liberty views, the flow's own timing and the ECO round
+figures rest on these files. The sign-off command applies the same factors to
+its own extraction with the kit's rules.
+
+The factors follow the kit's own corner rules. The kit ships minimum, nominal
+and maximum OpenRCX rule sets, and on the signal layers their ratios to the
+nominal set are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, Metal2 to Metal5
+     - Maximum over nominal
+     - Minimum over nominal
+   * - coupling capacitance
+     - 1.10 to 1.11
+     - 0.87 to 0.94
+   * - fringe capacitance
+     - 1.12 to 1.18
+     - 0.83 to 0.89
+   * - wire resistance
+     - 1.17
+     - 0.83
+
+A long net's capacitance is mostly coupling and fringe, so 1.12 and 0.88 lie
+within the spread of the kit's corners for both parts and near its middle.
+The SG13G2 Process Specification gives the spread behind them (section 2.17,
+area capacitance 54 to 82 aF/um2 between Metal2 and Metal5, and section 2.13,
+sheet resistance 73 to 103 mohm/sq).
+
+What the factors leave out:
+
+- Resistance is not scaled. The kit's corner rules move it by 17% with the
+  metal's thickness and width, and metal resistance rises with temperature by
+  about 3,500 ppm/K (SG13G2 Process Specification, section 2.13 and
+  Attachment A), about 34% more at 125 C than at 27 C and 23% less at -40 C.
+  The slow files therefore read wires faster than the worst metal at
+  125 C would be, and the fast files slower than the best metal at -40 C.
+- The flow's extraction takes 2 ohm per via cut, from the platform's RC
+  settings, while the technology LEF and the sign-off command take 20 ohm, and
+  the specification gives 5 to 20 ohm a cut (section 2.14).
+- One factor applies to every layer and to coupling and fringe alike, and
+  coupling is grounded at its extracted value, with no allowance for
+  neighbours that switch the other way.
+
+An estimate shows the size of the resistance terms. A 1.8 mm net on Metal5
+of about 0.24 pF and 790 ohm has a wire delay of about 0.38 RC, or
+80 ps with the slow factor. With 17% more resistance for the metal and 34%
+for the temperature it takes about 125 ps. This is small against the setup
+slack of the 135 and 140 MHz revisions, but no path was timed with it, and it
+is not in the hold figures at the fast corner, where the resistance would be
+lower than extracted.
+
 Sizes
 -----
 
