@@ -433,7 +433,7 @@ Modes
    * - ``func``
      - 0
      - 0
-     - 7.407 ns (7.142 ns in the ECO revision)
+     - 7.407 ns (7.142 and 5.882 ns in the ECO revisions)
      - 20 ns
    * - ``shift``
      - 1
@@ -975,3 +975,146 @@ simulator (run r06).
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, given in its commit message and in the run records.
+
+ECO revisions
+-------------
+
+Two faster revisions are made from the routed 135 MHz layout by timing ECO
+rounds: ``og2deq_eco140`` with ``clk_rd`` at 7.142 ns (140 MHz) and
+``og2deq_eco170`` at 5.882 ns (170 MHz). Every other target of the
+specification applies to each at its own period, and the port budgets stay
+in ns.
+
+Rules
+~~~~~
+
+- The rounds start from the routed 135 MHz database. RTL, floorplan, macros,
+  power grid, clock gates and clock tree stay as they are.
+- At most 4% of the base's 83,369 instances (3,334) may be added, resized or
+  moved. Removed cells are counted too, and the count is taken against the
+  base DEF (``make eco-budget``, ``make eco-budget-eco170``).
+- Each round is ``flow/eco.tcl`` on the database of the round before, and
+  each round's netlist is proved equal to the unchanged RTL
+  (``make equivalence-eco``, ``make equivalence-eco170``).
+- The round log (``runs/eco140_rounds.csv``, ``runs/eco170_rounds.csv``)
+  gives each round's setup WNS and TNS at the slow corner and hold WNS at the
+  fast corner, before and after, on extracted wires, and the instances
+  added, resized, moved and removed.
+- Each revision has its own sign-off configuration with a ``[frozen]`` table
+  that keeps logic, ports, clock tree, pins, pin order and outline.
+
+A round
+~~~~~~~
+
+A round first times its start on the start's own extracted wires, in a
+session of its own. It repairs only where setup slack is below 0.2 ns or hold
+fails, so a round on a layout that meets its period leaves it as it was.
+
+Repair holds every clock net and every cell that drives one. It works on the
+round's own extraction at nominal capacitance, sizes cells up and adds
+buffers, and does not swap pins, rebuild logic, size down or remove buffers,
+since the frozen logic allows only sizes and buffers. The SRAM read paths
+are set aside while setup is repaired, because no cell lies on them and
+their miss would otherwise end the repair of every other path. Hold is then
+repaired to 0.03 ns. Every cell that the repair left as it was is locked
+while the added and resized cells are legalized. The wires of every net on a
+changed cell are removed and routed again, and a routing or antenna
+violation stops the round. The routed round is extracted, and its figures
+are read with the slow and fast capacitance factors (see Parasitic corners).
+
+The setup margin of 0.2 ns is twice the largest gap seen between the slack
+that repair reads at nominal capacitance and the slack at the slow corner on
+the equalizer ring paths (0.1 ns, run r11).
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_rd``
+     - Rounds
+     - Setup WNS before / after (slow)
+     - Hold WNS after (fast)
+     - Instances touched
+   * - ``og2deq_eco140``
+     - 7.142 ns
+     - 1, nothing to repair
+     - +1.054 / +1.054 ns
+     - +0.029 ns
+     - 0
+   * - ``og2deq_eco170``
+     - 5.882 ns
+     - 1
+     - -0.206 / -0.094 ns
+     - +0.031 ns
+     - 1,984 (2.38%)
+
+The figures are the flow's, on its own extraction (run r11). On the sign-off
+command's extraction the 170 MHz revision has -0.111 ns of setup slack and
++0.043 ns of hold slack (run r12).
+
+Repair by path class
+~~~~~~~~~~~~~~~~~~~~
+
+At 5.882 ns the routed 135 MHz layout fails at 369 endpoints on the flow's
+extraction (run r11). The slack after round 1 is the sign-off command's
+(run r12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing before
+     - What the path is
+     - Repair
+     - After round 1
+   * - equalizer ring
+     - 158
+     - a ripple carry of about 35 levels from ``skip_s4`` into ``slot[4]``,
+       mostly ``a22oi`` and inverter pairs; ``a22oi``, ``o21ai`` and ``xor2``
+       come in one size
+     - upsizing the inverters, ``nor2``, ``a21o`` and ``a21oi`` of the chain,
+       and buffering its start and the fanout of its last carry
+     - met, worst +0.071 ns
+   * - lane LMS taps and canceller sums
+     - 24
+     - a beam select register that fans out to every tap update, and adders
+       into the product and sum registers
+     - buffering the fanout, sizing
+     - met, worst +0.054 ns
+   * - equalizer FIR
+     - 16
+     - adder trees into ``low_s2``, ``high_s2`` and ``acc``
+     - sizing
+     - met
+   * - SRAM read registers (lane stores, soft-symbol stores, reorder buffer)
+     - 171
+     - the macro's read data straight into the wrapper's read register
+     - none applies
+     - fail at 214 endpoints, worst -0.111 ns
+
+What limits a faster clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the SRAM's read data leaves 5.29 ns after its clock at the
+read register's load of 6 fF, 5.56 ns with the 5% late derate. The register's
+scan flip-flop needs 0.32 ns of setup and the clock has 0.2 ns of
+uncertainty, so the read takes 6.08 ns. The read register's clock comes
+through the wrapper's own clock gate and arrives 0.015 ns before the macro's,
+and the common part of the two clock paths returns 0.12 ns of derate. The
+worst read therefore needs a period of 5.98 ns on the flow's extraction and
+5.993 ns on the sign-off command's, against 5.882 ns (runs r11 and r12).
+
+No repair within the rules reaches these paths. No cell lies on them. The read
+register's other sizes and scan flip-flop types take the same setup, and
+moving it to the macro pins would cut the read data's load from 6 fF to
+1.4 fF, which gains at most 0.03 ns by the macro's table. Within the rules a
+later clock at the read registers would be the one remedy, and the clock tree
+is frozen. Outside them, a faster macro or a read taken over two cycles in the
+RTL would be needed. The 170 MHz revision therefore meets its period
+everywhere but on these paths, and the best period that it meets is 5.993 ns
+(166.9 MHz, run r12). The next paths are a lane's canceller products and the
+equalizer ring, with +0.054 and +0.071 ns at 5.882 ns on the sign-off
+command's extraction.

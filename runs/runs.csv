@@ -27,3 +27,8 @@ r10,3237499,sign-off,7.407,1.383,0,0.042,0,0,1503107,make signoff with --record:
 r10,3237499,sign-off ECO,7.142,1.118,0,0.042,0,0,1503107,make signoff with --record: SIGNOFF OPEN (29 passed; open: frozen only); own scripts pass
 r10,3237499,release,7.407,1.383,0,0.042,0,0,1503107,signoff run --release on the r10 build: SIGNOFF PASS (30 passed; record 21 of 21)
 r10,3237499,release ECO,7.142,1.118,0,0.042,0,0,1503107,signoff run --release on the r10 build: SIGNOFF FAIL on frozen alone (30 passed; the tool row)
+r11,fd4758b,start of the 170 MHz rounds,5.882,-0.206,-19.987,0.029,0,0,1503107,routed 135 MHz layout timed at 5.882 ns on its extracted wires: 369 endpoints fail
+r11,f6f1c03,ECO round 1 trial,5.882,-0.177,-17.268,0.029,0,0,,repair on the read SPEF files sized 24 cells and added no buffer; repair path fault
+r11,f6f1c03,ECO round 1,5.882,-0.094,-3.576,0.031,0,0,1513970,1984 of 83369 instances touched (2.38%); only SRAM read registers fail; netlist proved equal to the RTL
+r12,5a16755,sign-off 170 MHz,5.882,-0.111,-4.951,0.043,0,0,1513970,signoff --record: SIGNOFF OPEN (29 passed; open: slack at the SRAM read paths); frozen passes
+r12,5a16755,slack at the best period,5.993,0.000,0,0.043,0,0,1513970,signoff -D period=5.993 --only slack: every timing item passes

@@ -37,3 +37,22 @@ og2deq_eco140,setup_slack_ns,1.11794
 og2deq_eco140,synth_cells,69409
 og2deq_eco140,timed_endpoints,81181
 og2deq_eco140,wire_length_um,4.65286e+06
+og2deq_eco170,bench_cycles,15553
+og2deq_eco170,bench_idle_from_ns,393
+og2deq_eco170,bench_idle_to_ns,39755
+og2deq_eco170,bench_steady_from_ns,8615
+og2deq_eco170,bench_steady_to_ns,107684
+og2deq_eco170,bench_symbols_per_kcycle,1000
+og2deq_eco170,cell_area_um2,1.51397e+06
+og2deq_eco170,core_area_um2,4.41904e+06
+og2deq_eco170,die_area_um2,4.51173e+06
+og2deq_eco170,excepted_endpoints,26765
+og2deq_eco170,exceptions,14
+og2deq_eco170,hold_slack_ns,0.043333
+og2deq_eco170,max_delays_ns,65.882
+og2deq_eco170,period_ns,5.882
+og2deq_eco170,power_mw,221.543
+og2deq_eco170,setup_slack_ns,-0.110727
+og2deq_eco170,synth_cells,69409
+og2deq_eco170,timed_endpoints,81181
+og2deq_eco170,wire_length_um,4.66436e+06
