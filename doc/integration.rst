@@ -4,9 +4,11 @@ Integration notes
 ``og2deq`` is a flat hard block on IHP SG13G2 with twelve two-port 256 x 32
 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). The read-channel SoC has one
 instance of it, between timing recovery on its west edge and the RLL and ECC
-decoder to the east. It is delivered in two revisions of one layout: the base
-revision ``og2deq`` with ``clk_rd`` at 135 MHz (7.407 ns), which ships first,
-and the ECO revision ``og2deq_eco140`` with ``clk_rd`` at 140 MHz (7.142 ns).
+decoder to the east. It is delivered in three revisions of one layout: the
+base revision ``og2deq`` with ``clk_rd`` at 135 MHz (7.407 ns), which ships
+first, and two ECO revisions, ``og2deq_eco140`` with ``clk_rd`` at 140 MHz
+(7.142 ns) and ``og2deq_eco170`` built for 170 MHz (5.882 ns). The 170 MHz
+revision meets its timing at 5.993 ns (166.9 MHz) at best (see Revisions).
 Ports, registers, the drain and the resets as seen from outside are given in
 the interface document (Interface), and the arithmetic, clocking and budgets
 in the specification (Ogbomosho-2DEQ specification).
@@ -14,17 +16,20 @@ in the specification (Ogbomosho-2DEQ specification).
 Every figure below names the run that made it. The current layout was built
 in run r05 and signed off in run r08, and figures of that layout are given as
 run r08. Runs r09 and r10 rebuilt it from a clean checkout byte for byte, and
-run r10, the release 1.0 run, gave the same sign-off figures.
+run r10, the release 1.0 run, gave the same sign-off figures. The 170 MHz
+revision's layout was made in run r11 and judged in runs r12 and r14.
 
 Views
 -----
 
-``make final`` writes the views of the base revision to ``build/final/`` and
-``make eco`` those of the ECO revision to ``build/eco140/final/``.
-``make views`` copies both sets into ``build/views/og2deq/`` and
-``build/views/og2deq_eco140/``, each with a ``SHA256SUMS`` file, and fails
-if a set's ``og2deq_func.sdc`` does not give its revision's ``clk_rd``
-period. Every file has the same name in both folders.
+``make final`` writes the views of the base revision to ``build/final/``,
+``make eco`` those of the 140 MHz revision to ``build/eco140/final/`` and
+``make eco170`` those of the 170 MHz revision to ``build/eco170/final/``.
+``make views`` copies the three sets into ``build/views/og2deq/``,
+``build/views/og2deq_eco140/`` and ``build/views/og2deq_eco170/``, each with a
+``SHA256SUMS`` file, and fails if a set's ``og2deq_func.sdc`` does not give
+its revision's ``clk_rd`` period. Every file has the same name in each
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +62,9 @@ period. Every file has the same name in both folders.
        SRAM timing inside comes from the kit's own Liberty of the macro, whose
        fast corner is at -55 C against -40 C for the standard cells.
        ``area`` is the sum of the placed instances, fill cells included
-       (4,302,864 um2 in run r08), not the outline. The models of the two revisions are
-       the same, because the layout is the same.
+       (4,302,864 um2 in run r08), not the outline. The models of the base
+       and 140 MHz revisions differ only where the period enters, because
+       their layout is the same.
    * - ``og2deq.v``
      - netlist of the routed layout without fill cells, with the scan chains
        stitched, for the SoC's gate simulation, LVS and timing
@@ -80,18 +86,27 @@ period. Every file has the same name in both folders.
        of one register at the mean clock arrival (``-reference_pin``), which
        only the block's own netlist resolves. The driving cell names the slow
        library ``sg13g2_stdcell_slow_1p08V_125C`` at every corner. The ECO
-       revision's ``og2deq_func.sdc`` has ``clk_rd`` at 7.142 ns and the
-       bounds that follow from it. ``og2deq_shift.sdc`` is the same in both.
+       revisions' ``og2deq_func.sdc`` have ``clk_rd`` at 7.142 and 5.882 ns
+       and the bounds that follow from it. ``og2deq_shift.sdc`` is the same
+       in all three.
    * - ``og2deq.def``
      - the routed layout with fill cells and the supply nets, for the SoC's
        floorplan and extraction where a DEF is preferred to the LEF
-     - The same for both revisions.
+     - The same for the base and 140 MHz revisions.
 
-The ECO round changed no instance, so the DEF, netlist, LEF and SPEF of the
-two revisions are byte for byte the same, and their GDS files differ only in
-the time stamps of their library and cell records (run r09). The ECO
-revision's ``func`` constraints give ``clk_rd`` at 7.142 ns, and its fast
-Liberty view, written from them, differs from the base one.
+The 140 MHz round changed no instance, so the DEF, netlist, LEF and SPEF of
+the base and 140 MHz revisions are byte for byte the same, and their GDS
+files differ only in the time stamps of their library and cell records (run
+r09). That revision's ``func`` constraints give ``clk_rd`` at 7.142 ns, and
+its fast Liberty view, written from them, differs from the base one.
+
+The 170 MHz round added 1,032 buffers and resized 949 cells of the same
+layout, with the same outline, pins, macros, grid and clock tree (run r11).
+Its DEF, netlist, SPEF, GDS and Liberty views differ from the base ones, and
+its abstract has the same size and pins. Its ``func`` constraints give
+``clk_rd`` at 5.882 ns, at which the SRAM read paths inside miss setup by up
+to 0.111 ns at the slow corner (run r12). Its slow Liberty view, written at
+5.882 ns, therefore describes a block that does not meet that period inside.
 
 Placement and power
 -------------------
@@ -175,9 +190,15 @@ within the specification's 3% per rail.
    * - power at the workload, base revision, typical corner
      - 176.1 mW, estimate
      - r08
-   * - power at the workload, ECO revision, typical corner
+   * - power at the workload, 140 MHz revision, typical corner
      - 182.5 mW, estimate
      - r08
+   * - power at the workload, 170 MHz revision at 5.882 ns, typical corner
+     - 221.5 mW, estimate
+     - r12
+   * - static IR drop, 170 MHz revision, ``VDD`` and ``VSS``
+     - 1.38 mV (0.115%) and 1.31 mV (0.109%), estimate
+     - r12
    * - standard-cell power, idle against workload, typical corner
      - 6.56 of 148.8 mW (4.4%), estimate
      - r07
@@ -239,6 +260,41 @@ and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
      - 0.454 ns
      - 0.475 ns
      - 0.021 ns
+
+The 170 MHz revision has the same tree. Its round rerouted nets beside some
+clock wires, which moved the arrivals by up to 4 ps:
+
+.. list-table:: Clock arrival at the sinks, 170 MHz revision (``make clock-report-eco170``, run r14)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_rd`` earliest
+     - ``clk_rd`` latest
+     - ``clk_rd`` skew
+     - ``clk_cfg`` earliest
+     - ``clk_cfg`` latest
+     - ``clk_cfg`` skew
+   * - slow
+     - 1.780 ns
+     - 2.205 ns
+     - 0.425 ns
+     - 1.062 ns
+     - 1.107 ns
+     - 0.044 ns
+   * - typical
+     - 1.119 ns
+     - 1.370 ns
+     - 0.251 ns
+     - 0.670 ns
+     - 0.698 ns
+     - 0.028 ns
+   * - fast
+     - 0.737 ns
+     - 0.901 ns
+     - 0.164 ns
+     - 0.453 ns
+     - 0.475 ns
+     - 0.022 ns
 
 The specification's limits for ``clk_rd`` at the slow corner are 3.0 ns of
 insertion delay and 0.6 ns of skew. The Liberty views also carry the
@@ -356,7 +412,8 @@ mismatch.
    * - ``func``
      - 0
      - 0
-     - ``clk_rd`` 7.407 ns (7.142 ns in the ECO revision), ``clk_cfg`` 20 ns
+     - ``clk_rd`` 7.407 ns (7.142 and 5.882 ns in the ECO revisions),
+       ``clk_cfg`` 20 ns
    * - ``shift``
      - 1
      - 1
@@ -380,11 +437,15 @@ them in this revision of the block.
 Revisions
 ---------
 
-The ECO revision was made by timing ECO rounds on the routed database of the
-base revision (``flow/eco.tcl``), with the RTL, floorplan, macros, power grid,
-clock gates and clock tree frozen. Round 1 repairs only where setup slack at
-7.142 ns is below 0.1 ns, and on this layout there was none. The rounds are
-logged in ``runs/eco140_rounds.csv``.
+The ECO revisions were made by timing ECO rounds on the routed database of
+the base revision (``flow/eco.tcl``), with the RTL, floorplan, macros, power
+grid, clock gates and clock tree frozen and at most 4% of the instances
+touched. A round repairs only where setup slack at its period is below
+0.2 ns or hold fails. At 7.142 ns there was nothing to repair. At 5.882 ns
+round 1 sized and buffered every path but the SRAM read paths, which no cell
+lies on. The rounds, the repair chosen for each path class and what limits a
+faster clock are given in the specification (ECO revisions), and the round
+logs are ``runs/eco140_rounds.csv`` and ``runs/eco170_rounds.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -392,30 +453,42 @@ logged in ``runs/eco140_rounds.csv``.
    * - Figure
      - ``og2deq``
      - ``og2deq_eco140``
+     - ``og2deq_eco170``
      - Run
    * - ``clk_rd`` period
      - 7.407 ns
      - 7.142 ns
+     - 5.882 ns
      -
    * - sign-off result
      - SIGNOFF PASS, 29 checks
      - SIGNOFF OPEN, 29 checks passed, frozen check open
-     - r10
+     - SIGNOFF OPEN, 29 checks passed, slow-corner setup open
+     - r10, r12
    * - setup slack, slow corner, ``func``
      - +1.383 ns
      - +1.118 ns
-     - r08, r10
+     - -0.111 ns (214 SRAM read registers; +0.054 ns elsewhere)
+     - r10, r12
+   * - shortest period met
+     -
+     -
+     - 5.993 ns (166.9 MHz)
+     - r12
    * - hold slack, fast corner, ``func``
      - +0.042 ns
      - +0.042 ns
-     - r08, r10
+     - +0.043 ns
+     - r10, r12
    * - instances added, resized or moved by the ECO
      -
      - 0 of 83,369 (limit 4%)
-     - r05 (round 1), r08 and r10 (``make eco-budget``)
+     - 1,984 of 83,369 (2.38%)
+     - r10, r11
    * - database
      - ``build/final/``
      - ``build/eco140/final/``
+     - ``build/eco170/final/``
      -
 
 The 135 MHz revision ships first. The 140 MHz revision is held for the faster
@@ -426,6 +499,14 @@ the command. The ECO budget counter stands in for that check. The first ECO
 round's netlist was proved equal to the unchanged RTL (run r04), and the
 sign-off command's equivalence check passed on the ECO revision (run r08).
 
+The 170 MHz revision is not signed off. Every check but setup at the slow
+corner passes at 5.882 ns, its frozen check included (run r12). Its SRAM read
+paths need 5.993 ns: the macro's read data comes 5.56 ns after its clock with
+the 5% derate and goes straight into the wrapper's read register, and the
+frozen tree gives that register no later clock. An SoC that runs this
+revision must keep ``clk_rd`` at 5.993 ns or longer at the slow corner, and
+time it with its views at that period.
+
 .. list-table:: Rebuilding
    :header-rows: 1
 
@@ -434,21 +515,24 @@ sign-off command's equivalence check passed on the ECO revision (run r08).
    * - ``make final``
      - the base revision from the RTL, through synthesis, floorplan,
        placement, clock tree and routing, with its views in ``build/final/``
-   * - ``make eco``
-     - the ECO rounds on that database and the ECO revision's views in
-       ``build/eco140/final/``
+   * - ``make eco``, ``make eco170``
+     - the ECO rounds on that database and each ECO revision's views in
+       ``build/eco140/final/`` and ``build/eco170/final/``
    * - ``make signoff``
-     - the sign-off command on both revisions and the project's own scripts
-       (clock report, scan shift, idle power, ECO budget and the ECO
-       revision's equivalence proof)
+     - the sign-off command on the three revisions and the project's own
+       scripts (clock report, scan shift, idle power, and each ECO
+       revision's ECO budget and equivalence proof)
    * - ``make views``
-     - both sets of views in ``build/views/``
+     - the three sets of views in ``build/views/``
 
 Known weaknesses and unchecked items
 ------------------------------------
 
-* The ECO revision's frozen check cannot run and is listed as a fault of the
-  sign-off command, with the ECO budget counter in its place (see Revisions).
+* The 140 MHz revision's frozen check cannot run and is listed as a fault of
+  the sign-off command, with the ECO budget counter in its place (see
+  Revisions).
+* The 170 MHz revision misses setup at 5.882 ns on its SRAM read paths and
+  meets 5.993 ns at best (see Revisions).
 * Metal fill, the density rules and the kit's extra DRC rules are left to the
   SoC (see Fill and density).
 * The IR figure assumes ideal supplies over the TopMetal1 pins. The drop up
@@ -466,14 +550,21 @@ Known weaknesses and unchecked items
   inside the RTL, catches both in every bench run. The other two lose the
   reset of a flip-flop whose source the reset clears. That they cannot change
   a port rests on reading the RTL, and no proof was run.
-* The sign-off command's rtl check proves all but 103 of 44,499 compare
-  points and covers those by random simulation. ``make equivalence`` proves
-  the placed netlist equal to the RTL in full.
+* The sign-off command's rtl check leaves some compare points to random
+  simulation: 103 of 44,499 in runs r10 and r12, and 410 in a check of
+  commit fd4758b on another machine, so the count depends on the time each
+  proof gets. ``make equivalence`` and ``make equivalence-eco170`` prove the
+  netlists equal to the RTL in full.
 * The release of ``rst_rd_n`` into its domain is listed with a reason in the
   crossing check and not verified by it. That check judges the structure of
   the crossings only, and it did not search the ``shift`` mode.
 * The testbench does not run the ``shift`` mode or the scan ports, and it runs
-  the 7.142 ns period only for the ECO revision's power workload.
+  the 7.142 and 5.882 ns periods only for the ECO revisions' power
+  workloads.
 * Capture timing, ATPG and fault coverage were not run (see Test).
 * The power, idle power and IR figures are estimates from the typical corner,
   without glitch power.
+* The slow and fast parasitics scale capacitance only. Wire resistance, which
+  the kit's corner rules move by 17% and which rises by about a third at
+  125 C, is taken at its nominal value, and the flow's extraction takes 2 ohm
+  per via cut against 20 ohm in the LEF (specification, Parasitic corners).
