@@ -364,8 +364,9 @@ Not checked
 * The value read from the write-only ``CMD``, which the interface document does
   not give.
 * ``ROT_COUNT`` wrapping, the ``shift`` mode and the scan ports.
-* The ECO period of 7.142 ns, which the bench accepts through ``+period_ns``
-  but which no entry of ``design.json`` runs.
+* The ECO periods of 7.142 and 5.882 ns, which the bench accepts through
+  ``+period_ns`` for each ECO revision's power workload, but which no entry
+  of ``design.json`` runs.
 * Gate-level runs other than those under Results, coverage and mutants, which
   belong to the sign-off command.
 
@@ -375,8 +376,10 @@ Results
 In run r10, the whole sign-off of both revisions from a clean clone of commit
 3237499, the bench passed 16 of 16 items, gate simulation 24 of 24, coverage
 100% of lines and 99.1% of branches, and the mutant check 29 of 30 and 17 of
-20, with 9, 97, 99 and 106 surviving as above. The figures below are of
-earlier runs.
+20, with 9, 97, 99 and 106 surviving as above. The sign-off of the 170 MHz
+revision's netlist (run r12) gave the same: bench 16 of 16, gate simulation
+24 of 24 from three random starts and all ones, coverage 100% and 99.1%, and
+mutants 29 of 30 and 17 of 20. The figures below are of earlier runs.
 
 Last run on the RTL with the sign-off command (``--only lock,design,bench``),
 on commit ``34c4bf9`` with the tests of Mutants added. All 12 runs pass, in
