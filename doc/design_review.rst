@@ -15,6 +15,11 @@ idle-power scripts, so every bench run, gate simulation and layout figure
 below that names r10 was made again there. The model studies and the first
 synthesis counts are those of the runs named in their rows.
 
+Release 1.1 adds the 170 MHz ECO revision. It leaves the architecture, the
+plan and the RTL as they were, so no finding was reopened. Its round and the
+limit that the SRAM read paths set on it are given in the specification (ECO
+revisions).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
