@@ -41,9 +41,8 @@ folder.
    * - ``og2deq.gds``
      - the layout with the kit's standard cells and SRAM merged in, for the
        SoC's stream-out, DRC and LVS
-     - No metal fill. The kit's extra DRC rules and the density rules were not
-       run, and DRC and LVS took the SRAMs as black boxes (see Fill and
-       density).
+     - No metal fill. The density rules were not run, and DRC and LVS took
+       the SRAMs as black boxes (see Fill and density).
    * - ``og2deq.lef``
      - abstract for the SoC's floorplan and router: size, pins and
        obstructions
@@ -215,10 +214,11 @@ Fill and density
 ~~~~~~~~~~~~~~~~
 
 The block carries standard-cell fill cells but no metal fill on any layer.
-Its DRC ran the kit's deck without the density rules and without the kit's
-extra rules, and took the SRAMs as black boxes. The SoC must add metal fill
-over the block and run the density rules and the extra rules on the chip,
-with the SRAMs' own layout included.
+The kit's whole DRC deck, main and extra rules (862 rules), found no marker
+on the 135 MHz and the 170 MHz GDS (run r13). It ran without the density
+rules and took the SRAMs as black boxes. The SoC must add metal fill over the
+block and run the density rules on the chip, with the SRAMs' own layout
+included.
 
 Clocks
 ------
@@ -533,8 +533,8 @@ Known weaknesses and unchecked items
   Revisions).
 * The 170 MHz revision misses setup at 5.882 ns on its SRAM read paths and
   meets 5.993 ns at best (see Revisions).
-* Metal fill, the density rules and the kit's extra DRC rules are left to the
-  SoC (see Fill and density).
+* Metal fill and the density rules are left to the SoC (see Fill and
+  density).
 * The IR figure assumes ideal supplies over the TopMetal1 pins. The drop up
   to those pins belongs to the SoC's grid, and its share of the 3% is the
   SoC's to set.

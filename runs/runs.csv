@@ -32,3 +32,5 @@ r11,f6f1c03,ECO round 1 trial,5.882,-0.177,-17.268,0.029,0,0,,repair on the read
 r11,f6f1c03,ECO round 1,5.882,-0.094,-3.576,0.031,0,0,1513970,1984 of 83369 instances touched (2.38%); only SRAM read registers fail; netlist proved equal to the RTL
 r12,5a16755,sign-off 170 MHz,5.882,-0.111,-4.951,0.043,0,0,1513970,signoff --record: SIGNOFF OPEN (29 passed; open: slack at the SRAM read paths); frozen passes
 r12,5a16755,slack at the best period,5.993,0.000,0,0.043,0,0,1513970,signoff -D period=5.993 --only slack: every timing item passes
+r13,fd4758b,whole DRC deck 135 MHz,7.407,,,,,0,1503107,main and extra rules (862) on one core in 10242 s: 0 markers
+r13,f6f1c03,whole DRC deck 170 MHz,5.882,,,,,0,1513970,main and extra rules (862) on one core in 10131 s: 0 markers
