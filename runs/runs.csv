@@ -34,3 +34,7 @@ r12,5a16755,sign-off 170 MHz,5.882,-0.111,-4.951,0.043,0,0,1513970,signoff --rec
 r12,5a16755,slack at the best period,5.993,0.000,0,0.043,0,0,1513970,signoff -D period=5.993 --only slack: every timing item passes
 r13,fd4758b,whole DRC deck 135 MHz,7.407,,,,,0,1503107,main and extra rules (862) on one core in 10242 s: 0 markers
 r13,f6f1c03,whole DRC deck 170 MHz,5.882,,,,,0,1513970,main and extra rules (862) on one core in 10131 s: 0 markers
+r14,c078f7e,sign-off,7.407,1.383,0,0.042,0,0,1503107,clean clone make signoff with --record: SIGNOFF PASS (29 passed; record figures unchanged); own scripts pass
+r14,c078f7e,sign-off 140 MHz,7.142,1.118,0,0.042,0,0,1503107,SIGNOFF OPEN (29 passed; open: frozen only; the tool row); own scripts pass
+r14,c078f7e,sign-off 170 MHz,5.882,-0.111,-4.947,0.043,0,0,1513970,SIGNOFF OPEN (29 passed; open: slack at the SRAM read paths); round log and DEF as in r11; own scripts pass (idle 4.2%)
+r14,c078f7e,release 170 MHz,5.882,-0.111,-4.947,0.043,0,0,1513970,signoff run --release: SIGNOFF FAIL on slack alone (30 passed; record 21 of 21)
