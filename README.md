@@ -192,11 +192,13 @@ simulation and equivalence tools and how each step calls them are in
 ## Documents
 
 - `doc/spec.rst`: the specification, with the arithmetic, schedule, memories,
-  clocking, floorplan and power grid, budgets, sizes and the RTL freeze.
+  clocking, floorplan and power grid, budgets, parasitic corners, sizes, the
+  RTL freeze and the ECO revisions.
 - `doc/integration.rst`: integration notes for the SoC team.
 - `doc/interface.rst`: ports, registers, drain and resets.
 - `doc/design_review.rst`: the review table.
 - `doc/verification.rst`: the verification plan, bench runs and mutants.
 - `doc/test_cases.rst`: the case files that the model writes.
-- `runs/`: the run table, a record of each run that decided something, and
+- `runs/`: the run table, a record of each run that decided something, the
+  round logs of both ECO revisions (written by `make round-log`), and
   `runs/signoff.csv`, which the sign-off command's `--record` writes.
