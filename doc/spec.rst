@@ -1015,8 +1015,9 @@ round's own extraction at nominal capacitance, sizes cells up and adds
 buffers, and does not swap pins, rebuild logic, size down or remove buffers,
 since the frozen logic allows only sizes and buffers. The SRAM read paths
 are set aside while setup is repaired, because no cell lies on them and
-their miss would otherwise end the repair of every other path. Hold is then
-repaired to 0.03 ns. Every cell that the repair left as it was is locked
+their miss would otherwise end the repair of every other path. This is no
+timing exception: the constraints, the round's figures and the sign-off
+time these paths in full. Hold is then repaired to a margin of 0.03 ns. Every cell that the repair left as it was is locked
 while the added and resized cells are legalized. The wires of every net on a
 changed cell are removed and routed again, and a routing or antenna
 violation stops the round. The routed round is extracted, and its figures
