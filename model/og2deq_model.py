@@ -9,6 +9,7 @@ BEAMS = 8
 WINDOW = 16
 STATES = 8
 BM_MAX = 31
+DECISION_LLR_MIN = -31
 
 CTRL_ADDR = 0x004
 EQ_SEED_ADDR = 0x040
@@ -569,12 +570,14 @@ def run(words, writes=(), lanes=3, mode='raise', legacy=False, bm_max=BM_MAX, co
         lane_results.append(run_lane(lane, windows, y, la, pad, soft_prev, settings, check, bm_max, job_dump))
         soft_prev = lane_results[-1].soft
 
+    # the decision LLR saturates at -31, because the decoder reads it as sign and magnitude
     final = lane_results[-1]
     decisions = []
     for k in range(WINDOW * final.windows):
         for b in range(BEAMS):
             if not pad[b, k]:
-                decisions.append((b, int(final.bit[b, k]), int(final.app[b, k]), k))
+                llr = max(DECISION_LLR_MIN, int(final.app[b, k]))
+                decisions.append((b, int(final.bit[b, k]), llr, k))
 
     result = Result()
     result.settings = settings

@@ -159,6 +159,19 @@ def test_cli_matches_case():
         shutil.rmtree(scratch)
 
 
+# decision word
+
+def test_decision_llr_symmetric():
+    result = model.run(read_words(96), [])
+    final = result.lane_results[-1]
+    pairs = [(int(final.app[b, k]), llr) for b, _, llr, k in result.decisions]
+    llrs = [llr for _, llr in pairs]
+    assert min(llrs) == -31 and max(llrs) == 31
+    assert any(app == -32 for app, _ in pairs)
+    assert all(llr == max(-31, app) for app, llr in pairs)
+    assert model.decision_word(5, 0, -31) == 0x2A1
+
+
 # scalar reference
 
 def clamp(value, bits):
