@@ -54,6 +54,11 @@ module og2deq_lane_writer #(
             reg [31:0] rob_mask_reg;
             reg        rob_last;
             reg        done_reg;
+            wire [5:0] app_clipped;
+
+            // The decision LLR saturates symmetrically, because -32 has no
+            // 5-bit magnitude in the decoder's sign-magnitude input.
+            assign app_clipped = (app == 6'h20) ? 6'h21 : app;
 
             // one byte a cycle into the reorder buffer
             always @(posedge clk or negedge rst_n) begin
@@ -70,7 +75,7 @@ module og2deq_lane_writer #(
                     done_reg <= rob_we_reg & rob_last;
                     if (in_valid) begin
                         rob_addr_reg <= {job_window[2:0], time_index, job_beam[2]};
-                        rob_data_reg <= {4{pad, bit_in, app}};
+                        rob_data_reg <= {4{pad, bit_in, app_clipped}};
                         rob_mask_reg <= 32'hFF << (8 * job_beam[1:0]);
                     end
                 end

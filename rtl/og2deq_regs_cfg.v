@@ -29,7 +29,7 @@ module og2deq_regs_cfg #(
     localparam RELEASE = 3'd4;
 
     localparam [7:0] LANE_COUNT = LANES;
-    localparam [31:0] ID_VALUE = {16'h4F32, LANE_COUNT, 8'h01};
+    localparam [31:0] ID_VALUE = {16'h4F32, LANE_COUNT, 8'h02};
 
     reg         request;
     reg         write;
