@@ -47,3 +47,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# release 1.2 changes undone
+[[fault]]
+patch = "tests/faults/llr_minus32.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_revision1.patch"
+fails = "bench"

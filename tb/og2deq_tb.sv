@@ -10,7 +10,7 @@ module og2deq_tb;
   localparam logic [11:0] ADDR_ROT_COUNT = 12'h010;
   localparam logic [11:0] ADDR_EQ_SEED = 12'h040;
   localparam logic [11:0] ADDR_IC_SEED = 12'h080;
-  localparam logic [31:0] ID_VALUE = 32'h4F32_0301;
+  localparam logic [31:0] ID_VALUE = 32'h4F32_0302;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0011;
   localparam logic [31:0] CTRL_BITS = 32'h0000_07FF;
   localparam logic [31:0] EQ_SEED_BITS = 32'h0000_03FF;

@@ -280,6 +280,7 @@ module lane_tb;
     reg  [25:0]  want;
     reg  [15:0]  entry;
     reg  [31:0]  word;
+    reg  [5:0]   decision_llr;
     integer      k;
     integer      b;
     integer      j;
@@ -361,8 +362,11 @@ module lane_tb;
             b = n % 8;
             j = n / 8;
             k = 16 * j + 15 - r;
+
+            // decision LLR saturates at -31
+            decision_llr = (want[5:0] == 6'h20) ? 6'h21 : want[5:0];
             if (rob_addr != {j[2:0], k[3:0], b[2]} || rob_mask != (32'hFF << (8 * (b % 4))) ||
-                (rob_data & rob_mask) != ({4{want[17], want[16], want[5:0]}} & rob_mask)) begin
+                (rob_data & rob_mask) != ({4{want[17], want[16], decision_llr}} & rob_mask)) begin
                 fail($sformatf("reorder write %0d: addr %h mask %h data %h", rob_count, rob_addr, rob_mask, rob_data));
             end
             rob_count <= rob_count + 1;

@@ -137,7 +137,7 @@ module og2deq_regs_tb;
         word = addr[11:2];
         expected_read = 32'd0;
         if (word == 0) begin
-            expected_read = 32'h4F32_0301;
+            expected_read = 32'h4F32_0302;
         end
         if (word == 1) begin
             expected_read = {21'd0, value[10:0]};
@@ -384,7 +384,7 @@ module og2deq_regs_tb;
                     #(1.0);
                     if (cfg_ack) begin
                         ack_edge = edges;
-                        if (cfg_rdata !== 32'h4F32_0301) begin
+                        if (cfg_rdata !== 32'h4F32_0302) begin
                             fail("ID read after the register port reset");
                         end
                     end
@@ -644,7 +644,7 @@ module og2deq_regs_tb;
                     fail("settings write during a clk_rd reset was delayed");
                 end
                 transfer(1'b0, 12'h000, 32'd0, rdata, acked, cycles);
-                if (cycles != 3 || rdata !== 32'h4F32_0301) begin
+                if (cycles != 3 || rdata !== 32'h4F32_0302) begin
                     fail("ID read during a clk_rd reset");
                 end
             end

@@ -107,7 +107,7 @@ module og2deq_top_tb #(
         rst_rd_n = 1'b1;
         rst_cfg_n = 1'b1;
         transfer(1'b0, 12'h000, 32'd0, rdata);
-        if (rdata !== {16'h4F32, 8'(LANES), 8'h01}) begin
+        if (rdata !== {16'h4F32, 8'(LANES), 8'h02}) begin
             errors = errors + 1;
             $display("ERROR ID %h", rdata);
         end
