@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
+.PHONY: all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck full-deck-eco170 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -18,21 +18,26 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 
 include tools/tools.mk
 
-RTL_LIST := rtl/files.f
+# RTL_ROOT is the folder that holds rtl/, with a trailing slash: empty for
+# this release, the extracted release 1.1 for the layout's own flow
+RTL_ROOT ?=
+RTL_LIST := $(RTL_ROOT)rtl/files.f
 RTL_WORDS := $(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(RTL_LIST) 2>/dev/null)
-RTL_FILES := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
+RTL_FILES := $(addprefix $(RTL_ROOT),$(RTL_WORDS))
 
 SYNTH_SDC := constraints/func.sdc
 FLOW_SDC := constraints/func.sdc
 SDC_INPUTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(FLOW_SDC) $(SDC_INPUTS) tools/tools.mk
 
-# every stage of a LANES other than 3 gets folders of its own
+# every stage of a LANES other than 3 gets folders of its own, and the flow of
+# release 1.1 runs under FLOW_ROOT=$(RELEASE_1_1_DIR)
+FLOW_ROOT ?= $(BUILD)
 VARIANT := $(if $(filter-out 3,$(LANES)),-lanes$(LANES))
-SYNTH_DIR := $(BUILD)/synth$(VARIANT)
-FLOORPLAN_DIR := $(BUILD)/floorplan$(VARIANT)
-PLACE_DIR := $(BUILD)/place$(VARIANT)
-EQUIV_DIR := $(BUILD)/equivalence$(VARIANT)
+SYNTH_DIR := $(FLOW_ROOT)/synth$(VARIANT)
+FLOORPLAN_DIR := $(FLOW_ROOT)/floorplan$(VARIANT)
+PLACE_DIR := $(FLOW_ROOT)/place$(VARIANT)
+EQUIV_DIR := $(FLOW_ROOT)/equivalence$(VARIANT)
 SIGNOFF_DIR := $(BUILD)/signoff
 
 NETLIST := $(SYNTH_DIR)/og2deq.v
@@ -113,9 +118,9 @@ $(SIGNOFF_DIR)/early.passed: $(SIGNOFF_DIR)/early.inputs.sha256
 	signoff run signoff/og2deq.toml --early $(PLACE_DEF) -j $(THREADS) | tail -12
 	cp $< $@
 
-# testbench, coverage and mutants on the RTL
+# testbench, coverage, mutants and planted faults on the RTL
 bench:
-	signoff run signoff/og2deq.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-bench -j $(THREADS) | tail -24
+	signoff run signoff/og2deq.toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_DIR)/ci-bench -j $(THREADS) | tail -24
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DB)
@@ -184,12 +189,24 @@ ci:
 	test $$failed -eq 0
 
 # clock tree, routing and the finished views
-CTS_DIR := $(BUILD)/cts$(VARIANT)
-ROUTE_DIR := $(BUILD)/route$(VARIANT)
-FINAL_DIR := $(BUILD)/final$(VARIANT)
+CTS_DIR := $(FLOW_ROOT)/cts$(VARIANT)
+ROUTE_DIR := $(FLOW_ROOT)/route$(VARIANT)
+FINAL_DIR := $(FLOW_ROOT)/final$(VARIANT)
 CTS_DB := $(CTS_DIR)/og2deq.odb
 ROUTE_DB := $(ROUTE_DIR)/og2deq.odb
 FINAL_GDS := $(FINAL_DIR)/og2deq.gds
+BASE_PERIOD := 7.407
+
+# Release 1.2 changes the RTL after the layout was signed off. Its layouts start
+# from release 1.1's routed layout, which the unchanged flow rebuilds from that
+# release's RTL, taken from the repository's history, and must come out byte for
+# byte as in runs r10 and r14.
+RELEASE_1_1 := c078f7e
+RELEASE_1_1_DIR := $(BUILD)/release_1_1
+RELEASE_1_1_FINAL := $(RELEASE_1_1_DIR)/final/og2deq
+RELEASE_1_1_DEF_SHA256 := 0be6418ae4a4f6a868686ff4d372d1a4724c20911872aed1deda6da2aa9f2ebf
+
+ifneq ($(FLOW_ROOT),$(BUILD))
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -213,7 +230,52 @@ $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	$(call layout_late,flow/finish.tcl,IN_DB=$(ROUTE_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
 
-# timing ECO rounds on the routed 135 MHz database
+else
+
+# release 1.1 layout
+release-1.1: $(RELEASE_1_1_DIR)/layout.sha256
+
+$(RELEASE_1_1_DIR)/rtl/files.f: FORCE
+	@git cat-file -e '$(RELEASE_1_1)^{commit}' 2>/dev/null \
+	    || { echo "release 1.1: commit $(RELEASE_1_1) is not in this checkout; the layouts need a clone with that history"; exit 1; }
+	@rm -rf $(RELEASE_1_1_DIR)/rtl
+	@mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) rtl | tar -x -C $(RELEASE_1_1_DIR)
+
+$(RELEASE_1_1_DIR)/layout.sha256: $(RELEASE_1_1_DIR)/rtl/files.f FORCE
+	$(MAKE) --no-print-directory final FLOW_ROOT=$(RELEASE_1_1_DIR) RTL_ROOT=$(RELEASE_1_1_DIR)/
+	echo '$(RELEASE_1_1_DEF_SHA256)  $(RELEASE_1_1_FINAL).def' | sha256sum --check --quiet \
+	    || { echo "the rebuilt release 1.1 DEF differs from that of runs r10 and r14"; exit 1; }
+	$(call stamp,$(RELEASE_1_1_FINAL).odb $(RELEASE_1_1_FINAL).def $(RELEASE_1_1_FINAL)_slow.spef $(RELEASE_1_1_FINAL)_fast.spef,)
+
+# functional round: release 1.2's RTL change on the routed release 1.1 layout
+FUNCTION_DIR := $(BUILD)/function
+FUNCTION_DB := $(FUNCTION_DIR)/og2deq.odb
+
+function: $(FUNCTION_DB)
+
+$(FUNCTION_DIR)/inputs.sha256: $(RELEASE_1_1_DIR)/layout.sha256 FORCE
+	$(call stamp,$(RELEASE_1_1_DIR)/layout.sha256 flow/eco_function.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(BASE_PERIOD))
+
+$(FUNCTION_DB): $(FUNCTION_DIR)/inputs.sha256
+	rm -f $(@D)/rounds.csv
+	$(call layout_late,flow/eco_function.tcl,IN_DB=$(RELEASE_1_1_FINAL).odb SPEF_SLOW=$(RELEASE_1_1_FINAL)_slow.spef SPEF_FAST=$(RELEASE_1_1_FINAL)_fast.spef OUT_DB=$(@D)/round1.odb OUT_DEF=$(@D)/round1.def ECO_PERIOD=$(BASE_PERIOD) ECO_LOG=$(@D)/rounds.csv,$(@D)/round1.log)
+	grep '^eco:' $(@D)/round1.log
+	cp $(@D)/round1.odb $@
+	cat $(@D)/rounds.csv
+
+# release 1.2 base layout, the 135 MHz revision
+final: $(FINAL_GDS)
+
+$(FINAL_DIR)/inputs.sha256: $(FUNCTION_DB) FORCE
+	$(call stamp,$(FUNCTION_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS))
+
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
+	$(call layout_late,flow/finish.tcl,IN_DB=$(FUNCTION_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
+
+endif
+
+# timing ECO rounds on the routed 135 MHz database of release 1.2
 # $(call eco_round,FOLDER,ROUND,START,PERIOD): START is the database and SPEF
 # files' common stem, the finished base layout or the round before
 define eco_round
@@ -261,7 +323,24 @@ $(ECO170_DIR)/final/og2deq.gds: $(ECO170_DB)
 	mkdir -p $(@D)
 	$(call layout_late,flow/finish.tcl,IN_DB=$(ECO170_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(ECO170_PERIOD),$(@D)/finish.log)
 
-# each round's netlist proved equal to the unchanged RTL
+# the release 1.2 base netlist proved equal to this release's RTL; the same
+# proof against the release 1.1 RTL, with FLOW_ROOT and RTL_ROOT of that
+# release, fails at the changed registers only (run r16)
+BASE_NETLIST := $(BUILD)/final/og2deq.v
+
+equivalence-function: $(EQUIV_DIR)/function.passed
+
+$(EQUIV_DIR)/function.sha256: $(BASE_NETLIST) FORCE
+	$(call stamp,$(BASE_NETLIST) $(NETLIST) $(RTL_FILES) $(PROVE_INPUTS),LANES=$(LANES))
+
+$(EQUIV_DIR)/function.passed: $(EQUIV_DIR)/function.sha256
+	$(call prove,$(EQUIV_DIR)/function,$(BASE_NETLIST),$(SYNTH_DIR)/hints,$(LANES))
+	cp $< $@
+
+equivalence-release-1.1: $(FINAL_GDS) $(RELEASE_1_1_DIR)/layout.sha256
+	$(MAKE) --no-print-directory equivalence-function FLOW_ROOT=$(RELEASE_1_1_DIR) RTL_ROOT=$(RELEASE_1_1_DIR)/
+
+# each timing round's netlist proved equal to this release's RTL
 equivalence-eco: $(EQUIV_DIR)/eco.passed
 
 $(EQUIV_DIR)/eco.sha256: $(ECO_DIR)/final/og2deq.gds FORCE
@@ -280,19 +359,24 @@ $(EQUIV_DIR)/eco170.passed: $(EQUIV_DIR)/eco170.sha256
 
 equivalence-eco170: $(EQUIV_DIR)/eco170.passed
 
-# the round logs of both ECO revisions, committed as generated files
+# the round logs of the functional round and both ECO revisions, and the
+# functional round's touched instances, committed as generated files
 ROUND_LOG_HEADER := round,period_ns,setup_wns_before_ns,setup_tns_before_ns,hold_wns_before_ns,setup_wns_ns,setup_tns_ns,hold_wns_ns,added,resized,moved,removed,touched,instances
 
-# $(call round_log,FOLDER,FILE)
+# $(call round_log,FOLDER,FILE,SCRIPT)
 define round_log
-	{ echo '# generated by make round-log from flow/eco.tcl: slack on extracted wires, slow corner for setup and fast for hold'; \
+	{ echo '# generated by make round-log from $(3): slack on extracted wires, slow corner for setup and fast for hold'; \
 	  echo '$(ROUND_LOG_HEADER)'; cat $(1)/rounds.csv; } > $(2)
 	cat $(2)
 endef
 
-round-log: $(ECO_DB) $(ECO170_DB)
-	$(call round_log,$(ECO_DIR),runs/eco140_rounds.csv)
-	$(call round_log,$(ECO170_DIR),runs/eco170_rounds.csv)
+round-log: $(FUNCTION_DB) $(ECO_DB) $(ECO170_DB)
+	$(call round_log,$(FUNCTION_DIR),runs/function_rounds.csv,flow/eco_function.tcl)
+	{ echo '# generated by make round-log from flow/eco_function.tcl: instances that the functional round added, resized, moved or removed'; \
+	  cat $(FUNCTION_DIR)/round1_touched.txt; } > runs/function_touched.txt
+	cat runs/function_touched.txt
+	$(call round_log,$(ECO_DIR),runs/eco140_rounds.csv,flow/eco.tcl)
+	$(call round_log,$(ECO170_DIR),runs/eco170_rounds.csv,flow/eco.tcl)
 
 # insertion delay, skew and clock slew of the final layout at every corner and mode
 # $(call clock_report,FOLDER,CLK_RD_PERIOD)
@@ -302,8 +386,6 @@ define clock_report
 	    || { tail -30 $(1)/clock_report.log; exit 1; }
 	tail -20 $(1)/clock_report.log
 endef
-
-BASE_PERIOD := 7.407
 
 clock-report: $(FINAL_GDS)
 	$(call clock_report,$(FINAL_DIR),$(BASE_PERIOD))
@@ -347,11 +429,15 @@ idle-power-eco170: $(ECO170_DIR)/final/og2deq.gds
 	python3 scripts/idle_power.py --final $(ECO170_DIR)/final --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
 	    --period-ns $(ECO170_PERIOD) --work $(OWN_DIR)/power_eco170 --threads $(THREADS)
 
-eco-budget: $(ECO_DIR)/final/og2deq.gds
-	python3 scripts/eco_budget.py --base $(FINAL_DIR)/og2deq.def --eco $(ECO_DIR)/final/og2deq.def --list $(OWN_DIR)/eco_touched.txt
+# instances added, resized or moved since the release 1.1 layout
+eco-budget-function: $(FINAL_GDS) $(RELEASE_1_1_DIR)/layout.sha256
+	python3 scripts/eco_budget.py --base $(RELEASE_1_1_FINAL).def --eco $(FINAL_DIR)/og2deq.def --list $(OWN_DIR)/function_touched.txt
 
-eco-budget-eco170: $(ECO170_DIR)/final/og2deq.gds
-	python3 scripts/eco_budget.py --base $(FINAL_DIR)/og2deq.def --eco $(ECO170_DIR)/final/og2deq.def --list $(OWN_DIR)/eco170_touched.txt
+eco-budget: $(ECO_DIR)/final/og2deq.gds $(RELEASE_1_1_DIR)/layout.sha256
+	python3 scripts/eco_budget.py --base $(RELEASE_1_1_FINAL).def --eco $(ECO_DIR)/final/og2deq.def --list $(OWN_DIR)/eco_touched.txt
+
+eco-budget-eco170: $(ECO170_DIR)/final/og2deq.gds $(RELEASE_1_1_DIR)/layout.sha256
+	python3 scripts/eco_budget.py --base $(RELEASE_1_1_FINAL).def --eco $(ECO170_DIR)/final/og2deq.def --list $(OWN_DIR)/eco170_touched.txt
 
 # the sign-off command and the project's own sign-off scripts, all three
 # revisions; SIGNOFF_FLAGS may add --record or --release, ECO_SIGNOFF_FLAGS and
@@ -364,6 +450,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: $(FINAL_GDS)
 	@status=0; \
+	$(MAKE) --no-print-directory equivalence-function || status=1; \
+	$(MAKE) --no-print-directory eco-budget-function || status=1; \
 	signoff run signoff/og2deq.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/og2deq > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -397,17 +485,19 @@ eco170-signoff: $(ECO170_DIR)/final/og2deq.gds
 	$(MAKE) --no-print-directory idle-power-eco170 || status=1; \
 	exit $$status
 
-# the kit's whole DRC deck, extra rules included, on one core for each
-# revision's GDS
-full-deck: $(FINAL_GDS) $(ECO170_DIR)/final/og2deq.gds
-	@status=0; \
-	signoff run signoff/og2deq_full_deck.toml --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_base > $(BUILD)/full_deck_base.log 2>&1 || status=1; \
-	tail -12 $(BUILD)/full_deck_base.log; \
-	signoff run signoff/og2deq_full_deck.toml -D layout=$(ECO170_DIR)/final --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_eco170 > $(BUILD)/full_deck_eco170.log 2>&1 || status=1; \
-	tail -12 $(BUILD)/full_deck_eco170.log; \
-	exit $$status
+# the kit's whole DRC deck, extra rules included, on one core, for the base
+# GDS and, on its own, the 170 MHz revision's
+full-deck: $(FINAL_GDS)
+	signoff run signoff/og2deq_full_deck.toml --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_base > $(BUILD)/full_deck_base.log 2>&1 \
+	    || { tail -12 $(BUILD)/full_deck_base.log; exit 1; }
+	tail -12 $(BUILD)/full_deck_base.log
 
-# hand-off views of both revisions, a folder each
+full-deck-eco170: $(ECO170_DIR)/final/og2deq.gds
+	signoff run signoff/og2deq_full_deck.toml -D layout=$(ECO170_DIR)/final --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_eco170 > $(BUILD)/full_deck_eco170.log 2>&1 \
+	    || { tail -12 $(BUILD)/full_deck_eco170.log; exit 1; }
+	tail -12 $(BUILD)/full_deck_eco170.log
+
+# hand-off views of the three revisions, a folder each
 VIEWS_DIR := $(BUILD)/views
 VIEW_FILES := og2deq.gds og2deq.lef og2deq.def og2deq.v og2deq_slow.lib og2deq_typical.lib og2deq_fast.lib \
     og2deq_slow.spef og2deq_typical.spef og2deq_fast.spef og2deq_func.sdc og2deq_shift.sdc

@@ -14,6 +14,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The functional round of release 1.2 starts from the routed release 1.1
+# layout and only adds cells, so its function is judged by equiv and rtl.
+[frozen]
+start = "build/release_1_1/final/og2deq.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+reason = "floorplan, macros, grid, ports and pin order, clock gates and clock tree and every placed cell stay as in release 1.1; the RTL change of release 1.2 only adds cells"
+
 # the extra rules run on one core and take over an hour on this die
 [decks]
 extra_rules = false

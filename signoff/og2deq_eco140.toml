@@ -17,12 +17,13 @@ vars = { CLK_RD_PERIOD = "7.142" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the rounds start from the routed base revision's database and may only
-# resize, buffer and legalize around what they add
+# The 140 MHz layout is the release 1.2 base after its timing round, so it
+# starts from the routed release 1.1 layout too, and its function is judged by
+# equiv and rtl.
 [frozen]
-start = "build/final/og2deq.odb"
-keep = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "RTL, floorplan, macros, grid, ports and pin order, clock gates and clock tree stay as in the base revision"
+start = "build/release_1_1/final/og2deq.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+reason = "floorplan, macros, grid, ports and pin order, clock gates and clock tree and every placed cell stay as in release 1.1; the functional round only adds cells, and the timing round may only resize, buffer and legalize around what it adds"
 
 # the workload at the revision's period, which the bench takes as a plusarg
 [power]
