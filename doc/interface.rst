@@ -61,7 +61,7 @@ Ports
      - out
      - 6
      - ``clk_rd``
-     - a-posteriori LLR, two's complement, positive for a 1
+     - a-posteriori LLR, two's complement, positive for a 1, from -31 to +31
    * - ``clk_cfg``
      - in
      - 1
@@ -157,6 +157,10 @@ waits for have arrived, 96 to 111 rotations after its own (see the
 specification, Latency). At the end of a read a drain pushes the last decisions
 out.
 
+``dec_llr`` saturates at -31 and +31 and never carries -32 (0x20). A part
+whose ``ID`` revision is 1 sends -32 for the most confident 0, so firmware
+reads ``ID[7:0]`` to tell the two apart. ``dec_bit`` is the same in both.
+
 Drain
 -----
 
@@ -204,8 +208,8 @@ register, is acknowledged and has no effect.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F32_0301
-     - [31:16] 0x4F32, [15:8] number of lanes, [7:0] revision 1
+     - 0x4F32_0302
+     - [31:16] 0x4F32, [15:8] number of lanes, [7:0] revision 2
    * - 0x004
      - ``CTRL``
      - RW

@@ -167,7 +167,12 @@ padding. Taps toward beam -1 or 8 are 0 at all times. After a ``clk_rd`` reset
 every beam starts from the seeds.
 
 **Output.** The final lane's ``bit`` and ``app`` of every real symbol leave on
-``dec_bit`` and ``dec_llr`` in the order of the interface document.
+``dec_bit`` and ``dec_llr`` in the order of the interface document. On its way
+into the reorder buffer the final lane's ``app`` is clipped to -31 to +31
+(-32 becomes -31), so that the decoder's 5-bit magnitude can hold every value
+and both decisions carry the same weight at saturation. Nothing else sees the
+clip: ``bit``, ``ext``, ``soft`` and the a-priori values are formed from the
+unclipped ``app``.
 
 Modulo metrics
 ~~~~~~~~~~~~~~
@@ -263,6 +268,9 @@ loads a changing value, and a reset can only withdraw the request or the
 acknowledge. After a ``clk_rd`` reset the datapath raises a reload request, and
 the register port answers it with a new snapshot.
 
+``ID`` reads 0x4F32_0302: the code 0x4F32, the number of lanes and the
+revision, which is 2 from release 1.2, whose ``dec_llr`` never carries -32.
+
 Commands cross the same way, as a level request that ``clk_rd`` acts on once at
 its rising edge. Status reads cross as a level request, and the ``clk_rd`` side
 captures the status into a holding register that no reset clears and that
@@ -351,7 +359,7 @@ collision handling.
      - the next lane's forward unit reads
      - the next lane's acquisition unit reads on odd cycles of the global phase, and the writing lane writes on even cycles
    * - output reorder buffer
-     - four decisions of one time, beam ``4 h + i`` in bits [8i+7:8i], each [5:0] ``app``, [6] ``bit``, [7] ``p``
+     - four decisions of one time, beam ``4 h + i`` in bits [8i+7:8i], each [5:0] ``app`` clipped to -31 to +31, [6] ``bit``, [7] ``p``
      - ``32 (j mod 8) + 2 (k mod 16) + h``
      - the final lane writes one byte a cycle, by bit mask
      - the output unit reads one word every 4 cycles
@@ -976,32 +984,109 @@ simulator (run r06).
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, given in its commit message and in the run records.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Release
+     - Change
+     - Reason
+   * - ``b4420eb``
+     - 1.2
+     - ``dec_llr`` saturates at -31 and +31, clipped where the final lane's
+       LLR enters the reorder buffer; ``ID[7:0]`` becomes 2
+     - the review of the decision interface for release 1.1 found that
+       ``dec_llr`` reached -32, which the decoder's 5-bit sign-magnitude
+       input cannot hold, so the two decisions had unequal weight at
+       saturation (runs r15 and r16)
+
 ECO revisions
 -------------
 
-Two faster revisions are made from the routed 135 MHz layout by timing ECO
-rounds: ``og2deq_eco140`` with ``clk_rd`` at 7.142 ns (140 MHz) and
-``og2deq_eco170`` at 5.882 ns (170 MHz). Every other target of the
-specification applies to each at its own period, and the port budgets stay
-in ns.
+Every layout of release 1.2 starts from the routed layout of release 1.1,
+which the unchanged flow rebuilds from the release 1.1 RTL (commit
+``c078f7e``, taken from the repository's history) byte for byte as in runs r10
+and r14. A functional round adds the cells of the release 1.2 RTL change to
+it, and the result is the 135 MHz base revision ``og2deq``. Two faster
+revisions are made from that base by timing ECO rounds: ``og2deq_eco140`` with
+``clk_rd`` at 7.142 ns (140 MHz) and ``og2deq_eco170`` at 5.882 ns (170 MHz).
+Every other target of the specification applies to each at its own period,
+and the port budgets stay in ns.
 
 Rules
 ~~~~~
 
-- The rounds start from the routed 135 MHz database. RTL, floorplan, macros,
-  power grid, clock gates and clock tree stay as they are.
-- At most 4% of the base's 83,369 instances (3,334) may be added, resized or
-  moved. Removed cells are counted too, and the count is taken against the
-  base DEF (``make eco-budget``, ``make eco-budget-eco170``).
-- Each round is ``flow/eco.tcl`` on the database of the round before, and
-  each round's netlist is proved equal to the unchanged RTL
-  (``make equivalence-eco``, ``make equivalence-eco170``).
-- The round log (``runs/eco140_rounds.csv``, ``runs/eco170_rounds.csv``)
-  gives each round's setup WNS and TNS at the slow corner and hold WNS at the
-  fast corner, before and after, on extracted wires, and the instances
-  added, resized, moved and removed.
-- Each revision has its own sign-off configuration with a ``[frozen]`` table
-  that keeps logic, ports, clock tree, pins, pin order and outline.
+- The functional round starts from the routed release 1.1 database and the
+  timing rounds from the routed release 1.2 base. Floorplan, macros, power
+  grid, clock gates and clock tree stay as they are.
+- At most 4% of release 1.1's 83,369 instances (3,334) may be added, resized
+  or moved. Removed cells are counted too, and the count is taken against the
+  release 1.1 DEF, so the functional round's cells count in every revision
+  (``make eco-budget-function``, ``make eco-budget``,
+  ``make eco-budget-eco170``).
+- Each round is a script on the database of the round before
+  (``flow/eco_function.tcl``, then ``flow/eco.tcl``), and each round's netlist
+  is proved equal to the release 1.2 RTL (``make equivalence-function``,
+  ``make equivalence-eco``, ``make equivalence-eco170``).
+- The round logs (``runs/function_rounds.csv``, ``runs/eco140_rounds.csv``,
+  ``runs/eco170_rounds.csv``) give each round's setup WNS and TNS at the slow
+  corner and hold WNS at the fast corner, before and after, on extracted
+  wires, and the instances added, resized, moved and removed.
+- Each revision has its own sign-off configuration with a ``[frozen]`` table.
+  ``og2deq`` and ``og2deq_eco140`` start from the release 1.1 DEF and keep
+  ports, clock tree, pins, pin order, outline and placement (no start cell
+  moved or removed). Their function has changed, so logic is not kept, and
+  the equivalence checks against the resynthesized release 1.2 RTL stand for
+  it. ``og2deq_eco170`` starts from the release 1.2 base DEF and keeps logic,
+  ports, clock tree, pins, pin order and outline.
+
+Functional round
+~~~~~~~~~~~~~~~~
+
+``flow/eco_function.tcl`` makes the release 1.2 change on the routed release
+1.1 database at 7.407 ns. It finds the registers of the change by name: the
+final lane's ``app`` register and the reorder buffer's write data register
+``rob_data_reg`` bits 0, 8, 16 and 24, and the register port's ``word``,
+``state`` and ``cfg_rdata`` bits 0 and 1. It adds nine cells, rewires three
+pins and routes only the nets on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells added
+     - Rewired
+     - Placed at (um)
+   * - ``app`` -32 to -31 on the buffer's write side: bit 0 is set when
+       ``app[5]`` is 1 and ``app[4:1]`` are 0
+     - ``sg13g2_nor4_1``, ``sg13g2_a21o_1``
+     - the ``nand2`` that gates ``app[0]`` into the four write data bits
+     - (1455.84, 1651.86) and (1456.32, 1655.64), beside the final lane's
+       write register at the north of its column
+   * - ``ID`` revision 2: a read of word 0 outside the status state clears
+       read data bit 0 and sets bit 1
+     - two ``sg13g2_nor4_1`` and an ``sg13g2_nor2_1`` for word 0,
+       ``sg13g2_nand3b_1`` for the state, ``sg13g2_and4_1``,
+       ``sg13g2_nor2b_1``, ``sg13g2_a21o_1``
+     - the ``D`` pins of ``cfg_rdata[0]`` and ``cfg_rdata[1]``
+     - between (199.20, 22.68) and (279.84, 173.88), beside the register
+       port at the south-west corner
+
+The clip sits between the ``app`` register and the write data register, not
+between the reorder buffer's read data and ``dec_llr``, because those read
+paths limit the 170 MHz revision and the write side has 4.7 ns of slack at
+7.407 ns. Each new cell goes on the fill cells nearest to the middle of its
+pins. Only the 15 fill cells under the new cells are taken out, and the gaps
+beside them are filled again, so no start cell moves. The new cells alone are
+legalized with every other cell locked, the wires of the 30 nets on them are
+taken out and routed again, and a routing or antenna violation stops the
+round. The block carries no spare cells, so a change like this one after the
+SoC's base layers are out needs new base layers.
+
+The round's netlist is proved equal to the release 1.2 RTL. The same proof
+against the release 1.1 RTL fails at exactly six compare points, the next
+state of ``cfg_rdata[0]``, ``cfg_rdata[1]`` and ``rob_data_reg`` bits 0, 8,
+16 and 24 of the final lane, with no point undecided (run r16).
 
 A round
 ~~~~~~~
