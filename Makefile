@@ -431,12 +431,15 @@ idle-power-eco170: $(ECO170_DIR)/final/og2deq.gds
 
 # instances added, resized or moved since the release 1.1 layout
 eco-budget-function: $(FINAL_GDS) $(RELEASE_1_1_DIR)/layout.sha256
+	mkdir -p $(OWN_DIR)
 	python3 scripts/eco_budget.py --base $(RELEASE_1_1_FINAL).def --eco $(FINAL_DIR)/og2deq.def --list $(OWN_DIR)/function_touched.txt
 
 eco-budget: $(ECO_DIR)/final/og2deq.gds $(RELEASE_1_1_DIR)/layout.sha256
+	mkdir -p $(OWN_DIR)
 	python3 scripts/eco_budget.py --base $(RELEASE_1_1_FINAL).def --eco $(ECO_DIR)/final/og2deq.def --list $(OWN_DIR)/eco_touched.txt
 
 eco-budget-eco170: $(ECO170_DIR)/final/og2deq.gds $(RELEASE_1_1_DIR)/layout.sha256
+	mkdir -p $(OWN_DIR)
 	python3 scripts/eco_budget.py --base $(RELEASE_1_1_FINAL).def --eco $(ECO170_DIR)/final/og2deq.def --list $(OWN_DIR)/eco170_touched.txt
 
 # the sign-off command and the project's own sign-off scripts, all three
