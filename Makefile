@@ -330,7 +330,7 @@ BASE_NETLIST := $(BUILD)/final/og2deq.v
 
 equivalence-function: $(EQUIV_DIR)/function.passed
 
-$(EQUIV_DIR)/function.sha256: $(BASE_NETLIST) FORCE
+$(EQUIV_DIR)/function.sha256: $(FINAL_GDS) $(NETLIST) FORCE
 	$(call stamp,$(BASE_NETLIST) $(NETLIST) $(RTL_FILES) $(PROVE_INPUTS),LANES=$(LANES))
 
 $(EQUIV_DIR)/function.passed: $(EQUIV_DIR)/function.sha256
@@ -343,14 +343,14 @@ equivalence-release-1.1: $(FINAL_GDS) $(RELEASE_1_1_DIR)/layout.sha256
 # each timing round's netlist proved equal to this release's RTL
 equivalence-eco: $(EQUIV_DIR)/eco.passed
 
-$(EQUIV_DIR)/eco.sha256: $(ECO_DIR)/final/og2deq.gds FORCE
+$(EQUIV_DIR)/eco.sha256: $(ECO_DIR)/final/og2deq.gds $(NETLIST) FORCE
 	$(call stamp,$(ECO_DIR)/final/og2deq.v $(NETLIST) $(RTL_FILES) $(PROVE_INPUTS),LANES=$(LANES))
 
 $(EQUIV_DIR)/eco.passed: $(EQUIV_DIR)/eco.sha256
 	$(call prove,$(EQUIV_DIR)/eco,$(ECO_DIR)/final/og2deq.v,$(SYNTH_DIR)/hints,$(LANES))
 	cp $< $@
 
-$(EQUIV_DIR)/eco170.sha256: $(ECO170_DIR)/final/og2deq.gds FORCE
+$(EQUIV_DIR)/eco170.sha256: $(ECO170_DIR)/final/og2deq.gds $(NETLIST) FORCE
 	$(call stamp,$(ECO170_DIR)/final/og2deq.v $(NETLIST) $(RTL_FILES) $(PROVE_INPUTS),LANES=$(LANES))
 
 $(EQUIV_DIR)/eco170.passed: $(EQUIV_DIR)/eco170.sha256
@@ -451,7 +451,7 @@ ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO170_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory equivalence-function || status=1; \
 	$(MAKE) --no-print-directory eco-budget-function || status=1; \
@@ -465,7 +465,7 @@ signoff: $(FINAL_GDS)
 	exit $$status
 
 # the 140 MHz revision's sign-off, ECO budget and own scripts
-eco-signoff: $(ECO_DIR)/final/og2deq.gds
+eco-signoff: $(ECO_DIR)/final/og2deq.gds $(NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
 	$(MAKE) --no-print-directory eco-budget || status=1; \
@@ -477,7 +477,7 @@ eco-signoff: $(ECO_DIR)/final/og2deq.gds
 	exit $$status
 
 # the 170 MHz revision's sign-off, ECO budget and own scripts
-eco170-signoff: $(ECO170_DIR)/final/og2deq.gds
+eco170-signoff: $(ECO170_DIR)/final/og2deq.gds $(NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory equivalence-eco170 || status=1; \
 	$(MAKE) --no-print-directory eco-budget-eco170 || status=1; \
@@ -490,12 +490,12 @@ eco170-signoff: $(ECO170_DIR)/final/og2deq.gds
 
 # the kit's whole DRC deck, extra rules included, on one core, for the base
 # GDS and, on its own, the 170 MHz revision's
-full-deck: $(FINAL_GDS)
+full-deck: $(FINAL_GDS) $(NETLIST)
 	signoff run signoff/og2deq_full_deck.toml --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_base > $(BUILD)/full_deck_base.log 2>&1 \
 	    || { tail -12 $(BUILD)/full_deck_base.log; exit 1; }
 	tail -12 $(BUILD)/full_deck_base.log
 
-full-deck-eco170: $(ECO170_DIR)/final/og2deq.gds
+full-deck-eco170: $(ECO170_DIR)/final/og2deq.gds $(NETLIST)
 	signoff run signoff/og2deq_full_deck.toml -D layout=$(ECO170_DIR)/final --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_eco170 > $(BUILD)/full_deck_eco170.log 2>&1 \
 	    || { tail -12 $(BUILD)/full_deck_eco170.log; exit 1; }
 	tail -12 $(BUILD)/full_deck_eco170.log
