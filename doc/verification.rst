@@ -346,6 +346,33 @@ runs pass with each of them.
   every register that takes them is held in reset, and the reorder buffer's
   bit mask is already cleared, so the stray write enable writes no bit.
 
+Planted faults
+--------------
+
+Release 1.2's change has two faults of its own, each a patch of the RTL in
+``tests/faults/`` that the sign-off command's faults check plants in a copy
+of the project. CI runs that check with the bench. Both must turn the bench
+from pass to fail, and the release 1.2 bench has no line that names the
+clip, since its expected decisions come from the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What it restores
+     - First failure
+   * - ``llr_minus32``
+     - the reorder buffer takes the unclipped LLR, so ``dec_llr`` can be -32
+     - ``workload``: ``decision 6: expected beam 6 bit 0 llr -31 (321), got beam 6 bit 0 llr -32 (320)``
+   * - ``id_revision1``
+     - ``ID`` revision 1
+     - ``idle``: ``ID read 0x4f320301, expected 0x4f320302``
+
+In the cases that the model writes, 6,362 of the workload's 14,464
+decisions and 617 of ``tb_saturate``'s 1,920 leave as -31 from a last-pass
+LLR of -32 or below (run r15), so every bench run that plays decisions sees
+the clip.
+
 Not checked
 -----------
 

@@ -68,4 +68,27 @@ status timelines of tb_status do not change.
 check mode). The new model test ``test_decision_llr_symmetric`` checks that
 every decision LLR equals the last pass's LLR raised to -31, that a -32 was
 present to clip and that the decisions still reach +31. It failed on a copy
-of the model without the clip. No bench or unit run was made in this record.
+of the model without the clip.
+
+Two faults now undo the change in a copy of the RTL, and ``signoff run
+signoff/og2deq.toml --only bench,faults`` caught both, with the bench passing
+on the unchanged copy:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 576 s
+   PASS  faults       2 of 2 items passed, 1074 s
+   id_revision1: caught by bench:run/test=idle: ID read 0x4f320301, expected 0x4f320302
+   llr_minus32: caught by bench:run/test=workload: decision 6: expected beam 6 bit 0 llr -31 (321), got beam 6 bit 0 llr -32 (320)
+
+With the unclipped write, 11 of the 12 bench runs fail (all but idle). With
+revision 1, the idle, regs and reset_cfg runs fail. The lane unit test
+checked the reorder-buffer write against the unclipped LLR and failed on lane
+3 (485 errors in the padding scenario) until its expected byte was clipped
+in the same way. The lane, front, output, register and top unit tests then
+passed.
+
+``signoff run signoff/og2deq.toml --only lock,design,bench,mutants,coverage``
+passed every check it ran (lines 1,147 of 1,147, branches 552 of 557,
+mutants 29 of 30 and 17 of 20). The four survivors (9, 97, 99 and 106) are
+those of the released design.
