@@ -95,6 +95,40 @@ proc reconnect {iterm net} {
   lappend ::rewired "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# A register output already at the kit's fanout limit of 8 hands one of its
+# loads, the nearest to the new logic that is not a scan input, to a buffer,
+# which then also drives the new cell.
+proc tap {net near} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] < 8} { return $net }
+  lassign $near near_x near_y
+  set moved {}
+  set best {}
+  foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { continue }
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $near_x) + abs([$box yMin] - $near_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set moved $iterm
+    }
+  }
+  if {$moved eq ""} { error "no load of [$net getName] can move to a buffer" }
+  set name "eco_[string trimright [string map {. _ \[ _ \] _} [plain_name $net]] _]"
+  set copy [add_net ${name}_copy]
+  add_cell sg13g2_buf_1 ${name}_buf [list A $net X $copy]
+  reconnect $moved $copy
+  return $copy
+}
+
+proc register_centre {pattern} {
+  set box [[find_register $pattern] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
 # combinational cells in the fan-in of a pin, a few levels deep
 proc fanin_cells {iterm depth} {
   set cells [dict create]
@@ -160,6 +194,8 @@ foreach iterm [$app(0) getITerms] {
 if {[llength $app0_sinks] == 0} { error "app\[0\] of lane $last_lane reaches no reorder buffer write register" }
 set upper_zero [add_net eco_llr_upper_zero]
 set app0_clipped [add_net eco_llr_app0_clipped]
+set near [register_centre "$lane\\.u_writer\\.g_reorder\\.rob_data_reg\\\[0\\\]\\\$_\\w+"]
+for {set bit 0} {$bit < 6} {incr bit} { set app($bit) [tap $app($bit) $near] }
 add_cell sg13g2_nor4_1 eco_llr_upper_zero_nor [list A $app(1) B $app(2) C $app(3) D $app(4) Y $upper_zero]
 add_cell sg13g2_a21o_1 eco_llr_clip_or [list A1 $app(5) A2 $upper_zero B1 $app(0) X $app0_clipped]
 foreach iterm $app0_sinks { reconnect $iterm $app0_clipped }
@@ -178,6 +214,10 @@ set rdata0 [find_register "$cfg\\.cfg_rdata\\\[0\\\]\\\$_\\w+"]
 set rdata1 [find_register "$cfg\\.cfg_rdata\\\[1\\\]\\\$_\\w+"]
 set read0 [pin_net $rdata0 D]
 set read1 [pin_net $rdata1 D]
+set near [register_centre "$cfg\\.cfg_rdata\\\[0\\\]\\\$_\\w+"]
+foreach bit [array names word] { set word($bit) [tap $word($bit) $near] }
+foreach bit [array names state] { set state($bit) [tap $state($bit) $near] }
+set read0 [tap $read0 $near]
 set word_low [add_net eco_id_word_low]
 set word_mid [add_net eco_id_word_mid]
 set word_high [add_net eco_id_word_high]
