@@ -1047,7 +1047,7 @@ Functional round
 1.1 database at 7.407 ns. It finds the registers of the change by name: the
 final lane's ``app`` register and the reorder buffer's write data register
 ``rob_data_reg`` bits 0, 8, 16 and 24, and the register port's ``word``,
-``state`` and ``cfg_rdata`` bits 0 and 1. It adds nine cells, rewires three
+``state`` and ``cfg_rdata`` bits 0 and 1. It adds ten cells, rewires four
 pins and routes only the nets on them.
 
 .. list-table::
@@ -1071,14 +1071,19 @@ pins and routes only the nets on them.
      - the ``D`` pins of ``cfg_rdata[0]`` and ``cfg_rdata[1]``
      - between (199.20, 22.68) and (279.84, 173.88), beside the register
        port at the south-west corner
+   * - ``state[1]`` already drives the kit's limit of 8 loads
+     - ``sg13g2_buf_1``, which drives the ``nand3b`` and the old load nearest
+       to it
+     - that load's input
+     - (276.96, 158.76)
 
 The clip sits between the ``app`` register and the write data register, not
 between the reorder buffer's read data and ``dec_llr``, because those read
 paths limit the 170 MHz revision and the write side has 4.7 ns of slack at
 7.407 ns. Each new cell goes on the fill cells nearest to the middle of its
-pins. Only the 15 fill cells under the new cells are taken out, and the gaps
+pins. Only the 17 fill cells under the new cells are taken out, and the gaps
 beside them are filled again, so no start cell moves. The new cells alone are
-legalized with every other cell locked, the wires of the 30 nets on them are
+legalized with every other cell locked, the wires of the 31 nets on them are
 taken out and routed again, and a routing or antenna violation stops the
 round. The block carries no spare cells, so a change like this one after the
 SoC's base layers are out needs new base layers.

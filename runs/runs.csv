@@ -39,6 +39,7 @@ r14,c078f7e,sign-off 140 MHz,7.142,1.118,0,0.042,0,0,1503107,SIGNOFF OPEN (29 pa
 r14,c078f7e,sign-off 170 MHz,5.882,-0.111,-4.947,0.043,0,0,1513970,SIGNOFF OPEN (29 passed; open: slack at the SRAM read paths); round log and DEF as in r11; own scripts pass (idle 4.2%)
 r14,c078f7e,release 170 MHz,5.882,-0.111,-4.947,0.043,0,0,1513970,signoff run --release: SIGNOFF FAIL on slack alone (30 passed; record 21 of 21)
 r15,b44549a,model,7.407,,,,,,,old and new model on every case: only decision words of -32 differ and each is now -31 (workload 6362 of 14464)
-r16,ca67348,functional round,7.407,1.319,0,0.029,,0,,flow figures; release 1.1 DEF rebuilt byte for byte; 9 cells added; proof against release 1.1 RTL fails at 6 points
-r16,ca67348,timing round 140 MHz,7.142,1.054,0,0.029,,0,,flow figures; nothing to repair; 9 touched against release 1.1
-r16,ca67348,timing round 170 MHz,5.882,-0.094,-3.565,0.031,,0,,flow figures; 1991 touched in the round; 2000 (2.40%) against release 1.1
+r16,ca67348,functional round,7.407,1.319,0,0.029,,0,,flow figures; release 1.1 DEF rebuilt byte for byte; 9 cells added; proof against release 1.1 RTL fails at 6 points; sign-off then failed electrical (fanout 9 on state[1])
+r16,075c94c,functional round,7.407,1.319,0,0.029,,0,,flow figures; 10 cells added (a buffer takes one load of state[1]); electrical passes; proof against release 1.1 RTL fails at the same 6 points
+r16,075c94c,timing round 140 MHz,7.142,1.054,0,0.029,,0,,flow figures; nothing to repair; 10 touched against release 1.1
+r16,075c94c,timing round 170 MHz,5.882,-0.094,-3.564,0.031,,0,,flow figures; 1990 touched in the round; 2000 (2.40%) against release 1.1
