@@ -43,3 +43,4 @@ r16,ca67348,functional round,7.407,1.319,0,0.029,,0,,flow figures; release 1.1 D
 r16,075c94c,functional round,7.407,1.319,0,0.029,,0,,flow figures; 10 cells added (a buffer takes one load of state[1]); electrical passes; proof against release 1.1 RTL fails at the same 6 points
 r16,075c94c,timing round 140 MHz,7.142,1.054,0,0.029,,0,,flow figures; nothing to repair; 10 touched against release 1.1
 r16,075c94c,timing round 170 MHz,5.882,-0.094,-3.564,0.031,,0,,flow figures; 1990 touched in the round; 2000 (2.40%) against release 1.1
+r18,075c94c,full DRC deck,7.407,,,,,0,,kit's whole deck (862 rules) on the release 1.2 base GDS: 0 markers; extra rules 0 errors; 8655 s on one core
