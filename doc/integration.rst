@@ -13,16 +13,38 @@ Ports, registers, the drain and the resets as seen from outside are given in
 the interface document (Interface), and the arithmetic, clocking and budgets
 in the specification (Ogbomosho-2DEQ specification).
 
-Every figure below names the run that made it. The current layout was built
-in run r05 and signed off in run r08, and figures of that layout are given as
-run r08. Runs r09 and r10 rebuilt it from a clean checkout byte for byte, and
-run r10, the release 1.0 run, gave the same sign-off figures. The 170 MHz
-revision's layout was made in run r11 and judged in runs r12 and r14.
+This is release 1.2. It changes two things that the SoC sees: ``dec_llr``
+saturates at -31 and +31, and ``ID`` reads 0x4F32_0302 (see Decision port
+and ID). Its three layouts are release 1.1's routed layout with ten cells
+added for that change, and the two faster revisions' timing rounds run again
+on it (see Revisions).
+
+Every figure below names the run that made it. The release 1.1 layout was
+built in run r05 and signed off in run r08, and runs r09, r10 and r14 rebuilt
+it from clean checkouts byte for byte. Release 1.2 rebuilds it from the
+release 1.1 RTL and adds the functional round (run r16). Floorplan, pins,
+grid, clock tree and placed cells are those of release 1.1, so figures of
+those are still given as run r08. Timing, power and the clock reports of
+release 1.2 are from run r17.
+
+Decision port and ID
+--------------------
+
+``dec_llr`` is a 6-bit two's complement LLR from -31 to +31, positive for a
+1, so a decoder with a 5-bit magnitude and a sign bit takes every value
+unchanged, and both decisions have the same largest weight. Release 1.1 and
+earlier (``ID`` revision 1) sent -32 for the most confident 0, about 44% of
+the workload's decisions (run r15). ``dec_bit`` and the decision order are
+the same in both. ``ID`` reads 0x4F32_0302: code 0x4F32, 3 lanes and
+revision 2, and firmware can read ``ID[7:0]`` to tell a part that can send
+-32 from one that cannot.
 
 Views
 -----
 
-``make final`` writes the views of the base revision to ``build/final/``,
+``make final`` writes the views of the base revision to ``build/final/``
+(release 1.1's layout rebuilt with ``make release-1.1`` and the functional
+round of ``make function`` on it),
 ``make eco`` those of the 140 MHz revision to ``build/eco140/final/`` and
 ``make eco170`` those of the 170 MHz revision to ``build/eco170/final/``.
 ``make views`` copies the three sets into ``build/views/og2deq/``,
@@ -94,17 +116,15 @@ folder.
      - The same for the base and 140 MHz revisions.
 
 The 140 MHz round changed no instance, so the DEF, netlist, LEF and SPEF of
-the base and 140 MHz revisions are byte for byte the same, and their GDS
-files differ only in the time stamps of their library and cell records (run
-r09). That revision's ``func`` constraints give ``clk_rd`` at 7.142 ns, and
+the base and 140 MHz revisions are byte for byte the same (run r16). That revision's ``func`` constraints give ``clk_rd`` at 7.142 ns, and
 its fast Liberty view, written from them, differs from the base one.
 
-The 170 MHz round added 1,032 buffers and resized 949 cells of the same
-layout, with the same outline, pins, macros, grid and clock tree (run r11).
+The 170 MHz round added 1,036 buffers and resized 951 cells of the base
+layout, with the same outline, pins, macros, grid and clock tree (run r16).
 Its DEF, netlist, SPEF, GDS and Liberty views differ from the base ones, and
 its abstract has the same size and pins. Its ``func`` constraints give
 ``clk_rd`` at 5.882 ns, at which the SRAM read paths inside miss setup by up
-to 0.111 ns at the slow corner (run r12). Its slow Liberty view, written at
+to 0.111 ns at the slow corner (run r17). Its slow Liberty view, written at
 5.882 ns, therefore describes a block that does not meet that period inside.
 
 Placement and power
@@ -182,33 +202,33 @@ within the specification's 3% per rail.
      - Run
    * - static IR drop, ``VDD``
      - 0.877 mV (0.073%), estimate
-     - r08
+     - r17
    * - static IR drop, ``VSS``
-     - 1.081 mV (0.090%), estimate
-     - r08
+     - 1.08 mV (0.090%), estimate
+     - r17
    * - power at the workload, base revision, typical corner
      - 176.1 mW, estimate
-     - r08
+     - r17
    * - power at the workload, 140 MHz revision, typical corner
-     - 182.5 mW, estimate
-     - r08
+     - 182.4 mW, estimate
+     - r17
    * - power at the workload, 170 MHz revision at 5.882 ns, typical corner
      - 221.5 mW, estimate
-     - r12
+     - r17
    * - static IR drop, 170 MHz revision, ``VDD`` and ``VSS``
      - 1.38 mV (0.115%) and 1.31 mV (0.109%), estimate
-     - r12
+     - r17
    * - standard-cell power, idle against workload, typical corner
      - 6.56 of 148.8 mW (4.4%), estimate
-     - r07
+     - r17
 
 The power and IR figures are estimates. They come from a workload simulation
 without cell delays (so glitch power is left out), at the typical corner
 only, with the SRAMs' power taken from the kit's Liberty of the macro. The
 sign-off figure averages the workload run over its whole 130.0 us, start-up
 and drain included. Over the steady part of the run alone (8.6 to 107.7 us)
-the base revision draws 231.8 mW, 82.9 mW of it in the SRAMs, and the SoC's
-supply budget should take that figure (run r10, ``make idle-power``).
+the base revision draws 231.7 mW, 82.9 mW of it in the SRAMs, and the SoC's
+supply budget should take that figure (run r17, ``make idle-power``).
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -229,7 +249,7 @@ derate. The ``clk_rd`` sinks are 13,168 flip-flops and the 24 SRAM clock pins,
 and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
 ``func`` and ``shift``.
 
-.. list-table:: Clock arrival at the sinks (``make clock-report``, run r08)
+.. list-table:: Clock arrival at the sinks (``make clock-report``, run r17, the same as in run r08)
    :header-rows: 1
 
    * - Corner
@@ -437,15 +457,22 @@ them in this revision of the block.
 Revisions
 ---------
 
-The ECO revisions were made by timing ECO rounds on the routed database of
-the base revision (``flow/eco.tcl``), with the RTL, floorplan, macros, power
-grid, clock gates and clock tree frozen and at most 4% of the instances
+The three revisions of release 1.2 start from release 1.1's routed layout,
+rebuilt from the release 1.1 RTL. A functional round
+(``flow/eco_function.tcl``) adds the ten cells of the release 1.2 change to
+it, which gives the base revision. The ECO revisions are timing ECO rounds on
+that base (``flow/eco.tcl``), with the floorplan, macros, power grid, clock
+gates and clock tree frozen and at most 4% of release 1.1's instances
 touched. A round repairs only where setup slack at its period is below
 0.2 ns or hold fails. At 7.142 ns there was nothing to repair. At 5.882 ns
 round 1 sized and buffered every path but the SRAM read paths, which no cell
 lies on. The rounds, the repair chosen for each path class and what limits a
 faster clock are given in the specification (ECO revisions), and the round
-logs are ``runs/eco140_rounds.csv`` and ``runs/eco170_rounds.csv``.
+logs are ``runs/function_rounds.csv``, ``runs/eco140_rounds.csv`` and
+``runs/eco170_rounds.csv``.
+
+The block carries no spare cells. A functional fix after the SoC's base
+layers are out, like release 1.2's, therefore needs new base layers.
 
 .. list-table::
    :header-rows: 1
@@ -461,15 +488,16 @@ logs are ``runs/eco140_rounds.csv`` and ``runs/eco170_rounds.csv``.
      - 5.882 ns
      -
    * - sign-off result
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF OPEN, 29 checks passed, frozen check open
-     - SIGNOFF OPEN, 29 checks passed, slow-corner setup open
-     - r10, r12
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks, frozen included
+     - 28 checks passed, slow-corner setup open, faults rerun alone after the
+       disk filled (see run r17)
+     - r17
    * - setup slack, slow corner, ``func``
      - +1.383 ns
      - +1.118 ns
-     - -0.111 ns (214 SRAM read registers; +0.054 ns elsewhere)
-     - r10, r12
+     - -0.111 ns (214 SRAM read registers)
+     - r17
    * - shortest period met
      -
      -
@@ -479,12 +507,12 @@ logs are ``runs/eco140_rounds.csv`` and ``runs/eco170_rounds.csv``.
      - +0.042 ns
      - +0.042 ns
      - +0.043 ns
-     - r10, r12
-   * - instances added, resized or moved by the ECO
-     -
-     - 0 of 83,369 (limit 4%)
-     - 1,984 of 83,369 (2.38%)
-     - r10, r11
+     - r17
+   * - instances added, resized or moved since release 1.1
+     - 10 of 83,369
+     - 10 of 83,369 (limit 4%)
+     - 2,000 of 83,369 (2.40%)
+     - r16, r17
    * - database
      - ``build/final/``
      - ``build/eco140/final/``
@@ -492,18 +520,15 @@ logs are ``runs/eco140_rounds.csv`` and ``runs/eco170_rounds.csv``.
      -
 
 The 135 MHz revision ships first. The 140 MHz revision is held for the faster
-media generation, which awaits the drive customer's qualification. It is not
-signed off by the sign-off command, because its frozen check cannot read the
-routed base database that the round starts from and is listed as a fault of
-the command. The ECO budget counter stands in for that check. The first ECO
-round's netlist was proved equal to the unchanged RTL (run r04), and the
-sign-off command's equivalence check passed on the ECO revision (run r08).
+media generation, which awaits the drive customer's qualification. Its frozen
+check now runs, against the release 1.1 DEF, and passes.
 
 The 170 MHz revision is not signed off. Every check but setup at the slow
-corner passes at 5.882 ns, its frozen check included (run r12). Its SRAM read
-paths need 5.993 ns: the macro's read data comes 5.56 ns after its clock with
-the 5% derate and goes straight into the wrapper's read register, and the
-frozen tree gives that register no later clock. An SoC that runs this
+corner passes at 5.882 ns, its frozen check included. Its SRAM read paths
+need 5.993 ns (run r12, on the release 1.1 layout, whose SRAM read paths are
+those of release 1.2): the macro's read data comes 5.56 ns after its clock
+with the 5% derate and goes straight into the wrapper's read register, and
+the frozen tree gives that register no later clock. An SoC that runs this
 revision must keep ``clk_rd`` at 5.993 ns or longer at the slow corner, and
 time it with its views at that period.
 
@@ -512,9 +537,14 @@ time it with its views at that period.
 
    * - Command
      - Builds
-   * - ``make final``
-     - the base revision from the RTL, through synthesis, floorplan,
-       placement, clock tree and routing, with its views in ``build/final/``
+   * - ``make release-1.1``
+     - release 1.1's layout from the RTL of commit ``c078f7e``, which the
+       checkout's history must hold, through synthesis, floorplan,
+       placement, clock tree and routing, in ``build/release_1_1/``; it fails
+       unless the DEF is byte for byte that of runs r10 and r14
+   * - ``make function``, ``make final``
+     - the functional round of release 1.2 on that layout, and the base
+       revision's views in ``build/final/``
    * - ``make eco``, ``make eco170``
      - the ECO rounds on that database and each ECO revision's views in
        ``build/eco140/final/`` and ``build/eco170/final/``
@@ -528,9 +558,9 @@ time it with its views at that period.
 Known weaknesses and unchecked items
 ------------------------------------
 
-* The 140 MHz revision's frozen check cannot run and is listed as a fault of
-  the sign-off command, with the ECO budget counter in its place (see
-  Revisions).
+* The block carries no spare cells. Any functional change after the SoC's
+  base layers are out, like the ten cells of release 1.2, needs new base
+  layers as well as new metal.
 * The 170 MHz revision misses setup at 5.882 ns on its SRAM read paths and
   meets 5.993 ns at best (see Revisions).
 * Metal fill and the density rules are left to the SoC (see Fill and
@@ -551,10 +581,11 @@ Known weaknesses and unchecked items
   reset of a flip-flop whose source the reset clears. That they cannot change
   a port rests on reading the RTL, and no proof was run.
 * The sign-off command's rtl check leaves some compare points to random
-  simulation: 103 of 44,499 in runs r10 and r12, and 410 in a check of
-  commit fd4758b on another machine, so the count depends on the time each
-  proof gets. ``make equivalence`` and ``make equivalence-eco170`` prove the
-  netlists equal to the RTL in full.
+  simulation: 106 of 44,499 in run r17, 103 in runs r10 to r14, and 410 in a
+  check of commit fd4758b on another machine, so the count depends on the
+  time each proof gets. ``make equivalence``, ``make equivalence-function``,
+  ``make equivalence-eco`` and ``make equivalence-eco170`` prove the netlists
+  equal to the RTL in full.
 * The release of ``rst_rd_n`` into its domain is listed with a reason in the
   crossing check and not verified by it. That check judges the structure of
   the crossings only, and it did not search the ``shift`` mode.

@@ -1128,23 +1128,30 @@ Revisions
      - Rounds
      - Setup WNS before / after (slow)
      - Hold WNS after (fast)
-     - Instances touched
+     - Instances touched since release 1.1
+   * - ``og2deq``
+     - 7.407 ns
+     - functional round
+     - +1.319 / +1.319 ns
+     - +0.029 ns
+     - 10 added
    * - ``og2deq_eco140``
      - 7.142 ns
-     - 1, nothing to repair
+     - functional, then 1, nothing to repair
      - +1.054 / +1.054 ns
      - +0.029 ns
-     - 0
+     - 10
    * - ``og2deq_eco170``
      - 5.882 ns
-     - 1
+     - functional, then 1
      - -0.206 / -0.094 ns
      - +0.031 ns
-     - 1,984 (2.38%)
+     - 2,000 (2.40%)
 
-The figures are the flow's, on its own extraction (run r11). On the sign-off
-command's extraction the 170 MHz revision has -0.111 ns of setup slack and
-+0.043 ns of hold slack (run r12).
+The figures are the flow's, on its own extraction (run r16). On the sign-off
+command's extraction the 170 MHz revision has -0.111 ns of setup slack at
+214 endpoints and +0.043 ns of hold slack (run r17), as on release 1.1's
+layout (run r12).
 
 Repair by path class
 ~~~~~~~~~~~~~~~~~~~~
