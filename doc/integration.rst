@@ -249,7 +249,7 @@ derate. The ``clk_rd`` sinks are 13,168 flip-flops and the 24 SRAM clock pins,
 and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
 ``func`` and ``shift``.
 
-.. list-table:: Clock arrival at the sinks (``make clock-report``, run r17, the same as in run r08)
+.. list-table:: Clock arrival at the sinks (``make clock-report``, run r17)
    :header-rows: 1
 
    * - Corner
@@ -264,15 +264,15 @@ and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
      - 2.209 ns
      - 0.429 ns
      - 1.064 ns
-     - 1.107 ns
-     - 0.043 ns
+     - 1.115 ns
+     - 0.051 ns
    * - typical
      - 1.119 ns
      - 1.372 ns
      - 0.253 ns
      - 0.671 ns
-     - 0.698 ns
-     - 0.027 ns
+     - 0.701 ns
+     - 0.030 ns
    * - fast
      - 0.738 ns
      - 0.901 ns
@@ -281,10 +281,16 @@ and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
      - 0.475 ns
      - 0.021 ns
 
+The ``clk_rd`` figures are those of release 1.1 (run r08). The functional
+round routed again some nets beside the ``clk_cfg`` wires at the register
+port, which moved the latest ``clk_cfg`` arrival at the slow corner from
+1.107 to 1.115 ns and its skew from 0.043 to 0.051 ns. The tree's cells,
+places and sinks are unchanged (frozen check, run r17).
+
 The 170 MHz revision has the same tree. Its round rerouted nets beside some
 clock wires, which moved the arrivals by up to 4 ps:
 
-.. list-table:: Clock arrival at the sinks, 170 MHz revision (``make clock-report-eco170``, run r14)
+.. list-table:: Clock arrival at the sinks, 170 MHz revision (``make clock-report-eco170``, run r17)
    :header-rows: 1
 
    * - Corner
@@ -298,16 +304,16 @@ clock wires, which moved the arrivals by up to 4 ps:
      - 1.780 ns
      - 2.205 ns
      - 0.425 ns
-     - 1.062 ns
-     - 1.107 ns
-     - 0.044 ns
+     - 1.063 ns
+     - 1.115 ns
+     - 0.052 ns
    * - typical
      - 1.119 ns
      - 1.370 ns
      - 0.251 ns
      - 0.670 ns
-     - 0.698 ns
-     - 0.028 ns
+     - 0.701 ns
+     - 0.031 ns
    * - fast
      - 0.737 ns
      - 0.901 ns

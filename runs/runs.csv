@@ -44,3 +44,7 @@ r16,075c94c,functional round,7.407,1.319,0,0.029,,0,,flow figures; 10 cells adde
 r16,075c94c,timing round 140 MHz,7.142,1.054,0,0.029,,0,,flow figures; nothing to repair; 10 touched against release 1.1
 r16,075c94c,timing round 170 MHz,5.882,-0.094,-3.564,0.031,,0,,flow figures; 1990 touched in the round; 2000 (2.40%) against release 1.1
 r18,075c94c,full DRC deck,7.407,,,,,0,,kit's whole deck (862 rules) on the release 1.2 base GDS: 0 markers; extra rules 0 errors; 8655 s on one core
+r17,075c94c,sign-off,7.407,1.383,0,0.042,0,0,1503220,clean clone make signoff with --record: SIGNOFF PASS (30 passed); own scripts pass
+r17,075c94c,sign-off 140 MHz,7.142,1.118,0,0.042,0,0,1503220,SIGNOFF PASS (30 passed; frozen 6 of 6); own scripts pass
+r17,075c94c,sign-off 170 MHz,5.882,-0.111,-4.938,0.043,0,0,1514110,SIGNOFF FAIL: open slack at the SRAM read paths as in r12; faults failed on a full disk and passed when run alone; own scripts pass (idle 4.2%)
+r17,075c94c,release,7.407,1.383,0,0.042,0,0,1503220,signoff run --release: SIGNOFF PASS (31 passed; record 21 of 21)
