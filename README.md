@@ -82,13 +82,16 @@ rounds from the committed files and judges the three revisions, and
 | `og2deq_eco140` | 7.142 ns | SIGNOFF PASS, 30 checks passed, frozen included | started in the same clone, not finished when this release was written, so no verdict |
 | `og2deq_eco170` | 5.882 ns | 28 checks passed, open: setup at the slow corner; the faults check failed when the disk filled and passed when run again alone (r17) | not run to a verdict (killed for lack of memory); fails on the setup item alone in r14 |
 
-The 135 and 140 MHz revisions are signed off. The 140 MHz revision's frozen
-check used to fail for reasons of the sign-off command itself: it could not
-read the router's database (schema 0.139 against the 0.129 that it knows),
-and with the base DEF as its start it refused to compare a layout with
-itself, since that round changed nothing. In release 1.2 its start is the
+The 135 and 140 MHz revisions are signed off. For the 140 MHz revision's
+frozen check, the sign-off command refuses to compare a layout that is byte
+for byte its start ("frozen.start is the final layout itself"), and it cannot
+read the router's database, whose schema revision 0.139 is newer than the
+0.129 that it reads. In release 1.1 the 140 MHz round changed nothing, so
+with either start the check stood open. In release 1.2 its start is the
 release 1.1 DEF, which differs from the final layout by the functional
 round's ten cells, so the check runs and passes, and its pending row is gone.
+The 140 MHz revision's release run had not finished when this release was
+written.
 
 The 170 MHz revision is not signed off. Its round touched 1,990 instances,
 2,000 (2.40%, limit 4%) counted against release 1.1 with the functional
@@ -137,6 +140,14 @@ Open, in `signoff/pending`:
 
 - setup of the 170 MHz revision at the slow corner on its SRAM read paths,
   which 5.882 ns cannot meet within the ECO rules.
+
+Open, not run to a verdict:
+
+- the release bars (`signoff run --release`) of the 140 MHz revision, whose
+  run had passed 13 checks with none failed when this release was written;
+- the release bars of the 170 MHz revision, whose run was killed for lack of
+  memory (release 1.1 failed them on the setup item alone, run r14);
+- the whole DRC deck on the 170 MHz GDS of release 1.2 (`make full-deck-eco170`).
 
 The runs are in `runs/`.
 
