@@ -400,13 +400,19 @@ Not checked
 Results
 -------
 
+In run r17, the whole sign-off of release 1.2 from a clean clone of commit
+075c94c, the bench passed 16 of 16 items on each revision, gate simulation
+24 of 24, coverage 100% of lines and 99.1% of branches, the mutant check 29
+of 30 and 17 of 20 with the same four survivors, and the faults check caught
+both planted faults. The figures below are of earlier runs.
+
 In run r10, the whole sign-off of both revisions from a clean clone of commit
 3237499, the bench passed 16 of 16 items, gate simulation 24 of 24, coverage
 100% of lines and 99.1% of branches, and the mutant check 29 of 30 and 17 of
 20, with 9, 97, 99 and 106 surviving as above. The sign-off of the 170 MHz
 revision's netlist (run r12) gave the same: bench 16 of 16, gate simulation
 24 of 24 from three random starts and all ones, coverage 100% and 99.1%, and
-mutants 29 of 30 and 17 of 20. The figures below are of earlier runs.
+mutants 29 of 30 and 17 of 20.
 
 Last run on the RTL with the sign-off command (``--only lock,design,bench``),
 on commit ``34c4bf9`` with the tests of Mutants added. All 12 runs pass, in
