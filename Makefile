@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck full-deck-eco170 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
+.PHONY: unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck full-deck-eco170 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -121,6 +121,17 @@ $(SIGNOFF_DIR)/early.passed: $(SIGNOFF_DIR)/early.inputs.sha256
 # testbench, coverage, mutants and planted faults on the RTL
 bench:
 	signoff run signoff/og2deq.toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_DIR)/ci-bench -j $(THREADS) | tail -24
+
+# unit tests of the RTL units under tests/unit, in Verilator: register port,
+# soft-symbol store and top, each lane, and the intake, equalizer and output
+# unit; every script runs, and the target fails if one of them fails
+unit:
+	@status=0; \
+	bash tests/unit/top/run.sh || status=1; \
+	python3 tests/unit/lane/run_lane.py || status=1; \
+	python3 tests/unit/front/run_front.py || status=1; \
+	if [ $$status -eq 0 ]; then echo "UNIT TESTS PASS"; else echo "UNIT TESTS FAIL"; fi; \
+	exit $$status
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DB)

@@ -12,6 +12,9 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 import og2deq_model as model  # noqa: E402
 from channel import Channel  # noqa: E402
 
+sys.path.insert(0, os.path.join(ROOT, 'tests', 'unit', 'lane'))
+from run_lane import GATE_STAND_IN  # noqa: E402
+
 BUILD = os.path.join(ROOT, 'build', 'front')
 PDK = os.environ.get('PDK_ROOT', '/opt/pdk')
 SRAM = os.path.join(PDK, 'ihp-sg13g2', 'libs.ref', 'sg13g2_sram', 'verilog')
@@ -360,6 +363,9 @@ def main():
     parser.add_argument('--cases', action='store_true', help='also run the stimulus of every case in tests/cases')
     parser.add_argument('--no-output', action='store_true', help='skip the output unit runs')
     args = parser.parse_args()
+    os.makedirs(os.path.join(BUILD, 'stub'), exist_ok=True)
+    with open(os.path.join(BUILD, 'stub', 'sg13g2_slgcp_1.v'), 'w') as handle:
+        handle.write(GATE_STAND_IN)
     passed = 0
     total = 0
     if not args.no_output:
