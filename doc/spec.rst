@@ -1085,13 +1085,204 @@ pins. Only the 17 fill cells under the new cells are taken out, and the gaps
 beside them are filled again, so no start cell moves. The new cells alone are
 legalized with every other cell locked, the wires of the 31 nets on them are
 taken out and routed again, and a routing or antenna violation stops the
-round. The block carries no spare cells, so a change like this one after the
-SoC's base layers are out needs new base layers.
+round. Release 1.2 carried no spare cells, so a change like this one after
+the SoC's base layers were out would have needed new base layers; release 1.3
+adds them (see Spare cells).
 
 The round's netlist is proved equal to the release 1.2 RTL. The same proof
 against the release 1.1 RTL fails at exactly six compare points, the next
 state of ``cfg_rdata[0]``, ``cfg_rdata[1]`` and ``rob_data_reg`` bits 0, 8,
 16 and 24 of the final lane, with no point undecided (run r16).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 adds clusters of unused cells to the routed base, so that a fix
+found after the SoC's base layers are out needs new metal only. The spare
+round (``flow/eco_spare.tcl``) adds them to the routed release 1.2 base,
+before the timing rounds, so that all three revisions carry them.
+
+*Mix.* A cluster holds what the fixes of this design have needed and what a
+small change of its control logic needs. The functional round of release 1.2
+used ``nor4``, ``a21o``, ``nand3b``, ``and4``, ``nor2b``, ``nor2`` and a
+``buf_1`` that took a load from a register already at the fanout limit, and
+the timing rounds used buffers and inverters of drive 2 and more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - For
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a state bit: a scan flip-flop with reset, like the design's registers
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare, a parity bit, an inversion under control
+   * - ``sg13g2_nor4_1``
+     - 1
+     - a decode of four bits, as in the ID change
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms; with an inverter they give ``a21o``,
+       ``nand3b`` and ``nor2b``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - two-input terms
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``, ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - drive for a long wire, and a copy of a net already at the fanout limit
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - the cluster's own constants
+
+A cluster thus holds 12 spare cells and 4 tie cells, 16 instances, 55.68 um
+of row (210.5 um2).
+
+*Ties and clocks.* The 28 spare inputs of a cluster rest at the value that
+leaves a gate's other inputs in charge where one value does: both ``nand2``
+inputs, the ``o21ai``'s ``B1`` and the ``a21oi``'s ``A1`` high (4 pins, one
+``tiehi``), and every other input low (24 pins, three ``tielo`` of 8 loads
+each, the kit's fanout limit). The flip-flop's ``CLK``, ``SCE``, ``SCD`` and
+``D`` are tied low and its ``RESET_B`` is held low, so it never switches, the
+clock tree keeps its cells and sinks and the nine scan chains stay as they
+are. A later fix that uses a spare flip-flop connects its ``CLK`` to the
+nearest leaf net of its domain's tree that drives fewer than 8 loads, its
+``RESET_B`` to the domain's synchronized reset and, to keep it testable, its
+``SCE`` to ``scan_en`` and its ``SCD`` into a chain. Its sign-off then shows a
+changed clock tree: that fix cannot keep ``clock_tree`` in its frozen check.
+
+*Names.* Every spare and tie instance is named ``spare_cNN_KIND``, with NN the
+cluster (00 to 55) and KIND one of ``flop``, ``mux2``, ``xor2``, ``buf4``,
+``inv4``, ``nor4``, ``buf2``, ``a21oi``, ``o21ai``, ``inv2``, ``nand2``,
+``nor2``, ``tielo0`` to ``tielo2`` and ``tiehi0``; the tie nets are
+``spare_cNN_tielo0_net`` and so on. A later fix's frozen check names them
+as ``spare_*``. The spares are marked do-not-touch in the database, so that
+later timing rounds leave them as they are.
+
+*Reach.* A spare that joins a path at distance d from the path's cells adds
+about d of wire to the net that drives it and d to its own output. At the slow
+corner a wire carries 0.1731 fF/um (the platform's estimate for signal wires)
+x 1.12 = 0.194 fF/um, and the slow Liberty gives these delays per fF of load
+at an input slew of 0.097 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - ps per fF (slow corner)
+   * - a drive-1 cell driving the spare (``buf_1``, ``a21o_1``, ``and4_1``)
+     - 4.35
+   * - ``nand2_1``
+     - 6.78
+   * - ``nor4_1``
+     - 18.51
+   * - ``buf_4``, ``inv_4``
+     - 1.09
+
+A fix may spend 0.6 ns at the slow corner on the wire that a spare adds: a
+path at the 140 MHz revision's worst setup slack (+1.118 ns, run r17) keeps
+more than 0.5 ns. Through a ``nand2_1`` driven by a drive-1 cell the wire
+costs (4.35 + 6.78) x 0.194 = 2.16 ps/um, so the reach is
+
+::
+
+   reach = 600 ps / 2.16 ps/um = 277 um
+
+The wire's own resistance (2.07 ohm/um) adds about 15 ps at that length. A
+``nor4_1`` output reaches less, (4.35 + 18.51) x 0.194 = 4.43 ps/um or 135 um at
+the same cost, so a fix that drives a long output from it goes through the
+cluster's ``buf_4``, which reaches 567 um.
+
+*Count and spread.* On a square grid of pitch P no point is further than P
+from a grid point along the routing grid, so the pitch is the reach,
+P = 277 um. The core less the SRAMs and their 5 um halos is 4,419,044 -
+12 x 712.83 x 146.97 = 3,161,881 um2, which a grid of that pitch covers with
+3,161,881 / 277^2 = 41.2, so at least 42 clusters. The regions are not square,
+and clusters go to them in proportion to their logic cells rather than their
+area, so the round places them as below and checks the reach itself. With 52
+clusters (1% of release 1.1's 83,369 instances, 832 cells) a cell lay 281 um
+from its nearest cluster, and with 56 clusters 264 um (run r19). The plan
+therefore takes 56 clusters, 896 instances, 1.07% of release 1.1's
+instances. The 170 MHz revision then counts 10 + 896 + its timing round's
+1,992 = 2,898 instances against release 1.1 (3.48%, under the 4% limit).
+
+*Placement.* The regions are those of the floorplan: the west region (intake,
+equalizer and register port) west of the SRAM columns, the east region
+(output unit) east of them, and between them the three channels, each reaching
+from the middle of the pair of rows below it to the middle of the pair above,
+so that the spine beside the rows belongs to the nearer channel. Logic cells
+are all placed cells but fill, antenna diodes and the SRAMs. Each region gets
+clusters in proportion to its logic cells, largest remainders first. Within a
+region, the cluster centres come from k-means over its logic cells, seeded
+with the cell nearest the region's middle and then again and again the cell
+farthest from every seed, moved ten times to the mean of their cells and then
+up to thirty times to the middle of their cells' diagonal extent (the point
+with the least largest distance along the routing grid), keeping the step
+with the smallest largest distance. Each centre then moves to the logic cell
+nearest to it. A cluster's cells go one by one, the widest first, onto the
+fill cells nearest its centre, never over an SRAM, inside its 5 um halo or in
+a placement blockage (the 10 um keep-outs along the pin edges). The round
+fails if any logic cell lies further than the reach from the middle of its
+nearest cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (run r19)
+     - Logic cells
+     - Clusters
+     - Largest distance to a cluster
+   * - west region
+     - 13,627
+     - 9
+     - 263.6 um
+   * - channel 1
+     - 17,434
+     - 12
+     - 229.7 um
+   * - channel 2
+     - 17,565
+     - 12
+     - 259.5 um
+   * - channel 3
+     - 20,930
+     - 14
+     - 226.3 um
+   * - east region
+     - 13,761
+     - 9
+     - 244.2 um
+   * - block
+     - 83,317
+     - 56
+     - 263.6 um (reach 277 um)
+
+Spare round
+~~~~~~~~~~~
+
+``flow/eco_spare.tcl`` starts from the routed release 1.2 base that the
+committed flow rebuilds: release 1.1 from its commit, then the functional
+round, whose finished DEF must equal release 1.2's byte for byte (SHA-256
+``3b75f65f...``, ``make release-1.2``, as in runs r16 and r17). It shares its
+steps with the functional round (``flow/eco_common.tcl``): it finds the free
+sites by query, places the clusters on fill alone, takes out only the fill
+cells under the new cells, legalizes the new cells with every start cell
+locked, stops if any start cell moved, changed or went, routes only the new
+tie nets, and stops on any routing or antenna violation.
+
+In run r19 it added 896 instances in 56 clusters, took out 1,520 fill cells,
+and routed 224 tie nets with no routing or antenna violation; each cluster's
+cells lie within 28.8 um of its middle. Setup slack at the slow corner stayed
++1.319 ns (TNS 0) and hold slack at the fast corner +0.029 ns, on extracted
+wires. ``runs/spare_rounds.csv`` is its round-log line, ``runs/spare_cells.csv``
+lists every spare with its cluster and place, ``runs/spare_reach.csv`` gives
+the regions and distances, and ``doc/layout_spares.png`` (``make
+picture-spares``) shows the base with the clusters marked.
 
 A round
 ~~~~~~~
