@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck full-deck-eco170 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
+.PHONY: release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck full-deck-eco140 full-deck-eco170 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -180,6 +180,17 @@ doc/layout_routed.png: $(FINAL_GDS)
 	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/routed.log 2>&1
 	cp $(BUILD)/picture/routed.png $@
 
+# the release 1.3 base with its spare clusters marked
+picture-spares: doc/layout_spares.png
+
+doc/layout_spares.png: $(FINAL_GDS)
+	mkdir -p $(BUILD)/picture
+	env IN_DEF=$(FINAL_DIR)/og2deq.def OUT_IMAGE=$(BUILD)/picture/spares.png RESOLUTION=2.5 SPARES=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/spares.log 2>&1 \
+	    || { tail -5 $(BUILD)/picture/spares.log; exit 1; }
+	grep 'spare cells marked' $(BUILD)/picture/spares.log
+	cp $(BUILD)/picture/spares.png $@
+
 # what CI runs
 CI_STEPS := check-model xcheck root-gates root-gates-selftest bench synth floorplan place equivalence early check-floorplan check-floorplan-selftest
 
@@ -216,6 +227,18 @@ RELEASE_1_1 := c078f7e
 RELEASE_1_1_DIR := $(BUILD)/release_1_1
 RELEASE_1_1_FINAL := $(RELEASE_1_1_DIR)/final/og2deq
 RELEASE_1_1_DEF_SHA256 := 0be6418ae4a4f6a868686ff4d372d1a4724c20911872aed1deda6da2aa9f2ebf
+
+# Release 1.3 adds spare cells to the routed base of release 1.2, which the
+# functional round rebuilds on release 1.1 and which must come out byte for
+# byte as in runs r16 and r17 (the base of commit d425525).
+RELEASE_1_2_DIR := $(BUILD)/release_1_2
+RELEASE_1_2_FINAL := $(RELEASE_1_2_DIR)/final/og2deq
+RELEASE_1_2_DEF_SHA256 := 3b75f65fa568724d06ab3ee941b071627a5bd484c5b5277a790911cb8a26edb9
+
+# the spare-cell plan: clusters and the reach that each logic cell must
+# find one within (specification, ECO revisions, Spare cells)
+SPARE_CLUSTERS := 56
+SPARE_REACH_UM := 277
 
 ifneq ($(FLOW_ROOT),$(BUILD))
 
@@ -266,7 +289,7 @@ FUNCTION_DB := $(FUNCTION_DIR)/og2deq.odb
 function: $(FUNCTION_DB)
 
 $(FUNCTION_DIR)/inputs.sha256: $(RELEASE_1_1_DIR)/layout.sha256 FORCE
-	$(call stamp,$(RELEASE_1_1_DIR)/layout.sha256 flow/eco_function.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(BASE_PERIOD))
+	$(call stamp,$(RELEASE_1_1_DIR)/layout.sha256 flow/eco_function.tcl flow/eco_common.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(BASE_PERIOD))
 
 $(FUNCTION_DB): $(FUNCTION_DIR)/inputs.sha256
 	rm -f $(@D)/rounds.csv
@@ -275,18 +298,51 @@ $(FUNCTION_DB): $(FUNCTION_DIR)/inputs.sha256
 	cp $(@D)/round1.odb $@
 	cat $(@D)/rounds.csv
 
-# release 1.2 base layout, the 135 MHz revision
-final: $(FINAL_GDS)
+# release 1.2 base layout, finished as in release 1.2, whose DEF must come
+# out byte for byte as in runs r16 and r17
+release-1.2: $(RELEASE_1_2_DIR)/layout.sha256
 
-$(FINAL_DIR)/inputs.sha256: $(FUNCTION_DB) FORCE
+$(RELEASE_1_2_DIR)/final/inputs.sha256: $(FUNCTION_DB) FORCE
 	$(call stamp,$(FUNCTION_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS))
 
-$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
+$(RELEASE_1_2_FINAL).gds: $(RELEASE_1_2_DIR)/final/inputs.sha256
 	$(call layout_late,flow/finish.tcl,IN_DB=$(FUNCTION_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
+
+$(RELEASE_1_2_DIR)/layout.sha256: $(RELEASE_1_2_FINAL).gds
+	echo '$(RELEASE_1_2_DEF_SHA256)  $(RELEASE_1_2_FINAL).def' | sha256sum --check --quiet \
+	    || { echo "the rebuilt release 1.2 base DEF differs from that of runs r16 and r17"; exit 1; }
+	$(call stamp,$(RELEASE_1_2_FINAL).odb $(RELEASE_1_2_FINAL).def $(RELEASE_1_2_FINAL)_slow.spef $(RELEASE_1_2_FINAL)_fast.spef,)
+
+# spare round: clusters of spare cells on the fill sites of the release 1.2
+# base, whose plan the specification gives (ECO revisions, Spare cells)
+SPARE_DIR := $(BUILD)/spare
+SPARE_DB := $(SPARE_DIR)/og2deq.odb
+SPARE_PLAN := SPARE_CLUSTERS=$(SPARE_CLUSTERS) SPARE_REACH_UM=$(SPARE_REACH_UM)
+
+spare: $(SPARE_DB)
+
+$(SPARE_DIR)/inputs.sha256: $(RELEASE_1_2_DIR)/layout.sha256 FORCE
+	$(call stamp,$(RELEASE_1_2_DIR)/layout.sha256 flow/eco_spare.tcl flow/eco_common.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(BASE_PERIOD) $(SPARE_PLAN))
+
+$(SPARE_DB): $(SPARE_DIR)/inputs.sha256
+	rm -f $(@D)/rounds.csv
+	$(call layout_late,flow/eco_spare.tcl,IN_DB=$(RELEASE_1_2_FINAL).odb SPEF_SLOW=$(RELEASE_1_2_FINAL)_slow.spef SPEF_FAST=$(RELEASE_1_2_FINAL)_fast.spef OUT_DB=$(@D)/round1.odb OUT_DEF=$(@D)/round1.def ECO_PERIOD=$(BASE_PERIOD) ECO_LOG=$(@D)/rounds.csv $(SPARE_PLAN),$(@D)/round1.log)
+	grep '^eco: round\|^spare:' $(@D)/round1.log
+	cp $(@D)/round1.odb $@
+	cat $(@D)/rounds.csv $(@D)/round1_reach.txt
+
+# release 1.3 base layout, the 135 MHz revision
+final: $(FINAL_GDS)
+
+$(FINAL_DIR)/inputs.sha256: $(SPARE_DB) FORCE
+	$(call stamp,$(SPARE_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS))
+
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
+	$(call layout_late,flow/finish.tcl,IN_DB=$(SPARE_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
 
 endif
 
-# timing ECO rounds on the routed 135 MHz database of release 1.2
+# timing ECO rounds on the routed 135 MHz database of release 1.3
 # $(call eco_round,FOLDER,ROUND,START,PERIOD): START is the database and SPEF
 # files' common stem, the finished base layout or the round before
 define eco_round
@@ -334,7 +390,8 @@ $(ECO170_DIR)/final/og2deq.gds: $(ECO170_DB)
 	mkdir -p $(@D)
 	$(call layout_late,flow/finish.tcl,IN_DB=$(ECO170_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(ECO170_PERIOD),$(@D)/finish.log)
 
-# the release 1.2 base netlist proved equal to this release's RTL; the same
+# the base netlist (functional and spare rounds) proved equal to this
+# release's RTL; the same
 # proof against the release 1.1 RTL, with FLOW_ROOT and RTL_ROOT of that
 # release, fails at the changed registers only (run r16)
 BASE_NETLIST := $(BUILD)/final/og2deq.v
@@ -370,22 +427,32 @@ $(EQUIV_DIR)/eco170.passed: $(EQUIV_DIR)/eco170.sha256
 
 equivalence-eco170: $(EQUIV_DIR)/eco170.passed
 
-# the round logs of the functional round and both ECO revisions, and the
-# functional round's touched instances, committed as generated files
-ROUND_LOG_HEADER := round,period_ns,setup_wns_before_ns,setup_tns_before_ns,hold_wns_before_ns,setup_wns_ns,setup_tns_ns,hold_wns_ns,added,resized,moved,removed,touched,instances
+# the round logs of the functional round, the spare round and both timing
+# rounds, the functional round's touched instances and the spare list,
+# committed as generated files; the last column counts each round's DEF
+# against release 1.1 with the ECO budget script
+ROUND_LOG_HEADER := round,period_ns,setup_wns_before_ns,setup_tns_before_ns,hold_wns_before_ns,setup_wns_ns,setup_tns_ns,hold_wns_ns,added,resized,moved,removed,touched,instances,touched_since_release_1_1
 
 # $(call round_log,FOLDER,FILE,SCRIPT)
 define round_log
+	since=$$(python3 scripts/eco_budget.py --base $(RELEASE_1_1_FINAL).def --eco $(1)/round1.def | awk '$$1 == "touched" { print $$2 }'); \
+	test -n "$$since" || { echo "$(1): no count against release 1.1"; exit 1; }; \
 	{ echo '# generated by make round-log from $(3): slack on extracted wires, slow corner for setup and fast for hold'; \
-	  echo '$(ROUND_LOG_HEADER)'; cat $(1)/rounds.csv; } > $(2)
+	  echo '$(ROUND_LOG_HEADER)'; sed "s/\$$/,$$since/" $(1)/rounds.csv; } > $(2)
 	cat $(2)
 endef
 
-round-log: $(FUNCTION_DB) $(ECO_DB) $(ECO170_DB)
+round-log: $(FUNCTION_DB) $(SPARE_DB) $(ECO_DB) $(ECO170_DB) $(RELEASE_1_1_DIR)/layout.sha256
 	$(call round_log,$(FUNCTION_DIR),runs/function_rounds.csv,flow/eco_function.tcl)
 	{ echo '# generated by make round-log from flow/eco_function.tcl: instances that the functional round added, resized, moved or removed'; \
 	  cat $(FUNCTION_DIR)/round1_touched.txt; } > runs/function_touched.txt
 	cat runs/function_touched.txt
+	$(call round_log,$(SPARE_DIR),runs/spare_rounds.csv,flow/eco_spare.tcl)
+	{ echo '# generated by make round-log from flow/eco_spare.tcl: every spare instance, its cluster and its lower-left corner'; \
+	  cat $(SPARE_DIR)/round1_spares.csv; } > runs/spare_cells.csv
+	{ echo '# generated by make round-log from flow/eco_spare.tcl: logic cells and clusters by region, and the largest distance along the routing grid from a logic cell to the middle of the nearest cluster'; \
+	  cat $(SPARE_DIR)/round1_reach.txt; } > runs/spare_reach.csv
+	cat runs/spare_reach.csv
 	$(call round_log,$(ECO_DIR),runs/eco140_rounds.csv,flow/eco.tcl)
 	$(call round_log,$(ECO170_DIR),runs/eco170_rounds.csv,flow/eco.tcl)
 
@@ -440,7 +507,9 @@ idle-power-eco170: $(ECO170_DIR)/final/og2deq.gds
 	python3 scripts/idle_power.py --final $(ECO170_DIR)/final --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
 	    --period-ns $(ECO170_PERIOD) --work $(OWN_DIR)/power_eco170 --threads $(THREADS)
 
-# instances added, resized or moved since the release 1.1 layout
+# instances added, resized or moved since the release 1.1 layout: the base
+# counts the functional and spare rounds, each faster revision its timing
+# round too
 eco-budget-function: $(FINAL_GDS) $(RELEASE_1_1_DIR)/layout.sha256
 	mkdir -p $(OWN_DIR)
 	python3 scripts/eco_budget.py --base $(RELEASE_1_1_FINAL).def --eco $(FINAL_DIR)/og2deq.def --list $(OWN_DIR)/function_touched.txt
@@ -461,18 +530,24 @@ SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO170_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
+# the revisions that make signoff judges, all three unless a run splits them
+# into invocations side by side; the unit tests run with the base revision
+SIGNOFF_REVISIONS ?= base eco140 eco170
 
 signoff: $(FINAL_GDS) $(NETLIST)
 	@status=0; \
-	$(MAKE) --no-print-directory equivalence-function || status=1; \
-	$(MAKE) --no-print-directory eco-budget-function || status=1; \
-	signoff run signoff/og2deq.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/og2deq > $(BUILD)/signoff.log 2>&1 || status=1; \
-	tail -40 $(BUILD)/signoff.log; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory idle-power || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco170-signoff || status=1; \
+	if [[ " $(SIGNOFF_REVISIONS) " == *" base "* ]]; then \
+	    $(MAKE) --no-print-directory unit || status=1; \
+	    $(MAKE) --no-print-directory equivalence-function || status=1; \
+	    $(MAKE) --no-print-directory eco-budget-function || status=1; \
+	    signoff run signoff/og2deq.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/og2deq > $(BUILD)/signoff.log 2>&1 || status=1; \
+	    tail -40 $(BUILD)/signoff.log; \
+	    $(MAKE) --no-print-directory clock-report || status=1; \
+	    $(MAKE) --no-print-directory scan-shift || status=1; \
+	    $(MAKE) --no-print-directory idle-power || status=1; \
+	fi; \
+	if [[ " $(SIGNOFF_REVISIONS) " == *" eco140 "* ]]; then $(MAKE) --no-print-directory eco-signoff || status=1; fi; \
+	if [[ " $(SIGNOFF_REVISIONS) " == *" eco170 "* ]]; then $(MAKE) --no-print-directory eco170-signoff || status=1; fi; \
 	exit $$status
 
 # the 140 MHz revision's sign-off, ECO budget and own scripts
@@ -500,11 +575,16 @@ eco170-signoff: $(ECO170_DIR)/final/og2deq.gds $(NETLIST)
 	exit $$status
 
 # the kit's whole DRC deck, extra rules included, on one core, for the base
-# GDS and, on its own, the 170 MHz revision's
+# GDS and, each on its own, the 140 and 170 MHz revisions'
 full-deck: $(FINAL_GDS) $(NETLIST)
 	signoff run signoff/og2deq_full_deck.toml --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_base > $(BUILD)/full_deck_base.log 2>&1 \
 	    || { tail -12 $(BUILD)/full_deck_base.log; exit 1; }
 	tail -12 $(BUILD)/full_deck_base.log
+
+full-deck-eco140: $(ECO_DIR)/final/og2deq.gds $(NETLIST)
+	signoff run signoff/og2deq_full_deck.toml -D layout=$(ECO_DIR)/final --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_eco140 > $(BUILD)/full_deck_eco140.log 2>&1 \
+	    || { tail -12 $(BUILD)/full_deck_eco140.log; exit 1; }
+	tail -12 $(BUILD)/full_deck_eco140.log
 
 full-deck-eco170: $(ECO170_DIR)/final/og2deq.gds $(NETLIST)
 	signoff run signoff/og2deq_full_deck.toml -D layout=$(ECO170_DIR)/final --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_eco170 > $(BUILD)/full_deck_eco170.log 2>&1 \

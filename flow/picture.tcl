@@ -19,6 +19,13 @@ if {$routed} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 }
+# the spare cells in the highlight colour, over the placed cells
+set spares [info exists ::env(SPARES)]
+if {$spares} {
+  set count [select -type Inst -name spare_* -highlight 0]
+  if {$count == 0} { error "no spare cells to mark" }
+  puts "picture: $count spare cells marked"
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
@@ -28,7 +35,7 @@ if {[info exists ::env(RESOLUTION)]} {
 }
 save_image -area $area -resolution $resolution $::env(OUT_IMAGE)
 
-if {$routed} { exit }
+if {$routed || $spares} { exit }
 
 gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true

@@ -21,12 +21,13 @@ vars = { CLK_RD_PERIOD = "$period" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the timing rounds start from the routed release 1.2 base, whose DEF the
-# command reads, and may only resize, buffer and legalize around what they add
+# the timing rounds start from the routed release 1.3 base, spare cells
+# included, whose DEF the command reads, and may only resize, buffer and
+# legalize around what they add
 [frozen]
 start = "build/final/og2deq.def"
 keep = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "logic, floorplan, macros, grid, ports and pin order, clock gates and clock tree stay as in the release 1.2 base"
+reason = "logic, floorplan, macros, grid, ports and pin order, clock gates and clock tree stay as in the release 1.3 base"
 
 # the workload at the revision's period, which the bench takes as a plusarg
 [power]
