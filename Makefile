@@ -171,26 +171,6 @@ doc/layout_placed.png: $(PLACE_DB)
 	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
 	cp $(BUILD)/picture/placed.png $@
 
-# the same of the routed layout
-picture-routed: doc/layout_routed.png
-
-doc/layout_routed.png: $(FINAL_GDS)
-	mkdir -p $(BUILD)/picture
-	env IN_DEF=$(FINAL_DIR)/og2deq.def OUT_IMAGE=$(BUILD)/picture/routed.png RESOLUTION=3.0 ROUTED=1 QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/routed.log 2>&1
-	cp $(BUILD)/picture/routed.png $@
-
-# the release 1.3 base with its spare clusters marked
-picture-spares: doc/layout_spares.png
-
-doc/layout_spares.png: $(FINAL_GDS)
-	mkdir -p $(BUILD)/picture
-	env IN_DEF=$(FINAL_DIR)/og2deq.def OUT_IMAGE=$(BUILD)/picture/spares.png RESOLUTION=2.5 SPARES=1 QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/spares.log 2>&1 \
-	    || { tail -5 $(BUILD)/picture/spares.log; exit 1; }
-	grep 'spare cells marked' $(BUILD)/picture/spares.log
-	cp $(BUILD)/picture/spares.png $@
-
 # what CI runs
 CI_STEPS := check-model xcheck root-gates root-gates-selftest bench synth floorplan place equivalence early check-floorplan check-floorplan-selftest
 
@@ -341,6 +321,26 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	$(call layout_late,flow/finish.tcl,IN_DB=$(SPARE_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
 
 endif
+
+# the picture of the routed base layout, set after FINAL_GDS is known
+picture-routed: doc/layout_routed.png
+
+doc/layout_routed.png: $(FINAL_GDS)
+	mkdir -p $(BUILD)/picture
+	env IN_DEF=$(FINAL_DIR)/og2deq.def OUT_IMAGE=$(BUILD)/picture/routed.png RESOLUTION=3.0 ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/routed.log 2>&1
+	cp $(BUILD)/picture/routed.png $@
+
+# the release 1.3 base with its spare clusters marked
+picture-spares: doc/layout_spares.png
+
+doc/layout_spares.png: $(FINAL_GDS)
+	mkdir -p $(BUILD)/picture
+	env IN_DEF=$(FINAL_DIR)/og2deq.def OUT_IMAGE=$(BUILD)/picture/spares.png RESOLUTION=2.5 SPARES=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/spares.log 2>&1 \
+	    || { tail -5 $(BUILD)/picture/spares.log; exit 1; }
+	grep 'spare cells marked' $(BUILD)/picture/spares.log
+	cp $(BUILD)/picture/spares.png $@
 
 # timing ECO rounds on the routed 135 MHz database of release 1.3
 # $(call eco_round,FOLDER,ROUND,START,PERIOD): START is the database and SPEF
