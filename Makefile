@@ -482,7 +482,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # $(call scan_shift,NETLIST,WORK)
 define scan_shift
 	python3 scripts/scan_shift.py --netlist $(1) --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
-	    --chain-clocks $(foreach chain,0 1 2 3 4 5 6 7,clk_rd) clk_cfg --work $(2) \
+	    --chain-clocks $(foreach chain,0 1 2 3 4 5 6 7,clk_rd) clk_cfg --spares 'spare_*' --work $(2) \
 	    --simulate '$(call simulate,{files},scan_tb,1)'
 endef
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -15,6 +16,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_\d+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 SIMULATION_TIMEOUT = 900
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxzXZ_]+|\d+|\S")
@@ -238,6 +240,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulate", help="simulator command, with {files} for the file list")
+    parser.add_argument("--spares", help="name pattern of spare flops, which stay out of the chains "
+                        "if their clock, scan enable, scan input and data are tied")
     args = parser.parse_args()
     start = time.time()
     os.makedirs(args.work, exist_ok=True)
@@ -268,6 +272,15 @@ def main():
             chains.append((index, clock, flops, parity))
         all_flops = netlist.scan_flops()
         unchained = [flop for flop in all_flops if flop not in seen]
+
+        # spare flops, out of every chain, with their clock and scan pins held by tie cells
+        spares = [flop for flop in unchained if args.spares and fnmatch.fnmatchcase(flop, args.spares)]
+        for flop in spares:
+            for pin in ("CLK", "SCE", "SCD", "D"):
+                driver = netlist.drivers.get(netlist.pin(flop, pin))
+                if driver is None or not TIE.match(netlist.master(driver[0])):
+                    raise ChainError(f"spare flop {flop}: {pin} is not held by a tie cell")
+        unchained = [flop for flop in unchained if flop not in spares]
     except ChainError as error:
         print(f"SCAN FAIL: {error}")
         return 1
@@ -280,7 +293,8 @@ def main():
     for index, clock, flops, parity in chains:
         print(f"{index:5d}  {clock:8s} {len(flops):6d}  {'yes' if parity else 'no':8s}  {flops[0]} ... {flops[-1]}")
     chained = sum(len(flops) for _, _, flops, _ in chains)
-    print(f"{chained} flops in chains, {len(all_flops)} scan flops in the netlist")
+    print(f"{chained} flops in chains, {len(all_flops)} scan flops in the netlist, "
+          f"{len(spares)} of them tied spares out of the chains")
     if unchained:
         print(f"SCAN FAIL: {len(unchained)} scan flops are in no chain, first {unchained[0]}")
         return 1
