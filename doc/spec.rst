@@ -1003,41 +1003,50 @@ failing test, given in its commit message and in the run records.
 ECO revisions
 -------------
 
-Every layout of release 1.2 starts from the routed layout of release 1.1,
+Every layout of release 1.3 starts from the routed layout of release 1.1,
 which the unchanged flow rebuilds from the release 1.1 RTL (commit
 ``c078f7e``, taken from the repository's history) byte for byte as in runs r10
 and r14. A functional round adds the cells of the release 1.2 RTL change to
-it, and the result is the 135 MHz base revision ``og2deq``. Two faster
-revisions are made from that base by timing ECO rounds: ``og2deq_eco140`` with
-``clk_rd`` at 7.142 ns (140 MHz) and ``og2deq_eco170`` at 5.882 ns (170 MHz).
-Every other target of the specification applies to each at its own period,
-and the port budgets stay in ns.
+it, which gives the release 1.2 base, byte for byte as in runs r16 and r17.
+A spare round adds the spare-cell clusters of release 1.3 to that, and the
+result is the 135 MHz base revision ``og2deq``. Two faster revisions are made
+from that base by timing ECO rounds: ``og2deq_eco140`` with ``clk_rd`` at
+7.142 ns (140 MHz) and ``og2deq_eco170`` at 5.882 ns (170 MHz). Every other
+target of the specification applies to each at its own period, and the port
+budgets stay in ns.
 
 Rules
 ~~~~~
 
-- The functional round starts from the routed release 1.1 database and the
-  timing rounds from the routed release 1.2 base. Floorplan, macros, power
-  grid, clock gates and clock tree stay as they are.
+- The functional round starts from the routed release 1.1 database, the
+  spare round from the routed release 1.2 base and the timing rounds from the
+  routed release 1.3 base. Floorplan, macros, power grid, clock gates and
+  clock tree stay as they are.
 - At most 4% of release 1.1's 83,369 instances (3,334) may be added, resized
-  or moved. Removed cells are counted too, and the count is taken against the
-  release 1.1 DEF, so the functional round's cells count in every revision
-  (``make eco-budget-function``, ``make eco-budget``,
-  ``make eco-budget-eco170``).
+  or moved. The count is taken against the release 1.1 DEF, so the
+  functional and spare rounds' cells count in every revision
+  (``make eco-budget-function`` for the base, ``make eco-budget``,
+  ``make eco-budget-eco170``); removed cells are listed beside it, and no
+  round removes any.
 - Each round is a script on the database of the round before
-  (``flow/eco_function.tcl``, then ``flow/eco.tcl``), and each round's netlist
-  is proved equal to the release 1.2 RTL (``make equivalence-function``,
-  ``make equivalence-eco``, ``make equivalence-eco170``).
-- The round logs (``runs/function_rounds.csv``, ``runs/eco140_rounds.csv``,
-  ``runs/eco170_rounds.csv``) give each round's setup WNS and TNS at the slow
-  corner and hold WNS at the fast corner, before and after, on extracted
-  wires, and the instances added, resized, moved and removed.
+  (``flow/eco_function.tcl`` and ``flow/eco_spare.tcl``, which share
+  ``flow/eco_common.tcl``, then ``flow/eco.tcl``), and each revision's
+  netlist is proved equal to the release 1.2 RTL, which release 1.3 keeps
+  (``make equivalence-function`` for the base, ``make equivalence-eco``,
+  ``make equivalence-eco170``).
+- The round logs (``runs/function_rounds.csv``, ``runs/spare_rounds.csv``,
+  ``runs/eco140_rounds.csv``, ``runs/eco170_rounds.csv``) give each round's
+  setup WNS and TNS at the slow corner and hold WNS at the fast corner,
+  before and after, on extracted wires, the instances added, resized, moved
+  and removed, and the round's layout counted against release 1.1.
 - Each revision has its own sign-off configuration with a ``[frozen]`` table.
   ``og2deq`` and ``og2deq_eco140`` start from the release 1.1 DEF and keep
   ports, clock tree, pins, pin order, outline and placement (no start cell
   moved or removed). Their function has changed, so logic is not kept, and
   the equivalence checks against the resynthesized release 1.2 RTL stand for
-  it. ``og2deq_eco170`` starts from the release 1.2 base DEF and keeps logic,
+  it. The clock-tree item counts each spare flip-flop as an added sink,
+  though no clock reaches it, so both except the cells named ``spare_*``.
+  ``og2deq_eco170`` starts from the release 1.3 base DEF and keeps logic,
   ports, clock tree, pins, pin order and outline.
 
 Functional round
@@ -1322,27 +1331,29 @@ Revisions
      - Instances touched since release 1.1
    * - ``og2deq``
      - 7.407 ns
-     - functional round
+     - functional, then spare
      - +1.319 / +1.319 ns
      - +0.029 ns
-     - 10 added
+     - 906 added (10 + 896), 1.09%
    * - ``og2deq_eco140``
      - 7.142 ns
-     - functional, then 1, nothing to repair
+     - functional, spare, then 1, nothing to repair
      - +1.054 / +1.054 ns
      - +0.029 ns
-     - 10
+     - 906 (1.09%)
    * - ``og2deq_eco170``
      - 5.882 ns
-     - functional, then 1
+     - functional, spare, then 1 (1,992 touched)
      - -0.206 / -0.094 ns
      - +0.031 ns
-     - 2,000 (2.40%)
+     - 2,898 (3.48%)
 
-The figures are the flow's, on its own extraction (run r16). On the sign-off
-command's extraction the 170 MHz revision has -0.111 ns of setup slack at
-214 endpoints and +0.043 ns of hold slack (run r17), as on release 1.1's
-layout (run r12).
+The figures are the flow's, on its own extraction (run r19; the setup
+figures before the timing rounds are those of the release 1.3 base at each
+period). On the sign-off command's extraction the 170 MHz revision has
+-0.111 ns of setup slack at 213 endpoints and +0.043 ns of
+hold slack (run r20), against -0.111 ns at 214 endpoints and +0.043 ns on
+release 1.2 (run r17).
 
 Repair by path class
 ~~~~~~~~~~~~~~~~~~~~

@@ -373,6 +373,24 @@ decisions and 617 of ``tb_saturate``'s 1,920 leave as -31 from a last-pass
 LLR of -32 or below (run r15), so every bench run that plays decisions sees
 the clip.
 
+Unit tests
+----------
+
+``tests/unit`` holds a unit test for each part of the RTL, written against
+the specification and the model: the register port, its crossings and the
+soft-symbol store with the top at three and four lanes (``top/run.sh``), one
+lane at each position with its SRAMs (``lane/run_lane.py``, five scenarios a
+lane), and the intake, equalizer and output unit (``front/run_front.py``, 20
+runs and five output runs). Each builds its own benches in Verilator from the
+RTL and the kit's SRAM models. ``make unit`` runs all three scripts and fails
+if one of them fails; it took 82 s from an empty build folder on commit
+``fe9a825``, and all runs passed.
+
+``make unit`` runs in ``make signoff``, with the base revision, and not in
+CI, because CI already took 2,203 s (37 minutes) at the last release's
+landing, far over the 20 minutes it should stay near. Until that changes a
+unit test that fails shows in the sign-off run and not in CI.
+
 Not checked
 -----------
 
@@ -400,11 +418,13 @@ Not checked
 Results
 -------
 
-In run r17, the whole sign-off of release 1.2 from a clean clone of commit
-075c94c, the bench passed 16 of 16 items on each revision, gate simulation
+In run r20, the whole sign-off of release 1.3 from clean clones of commit
+f518a1a, the bench passed 16 of 16 items on each revision, gate simulation
 24 of 24, coverage 100% of lines and 99.1% of branches, the mutant check 29
 of 30 and 17 of 20 with the same four survivors, and the faults check caught
-both planted faults. The figures below are of earlier runs.
+both planted faults; ``make unit`` passed every unit test. Release 1.3
+changes no RTL, so these are the figures of run r17 again. The figures below
+are of earlier runs.
 
 In run r10, the whole sign-off of both revisions from a clean clone of commit
 3237499, the bench passed 16 of 16 items, gate simulation 24 of 24, coverage

@@ -151,7 +151,9 @@ The base revision of release 1.2 passes its release bars.
 
 The 140 MHz revision's release run started in the same clone once its
 figures were recorded. It had passed 13 checks, with none failed, when this
-record was written, and it had not finished, so it gives no verdict here.
+record was first written, and 29, with none failed, when it was stopped
+unfinished at the end of that working day, so it gives no verdict. Its log
+was not kept. Run r20 ran it again on release 1.3.
 The 170 MHz revision's release run was started in the work tree and killed
 by the kernel's out-of-memory handler after 25 checks had passed, so it
 gives no verdict either. Release 1.1's run r14 found that revision failing
