@@ -22,10 +22,10 @@ on it (see Revisions).
 Every figure below names the run that made it. The release 1.1 layout was
 built in run r05 and signed off in run r08, and runs r09, r10 and r14 rebuilt
 it from clean checkouts byte for byte. Release 1.2 rebuilds it from the
-release 1.1 RTL and adds the functional round (run r16). Floorplan, pins,
-grid, clock tree and placed cells are those of release 1.1, so figures of
-those are still given as run r08. Timing, power and the clock reports of
-release 1.2 are from run r17.
+release 1.1 RTL and adds the functional round (run r16), and release 1.3
+adds the spare round (run r19). Floorplan, pins, grid, clock tree and placed
+cells are those of release 1.1, so figures of those are still given as run
+r08. Timing, power and the clock reports of release 1.3 are from run r20.
 
 Decision port and ID
 --------------------
@@ -119,12 +119,12 @@ The 140 MHz round changed no instance, so the DEF, netlist, LEF and SPEF of
 the base and 140 MHz revisions are byte for byte the same (run r16). That revision's ``func`` constraints give ``clk_rd`` at 7.142 ns, and
 its fast Liberty view, written from them, differs from the base one.
 
-The 170 MHz round added 1,036 buffers and resized 951 cells of the base
-layout, with the same outline, pins, macros, grid and clock tree (run r16).
+The 170 MHz round added 1,034 buffers and resized 955 cells of the base
+layout, with the same outline, pins, macros, grid and clock tree (run r19).
 Its DEF, netlist, SPEF, GDS and Liberty views differ from the base ones, and
 its abstract has the same size and pins. Its ``func`` constraints give
 ``clk_rd`` at 5.882 ns, at which the SRAM read paths inside miss setup by up
-to 0.111 ns at the slow corner (run r17). Its slow Liberty view, written at
+to 0.111 ns at the slow corner (run r20). Its slow Liberty view, written at
 5.882 ns, therefore describes a block that does not meet that period inside.
 
 Placement and power
@@ -202,25 +202,25 @@ within the specification's 3% per rail.
      - Run
    * - static IR drop, ``VDD``
      - 0.877 mV (0.073%), estimate
-     - r17
+     - r20
    * - static IR drop, ``VSS``
      - 1.08 mV (0.090%), estimate
-     - r17
+     - r20
    * - power at the workload, base revision, typical corner
      - 176.1 mW, estimate
-     - r17
+     - r20
    * - power at the workload, 140 MHz revision, typical corner
-     - 182.4 mW, estimate
-     - r17
+     - 182.5 mW, estimate
+     - r20
    * - power at the workload, 170 MHz revision at 5.882 ns, typical corner
      - 221.5 mW, estimate
-     - r17
+     - r20
    * - static IR drop, 170 MHz revision, ``VDD`` and ``VSS``
      - 1.38 mV (0.115%) and 1.31 mV (0.109%), estimate
-     - r17
+     - r20
    * - standard-cell power, idle against workload, typical corner
      - 6.56 of 148.8 mW (4.4%), estimate
-     - r17
+     - r20
 
 The power and IR figures are estimates. They come from a workload simulation
 without cell delays (so glitch power is left out), at the typical corner
@@ -228,14 +228,16 @@ only, with the SRAMs' power taken from the kit's Liberty of the macro. The
 sign-off figure averages the workload run over its whole 130.0 us, start-up
 and drain included. Over the steady part of the run alone (8.6 to 107.7 us)
 the base revision draws 231.7 mW, 82.9 mW of it in the SRAMs, and the SoC's
-supply budget should take that figure (run r17, ``make idle-power``).
+supply budget should take that figure (run r17, ``make idle-power``; the
+spares of release 1.3 add leakage only).
 
 Fill and density
 ~~~~~~~~~~~~~~~~
 
 The block carries standard-cell fill cells but no metal fill on any layer.
 The kit's whole DRC deck, main and extra rules (862 rules), found no marker
-on the 135 MHz and the 170 MHz GDS (run r13). It ran without the density
+on the 135 MHz and the 170 MHz GDS of release 1.1 (run r13), and none on
+the 135, 140 and 170 MHz GDS of release 1.3 (run r22). It ran without the density
 rules and took the SRAMs as black boxes. The SoC must add metal fill over the
 block and run the density rules on the chip, with the SRAMs' own layout
 included.
@@ -249,7 +251,7 @@ derate. The ``clk_rd`` sinks are 13,168 flip-flops and the 24 SRAM clock pins,
 and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
 ``func`` and ``shift``.
 
-.. list-table:: Clock arrival at the sinks (``make clock-report``, run r17)
+.. list-table:: Clock arrival at the sinks (``make clock-report``, run r20)
    :header-rows: 1
 
    * - Corner
@@ -285,12 +287,13 @@ The ``clk_rd`` figures are those of release 1.1 (run r08). The functional
 round routed again some nets beside the ``clk_cfg`` wires at the register
 port, which moved the latest ``clk_cfg`` arrival at the slow corner from
 1.107 to 1.115 ns and its skew from 0.043 to 0.051 ns. The tree's cells,
-places and sinks are unchanged (frozen check, run r17).
+places and sinks are unchanged (frozen check, runs r17 and r20), and the
+spare round of release 1.3 moved no arrival.
 
 The 170 MHz revision has the same tree. Its round rerouted nets beside some
 clock wires, which moved the arrivals by up to 4 ps:
 
-.. list-table:: Clock arrival at the sinks, 170 MHz revision (``make clock-report-eco170``, run r17)
+.. list-table:: Clock arrival at the sinks, 170 MHz revision (``make clock-report-eco170``, run r20)
    :header-rows: 1
 
    * - Corner
@@ -301,7 +304,7 @@ clock wires, which moved the arrivals by up to 4 ps:
      - ``clk_cfg`` latest
      - ``clk_cfg`` skew
    * - slow
-     - 1.780 ns
+     - 1.779 ns
      - 2.205 ns
      - 0.425 ns
      - 1.063 ns
@@ -463,22 +466,25 @@ them in this revision of the block.
 Revisions
 ---------
 
-The three revisions of release 1.2 start from release 1.1's routed layout,
+The three revisions of release 1.3 start from release 1.1's routed layout,
 rebuilt from the release 1.1 RTL. A functional round
 (``flow/eco_function.tcl``) adds the ten cells of the release 1.2 change to
-it, which gives the base revision. The ECO revisions are timing ECO rounds on
-that base (``flow/eco.tcl``), with the floorplan, macros, power grid, clock
-gates and clock tree frozen and at most 4% of release 1.1's instances
-touched. A round repairs only where setup slack at its period is below
-0.2 ns or hold fails. At 7.142 ns there was nothing to repair. At 5.882 ns
-round 1 sized and buffered every path but the SRAM read paths, which no cell
-lies on. The rounds, the repair chosen for each path class and what limits a
-faster clock are given in the specification (ECO revisions), and the round
-logs are ``runs/function_rounds.csv``, ``runs/eco140_rounds.csv`` and
-``runs/eco170_rounds.csv``.
+it, which gives the release 1.2 base, and a spare round
+(``flow/eco_spare.tcl``) adds 56 clusters of spare cells to that, which gives
+the base revision. The ECO revisions are timing ECO rounds on that base
+(``flow/eco.tcl``), with the floorplan, macros, power grid, clock gates and
+clock tree frozen and at most 4% of release 1.1's instances touched. A round
+repairs only where setup slack at its period is below 0.2 ns or hold fails.
+At 7.142 ns there was nothing to repair. At 5.882 ns round 1 sized and
+buffered every path but the SRAM read paths, which no cell lies on. The
+rounds, the repair chosen for each path class and what limits a faster clock
+are given in the specification (ECO revisions), and the round logs are
+``runs/function_rounds.csv``, ``runs/spare_rounds.csv``,
+``runs/eco140_rounds.csv`` and ``runs/eco170_rounds.csv``.
 
-The block carries no spare cells. A functional fix after the SoC's base
-layers are out, like release 1.2's, therefore needs new base layers.
+From release 1.3 the base and both ECO revisions carry spare cells (see
+Spare cells), so that a functional fix after the SoC's base layers are out
+needs new metal only.
 
 .. list-table::
    :header-rows: 1
@@ -496,29 +502,33 @@ layers are out, like release 1.2's, therefore needs new base layers.
    * - sign-off result
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks, frozen included
-     - 28 checks passed, slow-corner setup open, faults rerun alone after the
-       disk filled (see run r17)
-     - r17
+     - SIGNOFF OPEN, 29 checks passed, slow-corner setup open
+     - r20
+   * - release bars (``signoff run --release``)
+     - SIGNOFF PASS, 31 checks, record 21 of 21
+     - SIGNOFF PASS, 31 checks, record 21 of 21
+     - SIGNOFF FAIL, 30 checks passed, failed: slack alone (the open setup item)
+     - r20
    * - setup slack, slow corner, ``func``
      - +1.383 ns
      - +1.118 ns
-     - -0.111 ns (214 SRAM read registers)
-     - r17
+     - -0.111 ns (213 SRAM read registers)
+     - r20
    * - shortest period met
      -
      -
      - 5.993 ns (166.9 MHz)
      - r12
    * - hold slack, fast corner, ``func``
-     - +0.042 ns
-     - +0.042 ns
+     - +0.041 ns
+     - +0.041 ns
      - +0.043 ns
-     - r17
+     - r20
    * - instances added, resized or moved since release 1.1
-     - 10 of 83,369
-     - 10 of 83,369 (limit 4%)
-     - 2,000 of 83,369 (2.40%)
-     - r16, r17
+     - 906 of 83,369 (10 + 896 spares)
+     - 906 of 83,369 (limit 4%)
+     - 2,898 of 83,369 (3.48%)
+     - r19, r20
    * - database
      - ``build/final/``
      - ``build/eco140/final/``
@@ -527,12 +537,13 @@ layers are out, like release 1.2's, therefore needs new base layers.
 
 The 135 MHz revision ships first. The 140 MHz revision is held for the faster
 media generation, which awaits the drive customer's qualification. Its frozen
-check now runs, against the release 1.1 DEF, and passes.
+check runs against the release 1.1 DEF and passes.
 
 The 170 MHz revision is not signed off. Every check but setup at the slow
 corner passes at 5.882 ns, its frozen check included. Its SRAM read paths
 need 5.993 ns (run r12, on the release 1.1 layout, whose SRAM read paths are
-those of release 1.2): the macro's read data comes 5.56 ns after its clock
+those of releases 1.2 and 1.3: -0.111 ns at 5.882 ns in runs r12, r17 and
+r20): the macro's read data comes 5.56 ns after its clock
 with the 5% derate and goes straight into the wrapper's read register, and
 the frozen tree gives that register no later clock. An SoC that runs this
 revision must keep ``clk_rd`` at 5.993 ns or longer at the slow corner, and
@@ -548,25 +559,78 @@ time it with its views at that period.
        checkout's history must hold, through synthesis, floorplan,
        placement, clock tree and routing, in ``build/release_1_1/``; it fails
        unless the DEF is byte for byte that of runs r10 and r14
-   * - ``make function``, ``make final``
-     - the functional round of release 1.2 on that layout, and the base
-       revision's views in ``build/final/``
+   * - ``make function``, ``make release-1.2``
+     - the functional round of release 1.2 on that layout, finished in
+       ``build/release_1_2/final/``; it fails unless the DEF is byte for byte
+       that of runs r16 and r17
+   * - ``make spare``, ``make final``
+     - the spare round of release 1.3 on that base, and the base revision's
+       views in ``build/final/``
    * - ``make eco``, ``make eco170``
      - the ECO rounds on that database and each ECO revision's views in
        ``build/eco140/final/`` and ``build/eco170/final/``
    * - ``make signoff``
-     - the sign-off command on the three revisions and the project's own
-       scripts (clock report, scan shift, idle power, and each ECO
+     - the unit tests, the sign-off command on the three revisions and the
+       project's own scripts (clock report, scan shift, idle power, and each
        revision's ECO budget and equivalence proof)
    * - ``make views``
      - the three sets of views in ``build/views/``
 
+Spare cells
+-----------
+
+The base of release 1.3 and both ECO revisions carry 56 clusters of spare
+cells, 896 instances, added by the spare round on the routed release 1.2
+base (specification, ECO revisions, Spare cells and Spare round; run r19).
+Each cluster holds one each of ``sg13g2_sdfrbpq_1``, ``mux2_1``, ``xor2_1``,
+``nor4_1``, ``a21oi_1``, ``o21ai_1``, ``nand2_1``, ``nor2_1``, ``inv_2``,
+``inv_4``, ``buf_2`` and ``buf_4``, and three ``tielo`` and one ``tiehi`` that
+hold every spare input, at most 8 inputs each. The clusters stand in the west
+region (9), the three channels (12, 12 and 14) and the east region (9), in
+proportion to the logic cells there, and no logic cell lies more than 264 um,
+along the routing grid, from the middle of a cluster. At 277 um the wire that
+a ``nand2_1`` spare adds costs 0.6 ns at the slow corner; a weaker gate drives a
+long output through the cluster's ``buf_4``.
+
+``runs/spare_cells.csv`` lists every spare instance with its cluster, cell and
+lower-left corner, ``runs/spare_reach.csv`` the clusters and largest distance
+by region, and ``doc/layout_spares.png`` shows the base with the clusters
+marked. Every spare and tie instance is named ``spare_cNN_KIND`` and each tie
+net ``spare_cNN_tieloK_net`` or ``spare_cNN_tiehi0_net``. The spare flip-flop's
+clock, scan enable, scan input, data and reset are tied low, so the clock
+tree and the nine scan chains are as they were, and the spares are marked
+do-not-touch in the delivered database.
+
+A metal-only fix that uses them:
+
+* takes each spare it needs off its tie net and wires its inputs and output
+  in Metal1 and above; a tie keeps its other loads, at most 8;
+* clears the do-not-touch mark of the spares it uses, if its script runs
+  timing repair on the database;
+* for a spare flip-flop, connects ``CLK`` to the nearest leaf net of its
+  domain's tree (``clk_rd`` or ``clk_cfg``) that drives fewer than 8 loads,
+  ``RESET_B`` to that domain's synchronized reset and, to keep it testable,
+  ``SCE`` to ``scan_en`` and ``SCD`` into a chain; its sign-off then shows a
+  changed clock tree;
+* is judged by a sign-off configuration of its own with a ``[frozen]`` table
+  whose start is the released base and which keeps the base layers::
+
+     [frozen]
+     start = "build/final/og2deq.def"      # the released release 1.3 base
+     keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
+     except = ["spare_*"]
+     reason = "a metal-only fix: every cell and fill cell stays in place; the spares it rewires are named spare_*"
+
+  where ``clock_tree`` is left out of the keep list only if the fix uses a
+  spare flip-flop, and the reason says which spares it uses and why.
+
 Known weaknesses and unchecked items
 ------------------------------------
 
-* The block carries no spare cells. Any functional change after the SoC's
-  base layers are out, like the ten cells of release 1.2, needs new base
-  layers as well as new metal.
+* The spare cells reach every logic cell within 264 um, and a fix that
+  needs more logic than one or two clusters hold, or a spare flip-flop on a
+  scan chain, changes more than metal or changes the clock tree (see Spare
+  cells).
 * The 170 MHz revision misses setup at 5.882 ns on its SRAM read paths and
   meets 5.993 ns at best (see Revisions).
 * Metal fill and the density rules are left to the SoC (see Fill and
@@ -587,7 +651,7 @@ Known weaknesses and unchecked items
   reset of a flip-flop whose source the reset clears. That they cannot change
   a port rests on reading the RTL, and no proof was run.
 * The sign-off command's rtl check leaves some compare points to random
-  simulation: 106 of 44,499 in run r17, 103 in runs r10 to r14, and 410 in a
+  simulation: 106 of 44,499 in runs r17 and r20, 103 in runs r10 to r14, and 410 in a
   check of commit fd4758b on another machine, so the count depends on the
   time each proof gets. ``make equivalence``, ``make equivalence-function``,
   ``make equivalence-eco`` and ``make equivalence-eco170`` prove the netlists

@@ -48,3 +48,18 @@ r17,075c94c,sign-off,7.407,1.383,0,0.042,0,0,1503220,clean clone make signoff wi
 r17,075c94c,sign-off 140 MHz,7.142,1.118,0,0.042,0,0,1503220,SIGNOFF PASS (30 passed; frozen 6 of 6); own scripts pass
 r17,075c94c,sign-off 170 MHz,5.882,-0.111,-4.938,0.043,0,0,1514110,SIGNOFF FAIL: open slack at the SRAM read paths as in r12; faults failed on a full disk and passed when run alone; own scripts pass (idle 4.2%)
 r17,075c94c,release,7.407,1.383,0,0.042,0,0,1503220,signoff run --release: SIGNOFF PASS (31 passed; record 21 of 21)
+r19,work tree,spare round trial,7.407,1.305,0,0.031,,0,,flow figures; 59 clusters by k-means alone against a reach of 231 um: stopped with a logic cell 378.4 um from its nearest cluster (the check seen to fail)
+r19,work tree,spare round trials,7.407,1.319,0,0.029,,0,,flow figures; largest distance 329.9 to 259.5 um with 59 clusters and other centre steps; 281.1 um with 52 clusters; 263.6 um with 56
+r19,f518a1a,spare round,7.407,1.319,0,0.029,,0,,flow figures; release 1.2 base rebuilt byte for byte; 896 spares in 56 clusters; 1520 fill cells out; 224 tie nets routed clean; 906 against release 1.1; reach 263.6 um of 277
+r19,f518a1a,timing round 140 MHz,7.142,1.054,0,0.029,,0,,flow figures; nothing to repair; 906 against release 1.1
+r19,f518a1a,timing round 170 MHz,5.882,-0.094,-3.570,0.031,,0,,flow figures; 1992 touched in the round; 2898 (3.48%) against release 1.1
+r20,f518a1a,sign-off,7.407,1.383,0,0.041,0,0,1515000,clean clone make signoff with --record: SIGNOFF PASS (30 passed); unit tests pass; scan shift script failed on the spare flip-flops (fixed in r21)
+r20,f518a1a,sign-off 140 MHz,7.142,1.118,0,0.041,0,0,1515000,SIGNOFF PASS (30 passed; frozen 7 of 7 with the spare exception); scan shift script failed as above
+r20,f518a1a,sign-off 170 MHz,5.882,-0.111,-4.947,0.043,0,0,1525890,second clean clone: SIGNOFF OPEN (29 passed; open: slack at 213 SRAM read registers against 214 in r17); scan shift script failed as above
+r21,ab60e46,scan shift,,,,,,,,clean clone make scan-shift scan-shift-eco scan-shift-eco170: SCAN PASS on all three; 56 tied spares out of the chains
+r20,f518a1a,release,7.407,1.383,0,0.041,0,0,1515000,signoff run --release in clone 1 after the record run: SIGNOFF PASS (31 passed; record 21 of 21)
+r22,f518a1a,full DRC deck,7.407,,,,,0,,kit's whole deck (862 rules) on the release 1.3 base GDS: 0 markers; extra rules 0 errors; 8256 s on one core
+r22,f518a1a,full DRC deck 140 MHz,7.142,,,,,0,,the same on the 140 MHz GDS: 0 markers; extra rules 0 errors; 8636 s (a first start was killed by the out-of-memory handler)
+r22,f518a1a,full DRC deck 170 MHz,5.882,,,,,0,,the same on the 170 MHz GDS: 0 markers; extra rules 0 errors; 8600 s (a first start was stopped for memory)
+r20,f518a1a,release 140 MHz,7.142,1.118,0,0.041,0,0,1515000,signoff run --release in clone 1 after the record run: SIGNOFF PASS (31 passed; record 21 of 21)
+r20,f518a1a,release 170 MHz,5.882,-0.111,-4.947,0.043,0,0,1525890,signoff run --release in clone 2 after the record run: SIGNOFF FAIL (30 passed; failed: slack alone, the pending setup item; record 21 of 21)
