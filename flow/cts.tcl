@@ -190,9 +190,12 @@ proc fanout {net} {
 set sram_skew 0.5
 set sram_reach 300.0
 set tap_drivers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_plan [expr {[info exists ::env(CLOCK_PLAN)] ? $::env(CLOCK_PLAN) : "base"}]
 set groups {}
 foreach {pin root} $sram_taps {
-  dict lappend groups [list [$pin getInst] $root] $pin
+  set key [list [$pin getInst] $root]
+  if {$clock_plan eq "sram_read"} { lappend key [[$pin getMTerm] getName] }
+  dict lappend groups $key $pin
 }
 set tap_index 0
 dict for {key pins} $groups {
@@ -251,6 +254,13 @@ estimate_parasitics -placement
 report_clock_tree "cts: tree" clk_rd
 report_clock_tree "cts: tree" clk_cfg
 
+# The 170 MHz grade gives each SRAM port a tap of its own above, and then
+# delays the read registers and moves the read ports' taps earlier.
+if {$clock_plan eq "sram_read"} {
+  source [file join $flow_dir sram_read_clock.tcl]
+  report_clock_tree "cts: read plan" clk_rd
+}
+
 # test control repair
 # Repair leaves the nets of the test controls alone while case analysis holds
 # them constant, though they still switch and sign-off holds them to the slew
@@ -281,6 +291,7 @@ if {$latest > 3.0 || $latest - $earliest > 0.6} {
   error "the clk_rd tree misses its insertion delay of 3.0 ns or its skew of 0.6 ns"
 }
 check_scan_enable
+if {$clock_plan eq "sram_read"} { report_sram_ports "cts: ports final" }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

@@ -82,6 +82,7 @@ set place_density 0.55
 set port_region_depth 40.0
 set port_region_margin 20.0
 set setup_periods {7.407 7.142}
+if {[info exists ::env(CLK_RD_PERIOD)]} { set setup_periods [list $::env(CLK_RD_PERIOD)] }
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
 # routing estimate
