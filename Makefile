@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck full-deck-eco140 full-deck-eco170 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
+.PHONY: og2deq-170 round-log-170 equivalence-170 clock-report-170 scan-shift-170 idle-power-170 spare-count-170 signoff-170 full-deck-170 picture-170 release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck full-deck-eco140 full-deck-eco170 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -46,6 +46,10 @@ PLACE_DB := $(PLACE_DIR)/og2deq.odb
 PLACE_DEF := $(PLACE_DIR)/og2deq.def
 PLACE_NETLIST := $(PLACE_DIR)/og2deq.v
 
+# a level built at its own clk_rd period and clock plan (the 170 MHz grade)
+# passes both to every stage, in the environment, and into the stamps
+LEVEL_SETTINGS := $(if $(CLK_RD_PERIOD), PERIOD=$(CLK_RD_PERIOD))$(if $(CLOCK_PLAN), PLAN=$(CLOCK_PLAN))
+
 # A stage is redone when the contents of its inputs or its settings change, not their dates. The
 # stamp holds their hashes and is rewritten only when these differ.
 define stamp
@@ -61,7 +65,7 @@ synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -s $(RTL_LIST) || { echo "$(RTL_LIST) is missing or empty"; exit 1; }
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) $(SDC_INPUTS) tools/synth.tcl tools/tools.mk,LANES=$(LANES) SDC=$(SYNTH_SDC))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) $(SDC_INPUTS) tools/synth.tcl tools/tools.mk,LANES=$(LANES) SDC=$(SYNTH_SDC)$(LEVEL_SETTINGS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(LANES),$(SYNTH_SDC))
@@ -71,7 +75,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC))
+	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC)$(LEVEL_SETTINGS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	$(call layout,flow/floorplan.tcl,NETLIST=$(NETLIST) OUT_DB=$(@D)/1_floorplan.odb OUT_DEF=$(@D)/1_floorplan.def,$(@D)/1_floorplan.log)
@@ -82,7 +86,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 place: $(PLACE_NETLIST)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC))
+	$(call stamp,$(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC)$(LEVEL_SETTINGS))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(call layout,flow/place.tcl,IN_DB=$(FLOORPLAN_DB) OUT_DB=$@ OUT_DEF=$(PLACE_DEF),$(@D)/place.log)
@@ -227,19 +231,19 @@ route: $(ROUTE_DB)
 final: $(FINAL_GDS)
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) flow/cts.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC))
+	$(call stamp,$(PLACE_DB) flow/cts.tcl $(if $(CLOCK_PLAN),flow/sram_read_clock.tcl) $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC)$(LEVEL_SETTINGS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	$(call layout_late,flow/cts.tcl,IN_DB=$(PLACE_DB) OUT_DB=$@ OUT_DEF=$(@D)/og2deq.def,$(@D)/cts.log)
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) flow/route.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC))
+	$(call stamp,$(CTS_DB) flow/route.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) SDC=$(FLOW_SDC)$(LEVEL_SETTINGS))
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	$(call layout_late,flow/route.tcl,IN_DB=$(CTS_DB) OUT_DB=$@ OUT_DEF=$(@D)/og2deq.def,$(@D)/route.log)
 
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS))
+	$(call stamp,$(ROUTE_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS)$(LEVEL_SETTINGS))
 
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	$(call layout_late,flow/finish.tcl,IN_DB=$(ROUTE_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
@@ -320,6 +324,36 @@ $(FINAL_DIR)/inputs.sha256: $(SPARE_DB) FORCE
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	$(call layout_late,flow/finish.tcl,IN_DB=$(SPARE_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
 
+# 170 MHz speed grade: this release's RTL through the whole flow at its own
+# period, with the SRAM read-port clock plan (specification, Clocking), then
+# the spare round and the finish
+L170_PERIOD := 5.882
+L170_DIR := $(BUILD)/og2deq_170
+L170_FINAL := $(L170_DIR)/final
+L170_FLOW := FLOW_ROOT=$(L170_DIR) FINAL_DIR=$(L170_DIR)/routed CLK_RD_PERIOD=$(L170_PERIOD) CLOCK_PLAN=sram_read
+
+og2deq-170: $(L170_FINAL)/og2deq.gds
+
+$(L170_DIR)/layout.sha256: FORCE
+	$(MAKE) --no-print-directory final $(L170_FLOW)
+	$(call stamp,$(L170_DIR)/routed/og2deq.odb $(L170_DIR)/routed/og2deq_slow.spef $(L170_DIR)/routed/og2deq_fast.spef,)
+
+$(L170_DIR)/spare/inputs.sha256: $(L170_DIR)/layout.sha256 FORCE
+	$(call stamp,$(L170_DIR)/layout.sha256 flow/eco_spare.tcl flow/eco_common.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(L170_PERIOD) $(SPARE_PLAN))
+
+$(L170_DIR)/spare/og2deq.odb: $(L170_DIR)/spare/inputs.sha256
+	rm -f $(@D)/rounds.csv
+	$(call layout_late,flow/eco_spare.tcl,IN_DB=$(L170_DIR)/routed/og2deq.odb SPEF_SLOW=$(L170_DIR)/routed/og2deq_slow.spef SPEF_FAST=$(L170_DIR)/routed/og2deq_fast.spef OUT_DB=$(@D)/round1.odb OUT_DEF=$(@D)/round1.def ECO_PERIOD=$(L170_PERIOD) ECO_LOG=$(@D)/rounds.csv $(SPARE_PLAN),$(@D)/round1.log)
+	grep '^eco: round\|^spare:' $(@D)/round1.log
+	cp $(@D)/round1.odb $@
+	cat $(@D)/rounds.csv $(@D)/round1_reach.txt
+
+$(L170_FINAL)/inputs.sha256: $(L170_DIR)/spare/og2deq.odb FORCE
+	$(call stamp,$(L170_DIR)/spare/og2deq.odb flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(L170_PERIOD))
+
+$(L170_FINAL)/og2deq.gds: $(L170_FINAL)/inputs.sha256
+	$(call layout_late,flow/finish.tcl,IN_DB=$(L170_DIR)/spare/og2deq.odb OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(L170_PERIOD),$(@D)/finish.log)
+
 endif
 
 # the picture of the routed base layout, set after FINAL_GDS is known
@@ -341,6 +375,15 @@ doc/layout_spares.png: $(FINAL_GDS)
 	    || { tail -5 $(BUILD)/picture/spares.log; exit 1; }
 	grep 'spare cells marked' $(BUILD)/picture/spares.log
 	cp $(BUILD)/picture/spares.png $@
+
+# the routed 170 MHz grade
+picture-170: doc/layout_170.png
+
+doc/layout_170.png: $(L170_FINAL)/og2deq.gds
+	mkdir -p $(BUILD)/picture
+	env IN_DEF=$(L170_FINAL)/og2deq.def OUT_IMAGE=$(BUILD)/picture/routed_170.png RESOLUTION=3.0 ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/routed_170.log 2>&1
+	cp $(BUILD)/picture/routed_170.png $@
 
 # timing ECO rounds on the routed 135 MHz database of release 1.3
 # $(call eco_round,FOLDER,ROUND,START,PERIOD): START is the database and SPEF
@@ -427,6 +470,17 @@ $(EQUIV_DIR)/eco170.passed: $(EQUIV_DIR)/eco170.sha256
 
 equivalence-eco170: $(EQUIV_DIR)/eco170.passed
 
+# the 170 MHz grade's final netlist, spare cells included, proved equal to
+# this release's RTL with the hints of its own synthesis
+equivalence-170: $(EQUIV_DIR)/og2deq_170.passed
+
+$(EQUIV_DIR)/og2deq_170.sha256: $(L170_FINAL)/og2deq.gds FORCE
+	$(call stamp,$(L170_FINAL)/og2deq.v $(L170_DIR)/synth/og2deq.v $(RTL_FILES) $(PROVE_INPUTS),LANES=$(LANES))
+
+$(EQUIV_DIR)/og2deq_170.passed: $(EQUIV_DIR)/og2deq_170.sha256
+	$(call prove,$(EQUIV_DIR)/og2deq_170,$(L170_FINAL)/og2deq.v,$(L170_DIR)/synth/hints,$(LANES))
+	cp $< $@
+
 # the round logs of the functional round, the spare round and both timing
 # rounds, the functional round's touched instances and the spare list,
 # committed as generated files; the last column counts each round's DEF
@@ -456,6 +510,17 @@ round-log: $(FUNCTION_DB) $(SPARE_DB) $(ECO_DB) $(ECO170_DB) $(RELEASE_1_1_DIR)/
 	$(call round_log,$(ECO_DIR),runs/eco140_rounds.csv,flow/eco.tcl)
 	$(call round_log,$(ECO170_DIR),runs/eco170_rounds.csv,flow/eco.tcl)
 
+# the 170 MHz grade's spare round, its spare list and reach, committed as
+# generated files
+round-log-170: $(L170_DIR)/spare/og2deq.odb
+	{ echo '# generated by make round-log-170 from flow/eco_spare.tcl: slack on extracted wires, slow corner for setup and fast for hold'; \
+	  echo '$(ROUND_LOG_HEADER)' | sed 's/,touched_since_release_1_1$$//'; cat $(L170_DIR)/spare/rounds.csv; } > runs/og2deq_170_spare_rounds.csv
+	{ echo '# generated by make round-log-170 from flow/eco_spare.tcl: every spare instance, its cluster and its lower-left corner'; \
+	  cat $(L170_DIR)/spare/round1_spares.csv; } > runs/og2deq_170_spare_cells.csv
+	{ echo '# generated by make round-log-170 from flow/eco_spare.tcl: logic cells and clusters by region, and the largest distance along the routing grid from a logic cell to the middle of the nearest cluster'; \
+	  cat $(L170_DIR)/spare/round1_reach.txt; } > runs/og2deq_170_spare_reach.csv
+	cat runs/og2deq_170_spare_rounds.csv runs/og2deq_170_spare_reach.csv
+
 # insertion delay, skew and clock slew of the final layout at every corner and mode
 # $(call clock_report,FOLDER,CLK_RD_PERIOD)
 define clock_report
@@ -473,6 +538,9 @@ clock-report-eco: $(ECO_DIR)/final/og2deq.gds
 
 clock-report-eco170: $(ECO170_DIR)/final/og2deq.gds
 	$(call clock_report,$(ECO170_DIR)/final,$(ECO170_PERIOD))
+
+clock-report-170: $(L170_FINAL)/og2deq.gds
+	$(call clock_report,$(L170_FINAL),$(L170_PERIOD))
 
 # the project's own sign-off scripts on the final layout
 OWN_DIR := $(BUILD)/ownchecks
@@ -495,6 +563,9 @@ scan-shift-eco: $(ECO_DIR)/final/og2deq.gds
 scan-shift-eco170: $(ECO170_DIR)/final/og2deq.gds
 	$(call scan_shift,$(ECO170_DIR)/final/og2deq.v,$(OWN_DIR)/scan_eco170)
 
+scan-shift-170: $(L170_FINAL)/og2deq.gds
+	$(call scan_shift,$(L170_FINAL)/og2deq.v,$(OWN_DIR)/scan_170)
+
 idle-power: $(FINAL_GDS)
 	python3 scripts/idle_power.py --final $(FINAL_DIR) --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
 	    --period-ns $(BASE_PERIOD) --work $(OWN_DIR)/power --threads $(THREADS)
@@ -506,6 +577,14 @@ idle-power-eco: $(ECO_DIR)/final/og2deq.gds
 idle-power-eco170: $(ECO170_DIR)/final/og2deq.gds
 	python3 scripts/idle_power.py --final $(ECO170_DIR)/final --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
 	    --period-ns $(ECO170_PERIOD) --work $(OWN_DIR)/power_eco170 --threads $(THREADS)
+
+idle-power-170: $(L170_FINAL)/og2deq.gds
+	python3 scripts/idle_power.py --final $(L170_FINAL) --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
+	    --period-ns $(L170_PERIOD) --work $(OWN_DIR)/power_170 --threads $(THREADS)
+
+# instances and spare clusters of the 170 MHz grade against the spare plan
+spare-count-170: $(L170_FINAL)/og2deq.gds
+	python3 scripts/spare_count.py --def $(L170_FINAL)/og2deq.def --clusters $(SPARE_CLUSTERS)
 
 # instances added, resized or moved since the release 1.1 layout: the base
 # counts the functional and spare rounds, each faster revision its timing
@@ -532,7 +611,7 @@ ECO170_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
 # the revisions that make signoff judges, all three unless a run splits them
 # into invocations side by side; the unit tests run with the base revision
-SIGNOFF_REVISIONS ?= base eco140 eco170
+SIGNOFF_REVISIONS ?= base eco140 eco170 170
 
 signoff: $(FINAL_GDS) $(NETLIST)
 	@status=0; \
@@ -548,6 +627,21 @@ signoff: $(FINAL_GDS) $(NETLIST)
 	fi; \
 	if [[ " $(SIGNOFF_REVISIONS) " == *" eco140 "* ]]; then $(MAKE) --no-print-directory eco-signoff || status=1; fi; \
 	if [[ " $(SIGNOFF_REVISIONS) " == *" eco170 "* ]]; then $(MAKE) --no-print-directory eco170-signoff || status=1; fi; \
+	if [[ " $(SIGNOFF_REVISIONS) " == *" 170 "* ]]; then $(MAKE) --no-print-directory signoff-170 || status=1; fi; \
+	exit $$status
+
+# the 170 MHz grade's sign-off and own scripts
+L170_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+signoff-170: $(L170_FINAL)/og2deq.gds
+	@status=0; \
+	$(MAKE) --no-print-directory equivalence-170 || status=1; \
+	$(MAKE) --no-print-directory spare-count-170 || status=1; \
+	signoff run signoff/og2deq_170.toml $(L170_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/og2deq_170 > $(BUILD)/signoff_170.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff_170.log; \
+	$(MAKE) --no-print-directory clock-report-170 || status=1; \
+	$(MAKE) --no-print-directory scan-shift-170 || status=1; \
+	$(MAKE) --no-print-directory idle-power-170 || status=1; \
 	exit $$status
 
 # the 140 MHz revision's sign-off, ECO budget and own scripts
@@ -586,6 +680,11 @@ full-deck-eco140: $(ECO_DIR)/final/og2deq.gds $(NETLIST)
 	    || { tail -12 $(BUILD)/full_deck_eco140.log; exit 1; }
 	tail -12 $(BUILD)/full_deck_eco140.log
 
+full-deck-170: $(L170_FINAL)/og2deq.gds $(NETLIST)
+	signoff run signoff/og2deq_full_deck.toml -D layout=$(L170_FINAL) --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_170 > $(BUILD)/full_deck_170.log 2>&1 \
+	    || { tail -12 $(BUILD)/full_deck_170.log; exit 1; }
+	tail -12 $(BUILD)/full_deck_170.log
+
 full-deck-eco170: $(ECO170_DIR)/final/og2deq.gds $(NETLIST)
 	signoff run signoff/og2deq_full_deck.toml -D layout=$(ECO170_DIR)/final --only drc -j 1 --out $(SIGNOFF_DIR)/full_deck_eco170 > $(BUILD)/full_deck_eco170.log 2>&1 \
 	    || { tail -12 $(BUILD)/full_deck_eco170.log; exit 1; }
@@ -606,10 +705,11 @@ define collect_views
 	cd $(VIEWS_DIR)/$(2) && sha256sum $(VIEW_FILES) > SHA256SUMS
 endef
 
-views: $(FINAL_GDS) $(ECO_DIR)/final/og2deq.gds $(ECO170_DIR)/final/og2deq.gds
+views: $(FINAL_GDS) $(ECO_DIR)/final/og2deq.gds $(ECO170_DIR)/final/og2deq.gds $(L170_FINAL)/og2deq.gds
 	$(call collect_views,$(FINAL_DIR),og2deq,$(BASE_PERIOD))
 	$(call collect_views,$(ECO_DIR)/final,og2deq_eco140,$(ECO_PERIOD))
 	$(call collect_views,$(ECO170_DIR)/final,og2deq_eco170,$(ECO170_PERIOD))
-	ls -l $(VIEWS_DIR)/og2deq $(VIEWS_DIR)/og2deq_eco140 $(VIEWS_DIR)/og2deq_eco170
+	$(call collect_views,$(L170_FINAL),og2deq_170,$(L170_PERIOD))
+	ls -l $(VIEWS_DIR)/og2deq $(VIEWS_DIR)/og2deq_eco140 $(VIEWS_DIR)/og2deq_eco170 $(VIEWS_DIR)/og2deq_170
 
 FORCE:
