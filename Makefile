@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: og2deq-170 round-log-170 equivalence-170 clock-report-170 scan-shift-170 idle-power-170 spare-count-170 signoff-170 full-deck-170 picture-170 release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck full-deck-eco140 full-deck-eco170 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
+.PHONY: og2deq-170 sram-ports-170 round-log-170 equivalence-170 clock-report-170 scan-shift-170 idle-power-170 spare-count-170 signoff-170 full-deck-170 picture-170 release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco eco170 equivalence-eco equivalence-eco170 round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-budget-eco170 eco-signoff eco170-signoff full-deck full-deck-eco140 full-deck-eco170 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function clock-report-eco170 scan-shift-eco170 idle-power-eco170 views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -582,6 +582,21 @@ idle-power-170: $(L170_FINAL)/og2deq.gds
 	python3 scripts/idle_power.py --final $(L170_FINAL) --liberty $(TYPICAL_LIB) --sram-models $(SRAM_MODELS) \
 	    --period-ns $(L170_PERIOD) --work $(OWN_DIR)/power_170 --threads $(THREADS)
 
+# per-port SRAM clock arrivals and slack of the 170 MHz grade, on the sign-off
+# command's parasitics, setup at the slow corner and hold at the fast one; a
+# report for the run record, which judges nothing
+SIGNOFF_PARASITICS_170 := $(SIGNOFF_DIR)/og2deq_170/parasitics
+
+sram-ports-170: $(L170_FINAL)/og2deq.gds
+	mkdir -p $(OWN_DIR)
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    env CORNER=$${corner%%:*} DEF=$(L170_FINAL)/og2deq.def SPEF=$(SIGNOFF_PARASITICS_170)/$${corner#*:}.spef PERIOD=$(L170_PERIOD) \
+	        OUT=$(OWN_DIR)/sram_ports_170_$${corner%%:*}.csv openroad -no_init -exit scripts/sram_ports.tcl \
+	        > $(OWN_DIR)/sram_ports_170_$${corner%%:*}.log 2>&1 || { tail -5 $(OWN_DIR)/sram_ports_170_$${corner%%:*}.log; exit 1; }; \
+	done
+	column -s, -t $(OWN_DIR)/sram_ports_170_slow.csv
+	cut -d, -f1,2,12 $(OWN_DIR)/sram_ports_170_fast.csv | column -s, -t
+
 # instances and spare clusters of the 170 MHz grade against the spare plan
 spare-count-170: $(L170_FINAL)/og2deq.gds
 	python3 scripts/spare_count.py --def $(L170_FINAL)/og2deq.def --clusters $(SPARE_CLUSTERS)
@@ -639,6 +654,7 @@ signoff-170: $(L170_FINAL)/og2deq.gds
 	$(MAKE) --no-print-directory spare-count-170 || status=1; \
 	signoff run signoff/og2deq_170.toml $(L170_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/og2deq_170 > $(BUILD)/signoff_170.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_170.log; \
+	$(MAKE) --no-print-directory sram-ports-170 || status=1; \
 	$(MAKE) --no-print-directory clock-report-170 || status=1; \
 	$(MAKE) --no-print-directory scan-shift-170 || status=1; \
 	$(MAKE) --no-print-directory idle-power-170 || status=1; \
