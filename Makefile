@@ -175,21 +175,35 @@ doc/layout_placed.png: $(PLACE_DB)
 	    openroad -gui -no_init -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
 	cp $(BUILD)/picture/placed.png $@
 
-# what CI runs
+# what CI runs, in this order, except that the steps of CI_BESIDE run beside
+# the others: the sign-off command's checks on the RTL take the longest and
+# build no stage of the flow. Every step runs, and its output is printed when
+# it ends.
 CI_STEPS := check-model xcheck root-gates root-gates-selftest bench synth floorplan place equivalence early check-floorplan check-floorplan-selftest
+CI_BESIDE := bench
 
 ci:
+	@rm -rf $(BUILD)/ci
 	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; : > $(BUILD)/ci/steps.txt; \
+	@run_steps() { \
+	    local step start result; \
+	    for step in "$$@"; do \
+	        start=$$SECONDS; \
+	        if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	        echo "$$result $$step ($$((SECONDS - start)) s)" > $(BUILD)/ci/$$step.result; \
+	        cat $(BUILD)/ci/$$step.log $(BUILD)/ci/$$step.result; \
+	    done; \
+	}; \
+	began=$$SECONDS; \
+	run_steps $(CI_BESIDE) & \
+	run_steps $(filter-out $(CI_BESIDE),$(CI_STEPS)); \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        result=PASS; passed=$$((passed + 1)); \
-	    else \
-	        result=FAIL; failed=$$((failed + 1)); \
-	    fi; \
-	    echo "$$result $$step ($$((SECONDS - start)) s)" | tee -a $(BUILD)/ci/steps.txt; \
-	done; \
+	    if grep -q '^PASS ' $(BUILD)/ci/$$step.result 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    cat $(BUILD)/ci/$$step.result 2>/dev/null || echo "FAIL $$step (not run)"; \
+	done > $(BUILD)/ci/steps.txt; \
+	echo "all steps ($$((SECONDS - began)) s)" >> $(BUILD)/ci/steps.txt; \
 	cat $(BUILD)/ci/steps.txt; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
