@@ -179,7 +179,7 @@ doc/layout_placed.png: $(PLACE_DB)
 # the others: the sign-off command's checks on the RTL take the longest and
 # build no stage of the flow. Every step runs, and its output is printed when
 # it ends.
-CI_STEPS := check-model xcheck root-gates root-gates-selftest bench synth floorplan place equivalence early check-floorplan check-floorplan-selftest
+CI_STEPS := check-model xcheck root-gates root-gates-selftest bench synth floorplan place equivalence early check-floorplan check-floorplan-selftest unit
 CI_BESIDE := bench
 
 ci:
