@@ -351,7 +351,8 @@ Planted faults
 
 Release 1.2's change has two faults of its own, each a patch of the RTL in
 ``tests/faults/`` that the sign-off command's faults check plants in a copy
-of the project. CI runs that check with the bench. Both must turn the bench
+of the project. The check runs in ``make signoff`` and in
+``signoff run --release``, not in CI (see CI). Both must turn the bench
 from pass to fail, and the release 1.2 bench has no line that names the
 clip, since its expected decisions come from the model.
 
@@ -386,10 +387,98 @@ RTL and the kit's SRAM models. ``make unit`` runs all three scripts and fails
 if one of them fails; it took 82 s from an empty build folder on commit
 ``fe9a825``, and all runs passed.
 
-``make unit`` runs in ``make signoff``, with the base revision, and not in
-CI, because CI already took 2,203 s (37 minutes) at the last release's
-landing, far over the 20 minutes it should stay near. Until that changes a
-unit test that fails shows in the sign-off run and not in CI.
+``make unit`` runs in CI, beside the sign-off command's bench, and in
+``make signoff`` with the base revision.
+
+CI
+--
+
+``.ci/run`` installs its Debian packages and calls ``make ci``, which runs the
+steps of ``CI_STEPS`` in the Makefile and ends with ``N passed, N failed``.
+The ``bench`` step, the sign-off command's lock, design, bench, coverage and
+mutant checks on the RTL, takes the longest and builds no stage of the flow,
+so it runs beside the other steps, which run one after another in the listed
+order. Each step's output is kept in ``build/ci`` and printed with its
+``PASS`` or ``FAIL`` line when the step ends. Every step runs whatever the
+others give, and one that fails fails CI. With a case of ``tb_ctrl`` and the
+bench's top name broken in a scratch copy, CI printed ``FAIL check-model``,
+``FAIL root-gates`` and ``FAIL bench``, ended with ``9 passed, 3 failed`` and
+exited with status 2.
+
+The command gives each Verilator build 4 of its jobs, and each build spends
+about 8 minutes compiling one large file of the bench on one core. With 8 jobs
+it built the bench and coverage benches first and the mutant bench after them.
+The ``bench`` step now gives it 12 jobs, so that the three builds run at once.
+The planted faults are not in CI, because their check runs after all the
+others and builds the bench twice more, which added about 500 s to the step.
+They run in ``make signoff`` and in ``signoff run --release``. ``make unit``
+was added to CI, where it runs beside the bench.
+
+.. list-table:: CI steps from a clean clone, in seconds
+   :header-rows: 1
+
+   * - Step
+     - Commit ``f77c83e``
+     - Commit ``48c8a83``
+   * - ``check-model``
+     - 15
+     - 22
+   * - ``xcheck``
+     - 1
+     - 3
+   * - ``root-gates``
+     - 2
+     - 6
+   * - ``root-gates-selftest``
+     - 7
+     - 15
+   * - ``bench``
+     - 1,742
+     - 742
+   * - ``synth``
+     - 6
+     - 7
+   * - ``floorplan``
+     - 0
+     - 0
+   * - ``place``
+     - 15
+     - 15
+   * - ``equivalence``
+     - 13
+     - 14
+   * - ``early``
+     - 55
+     - 57
+   * - ``check-floorplan``
+     - 9
+     - 9
+   * - ``check-floorplan-selftest``
+     - 0
+     - 0
+   * - ``unit``
+     - not in CI
+     - 73
+   * - ``.ci/run`` as a whole
+     - 1,867
+     - 745
+
+Each column is one run of ``.ci/run`` in a fresh clone with an empty build
+folder and an empty ``HOME``, limited to 8 of the machine's 15 cores while
+other layout and sign-off runs shared the machine. Inside the ``bench`` step
+the command reported bench 586 s, coverage 587 s, mutants 1,241 s and faults
+500 s at ``f77c83e``, and bench 550 s, coverage 625 s and mutants 742 s at
+``48c8a83`` (the checks overlap). The steps beside the bench took 221 s
+together, and each of them took longer than alone because it shared the cores
+with the three builds.
+
+No step rests on files kept outside the build folder. ``HOME`` held only the
+command history of Yosys after each run, and traces of the four-state runs and
+of synthesis, floorplan and placement showed reads of the sources, the kit and
+the installed tools, and writes under ``build/`` alone. The four-state runs
+and both root-gate steps simulate the whole RTL, 3, 12 and 36 runs of the
+bench, and take seconds because each run takes well under a second in the
+four-state simulator.
 
 Not checked
 -----------

@@ -70,8 +70,8 @@ are out needs new metal only.
 - The 140 and 170 MHz revisions are that base after their timing rounds with
   the unchanged `flow/eco.tcl`; the 170 MHz round touched 1,992 instances,
   2,898 (3.48%) with the functional and spare rounds against release 1.1.
-- `make unit` runs every unit test under `tests/unit`, inside `make signoff`
-  (82 s), since CI already takes about 37 minutes.
+- `make unit` runs every unit test under `tests/unit`, in CI beside the
+  sign-off command's bench and inside `make signoff`.
 - The base and 140 MHz configurations keep their frozen tables of release 1.2
   and except the cells named `spare_*`, because the clock-tree item counts
   each spare flip-flop as an added sink though its clock pin is tied low.
@@ -115,15 +115,15 @@ and the spare-cell plan) and interface, the integration notes with their
 spare-cell section, the reference model with its cases and studies, the RTL
 of every unit (frozen, with the one release 1.2 change after the freeze), the
 top-level bench (12 runs, also from random start states) with coverage,
-mutants and the two planted faults of release 1.2 in CI, the unit tests in
-`make unit`, the four-state check and the root-gate check, sizing (3 lanes
-kept), floorplan, scan, power grid, placement, clock tree, routing, GDS and
-the views of the three revisions, the functional and spare rounds with their
-round logs, touched list and spare list, the sign-off of the 135 and 140 MHz
-revisions with their recorded figures, the timing rounds of both faster
-revisions with their round logs and equivalence proofs, the clock,
-scan-shift, idle-power and ECO-budget scripts on all three revisions, and
-all 16 review findings (`doc/design_review.rst`).
+mutants in CI and the two planted faults of release 1.2 in `make signoff`, the
+unit tests in `make unit` and CI, the four-state check and the root-gate
+check, sizing (3 lanes kept), floorplan, scan, power grid, placement, clock
+tree, routing, GDS and the views of the three revisions, the functional and
+spare rounds with their round logs, touched list and spare list, the sign-off
+of the 135 and 140 MHz revisions with their recorded figures, the timing
+rounds of both faster revisions with their round logs and equivalence proofs,
+the clock, scan-shift, idle-power and ECO-budget scripts on all three
+revisions, and all 16 review findings (`doc/design_review.rst`).
 
 Open, in `signoff/pending`:
 
@@ -148,9 +148,10 @@ Known weaknesses:
   depends on the time each proof gets and varies from run to run.
   `make equivalence`, `make equivalence-function`, `make equivalence-eco` and
   `make equivalence-eco170` prove the netlists equal to the RTL in full.
-- The unit tests run in `make signoff` and not in CI, so a unit test that
-  fails shows only in a sign-off run (verification plan, Unit tests). Their
-  scripts call Verilator themselves rather than the flow's simulator.
+- The two planted faults of release 1.2 run in `make signoff` and in the
+  release bars, not in CI, so a bench change that lets one of them pass shows
+  only there (verification plan, CI). The unit tests call Verilator
+  themselves rather than the flow's simulator.
 - The spare clusters reach every logic cell within 263.6 um; a fix that needs
   more than the cells of one or two clusters, or a spare flip-flop on a scan
   chain, changes more than metal or changes the clock tree (integration
@@ -179,7 +180,7 @@ Known weaknesses:
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model checks, the four-state runs, the root-gate check and its self-test, the sign-off command's bench, coverage, mutant and planted-fault checks, synthesis, floorplan, placement, equivalence, early sign-off and the floorplan check, all on the RTL of releases 1.2 and 1.3; ends with `N passed, N failed` |
+| `make ci` | the test command: the sign-off command's bench, coverage and mutant checks, and beside them model checks, the four-state runs, the root-gate check and its self-test, synthesis, floorplan, placement, equivalence, early sign-off, the floorplan check and the unit tests, all on the RTL of releases 1.2 and 1.3; ends with `N passed, N failed` |
 | `make root-gates`, `make root-gates-selftest` | every bench run with the root-gate watch bound into the RTL, and the check's own test on a short bound and mutants 9 and 99 |
 | `make synth`, `make floorplan`, `make place` | the flow stages on the release 1.2 and 1.3 RTL, each redone only when the content of its inputs changes |
 | `make equivalence` | proves the placed netlist equal to the RTL |
