@@ -122,9 +122,14 @@ $(SIGNOFF_DIR)/early.passed: $(SIGNOFF_DIR)/early.inputs.sha256
 	signoff run signoff/og2deq.toml --early $(PLACE_DEF) -j $(THREADS) | tail -12
 	cp $< $@
 
-# testbench, coverage, mutants and planted faults on the RTL
+# testbench, coverage and mutants on the RTL; the planted faults are left to
+# make signoff. The command gives each Verilator build 4 of its cores, and a
+# build spends most of its time compiling one large file on one core, so 12
+# let the bench, coverage and mutant builds run at once.
+BENCH_JOBS ?= 12
+
 bench:
-	signoff run signoff/og2deq.toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_DIR)/ci-bench -j $(THREADS) | tail -24
+	signoff run signoff/og2deq.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-bench -j $(BENCH_JOBS) | tail -24
 
 # unit tests of the RTL units under tests/unit, in Verilator: register port,
 # soft-symbol store and top, each lane, and the intake, equalizer and output
