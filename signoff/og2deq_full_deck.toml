@@ -3,7 +3,7 @@ design = "design.json"
 name = "og2deq_full_deck"
 
 # The kit's whole DRC deck, main and extra rules, on the GDS of one revision
-# (-D layout=build/eco170/final for the 170 MHz revision). Only drc is run
+# (-D layout=build/og2deq_170/final for the 170 MHz grade). Only drc is run
 # with this file, on one core, since the extra rules take hours on this die.
 [vars]
 layout = "build/final"
