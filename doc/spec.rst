@@ -427,6 +427,392 @@ last job that the lane's credit allows has ended.
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns over every ``clk_rd``
 sink, flip-flops and SRAM clock pins alike, at the slow corner.
 
+SRAM read ports at 170 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 135 and 140 MHz levels take each SRAM clock pin from the earliest strong
+net of its gate's branch within 300 um whose driver is at most 0.5 ns before
+the latest flip-flop (see Timing budgets). The 170 MHz grade ``og2deq_170``
+is built again from the RTL at 5.882 ns, and its clock-tree stage places the
+SRAM read ports' clocks by the plan below (``flow/sram_read_clock.tcl``,
+with ``CLOCK_PLAN=sram_read``). The plan finds the SRAM clock pins, the read
+registers behind each port's data pins and the branch of each port's gate by
+query.
+
+A read lands in the wrapper's read register beside the pins with no cell in
+between. With the 5% derates its setup slack at the slow corner is
+
+.. math::
+
+   S = T - U - t_{su} - 1.05\,t_{co} - A_s + \tfrac{0.95}{1.05} A_r + \tfrac{0.10}{1.05} A_c
+
+where ``T`` is 5.882 ns, ``U`` the 0.2 ns of uncertainty, ``t_su`` about
+0.32 ns for the read register's scan flip-flop, ``t_co`` the macro's
+clock-to-output before derates, and ``A_s``, ``A_r`` and ``A_c`` the late
+arrivals (derated, as the reports give them) at the macro's clock pin, at the
+read register's clock pin and at the point where the two clock paths part,
+whose derate is returned. At ``t_co`` = 5.29 ns the first four terms come to
+-0.193 ns. Each 0.1 ns by which the read register's clock comes later gains
+0.090 ns, and each 0.1 ns by which the macro's clock comes earlier gains
+0.1 ns, less the credit lost when that moves the parting point up the tree.
+
+In the 170 MHz ECO revision of release 1.3, on its base's tree, the read
+ports stood as follows on the flow's extraction. The macro's clock-to-output
+is 5.29 to 5.30 ns on a read port at clock slews of 0.04 to 0.05 ns, and
+5.27 ns on a write-only port, whose data pins carry no load.
+
+.. list-table:: Read ports of the 170 MHz ECO revision at 5.882 ns (slow corner)
+   :header-rows: 1
+
+   * - SRAM, port
+     - ``A_s`` (ns)
+     - ``A_r``, earliest (ns)
+     - Read slack (ns)
+   * - lane 1 forward-metric a, B
+     - 1.852
+     - 2.079
+     - -0.023
+   * - lane 1 forward-metric b, B
+     - 1.849
+     - 2.072
+     - -0.040
+   * - lane 1 window buffer, B
+     - 1.847
+     - 2.077
+     - -0.016
+   * - lane 2 forward-metric a, B
+     - 1.863
+     - 2.071
+     - -0.039
+   * - lane 2 forward-metric b, B
+     - 1.858
+     - 2.073
+     - -0.017
+   * - lane 2 window buffer, B
+     - 1.856
+     - 2.087
+     - -0.017
+   * - lane 3 forward-metric a, B
+     - 1.918
+     - 2.132
+     - -0.023
+   * - lane 3 forward-metric b, B
+     - 1.876
+     - 2.057
+     - -0.094
+   * - lane 3 window buffer, B
+     - 1.914
+     - 2.100
+     - -0.078
+   * - soft-symbol store 1, A and B
+     - 1.920
+     - 2.101, 2.113
+     - -0.066, -0.052
+   * - soft-symbol store 2, A and B
+     - 1.779
+     - 2.051, 2.117
+     - +0.035, +0.095
+   * - reorder buffer, B
+     - 1.927
+     - 2.146
+     - -0.006
+
+The latest flip-flop there arrived at 2.209 ns, so the read registers lay
+0.06 to 0.15 ns before it, and the macro clocks 0.43 ns or less after the
+earliest allowed point. A read port needs ``A_r - A_s`` of about 0.38 ns for
+a margin of 0.1 ns, and had 0.18 to 0.34 ns.
+
+The plan closes each read port in this order:
+
+#. The read registers come first. Each clock net that feeds a port's read
+   registers gets a buffer of its own among them, then more, for as long as
+   the registers stay at or before the latest ``clk_rd`` flip-flop. A buffer
+   that would take them past it is swapped for a stronger one, which adds
+   less delay, and is taken out if none fits. This costs no skew and keeps
+   the common path, and with it the credit.
+#. What remains comes from the macro's clock. A read port whose read slack is
+   still under 0.1 ns on the placement estimate takes its tap from an earlier
+   net of its gate's branch, through the tap cell (``buf_16``, ``buf_8``,
+   ``buf_4``, ``buf_2``, ``buf_1`` or ``dlygate4sd1_1``) that gives the best
+   read slack while its clock pin stays no earlier than 0.47 ns before the
+   latest flip-flop. A port whose earliest net is its gate's own output may
+   take that net with no tap cell. A weaker cell on an earlier net lands
+   between the levels of the tree, which lie about 0.15 ns apart.
+#. Each port has a tap of its own, so a read port can move without its
+   SRAM's other port. The ten write-only ports (the window buffers',
+   forward-metric stores' and reorder buffer's A ports) keep the base's
+   taps, since an earlier clock only costs them setup.
+
+The skew over every ``clk_rd`` sink is the latest flip-flop against the
+earliest SRAM clock pin. The plan holds it to 0.47 ns at the clock-tree
+stage, and routing added 0.04 to 0.08 ns in the trials (run r23), which
+leaves at least 0.05 ns of the 0.6 ns limit.
+
+An SRAM clock that comes earlier by ``x`` costs each path into that port
+``0.95 x`` of setup plus the credit lost where its common path now ends, and
+gains its input hold at most ``1.05 x`` less that credit. Every read port
+also takes address and enables, and the soft-symbol stores' B ports take
+write data. The inputs had 2.38 ns or more of setup slack in the ECO
+revision, and the plan moves a clock pin at most 0.30 ns earlier than the
+base's rule puts it on the same tree (run r23), so the write side is not at
+risk.
+The hold buffers are not trimmed from the base's: the flow repairs hold after
+the tree to a margin of 0.1 ns on the new arrivals. A read register whose
+clock comes later by ``y`` leaves its own output paths (into the lanes, the
+soft-symbol readers and the output unit) ``0.95 y`` less, and repair after the
+tree covers them.
+
+In ``shift`` the SRAM enables are held low, so no read or write path is
+timed through the macros, and the chains shift at 40 ns. The plan moves no
+root gate and no enable of one, so the gates' enable checks keep the base's
+structure, and sign-off times both modes.
+
+The grade's sign-off (run r24, ``make sram-ports-170`` on the sign-off
+command's parasitics, ``runs/og2deq_170_sram_ports.csv``) gives each port the
+following. Arrivals are late arrivals at the slow corner on the sign-off
+command's extraction, which puts every clock arrival about 0.05 ns later than
+the flow's own.
+
+.. list-table:: SRAM ports of ``og2deq_170`` at 5.882 ns (run r24)
+   :header-rows: 1
+
+   * - SRAM
+     - Port
+     - Tap cell
+     - ``A_s`` (ns)
+     - ``t_co`` (ns)
+     - ``A_r`` (ns)
+     - Read slack (ns)
+     - Input setup slack (ns)
+     - Input hold slack, fast (ns)
+   * - lane 1 forward-metric a
+     - A, write
+     - base
+     - 1.705
+     - 5.267
+     -
+     -
+     - 3.914
+     - 0.066
+   * -
+     - B, read
+     - ``buf_4``
+     - 1.530
+     - 5.296
+     - 1.908 to 2.009
+     - 0.123
+     - 3.875
+     - 0.081
+   * - lane 1 forward-metric b
+     - A, write
+     - base
+     - 1.693
+     - 5.267
+     -
+     -
+     - 2.703
+     - 0.084
+   * -
+     - B, read
+     - ``buf_4``
+     - 1.527
+     - 5.291
+     - 1.896 to 2.007
+     - 0.125
+     - 2.830
+     - 0.162
+   * - lane 1 window buffer
+     - A, write
+     - base
+     - 1.830
+     - 5.275
+     -
+     -
+     - 3.248
+     - 0.085
+   * -
+     - B, read
+     - ``buf_4``
+     - 1.529
+     - 5.291
+     - 1.891 to 1.999
+     - 0.117
+     - 4.162
+     - 0.113
+   * - lane 2 forward-metric a
+     - A, write
+     - base
+     - 1.699
+     - 5.267
+     -
+     -
+     - 2.688
+     - 0.075
+   * -
+     - B, read
+     - ``dlygate4sd1_1``
+     - 1.629
+     - 5.299
+     - 1.922 to 2.037
+     - 0.025
+     - 2.297
+     - 0.162
+   * - lane 2 forward-metric b
+     - A, write
+     - base
+     - 1.692
+     - 5.267
+     -
+     -
+     - 2.714
+     - 0.079
+   * -
+     - B, read
+     - none
+     - 1.557
+     - 5.309
+     - 1.921 to 2.045
+     - 0.094
+     - 2.954
+     - 0.089
+   * - lane 2 window buffer
+     - A, write
+     - base
+     - 1.725
+     - 5.267
+     -
+     -
+     - 3.259
+     - 0.065
+   * -
+     - B, read
+     - ``dlygate4sd1_1``
+     - 1.624
+     - 5.306
+     - 1.936 to 2.047
+     - 0.036
+     - 3.970
+     - 0.081
+   * - lane 3 forward-metric a
+     - A, write
+     - base
+     - 1.701
+     - 5.267
+     -
+     -
+     - 3.809
+     - 0.076
+   * -
+     - B, read
+     - ``buf_4``
+     - 1.542
+     - 5.293
+     - 1.924 to 2.029
+     - 0.135
+     - 3.013
+     - 0.235
+   * - lane 3 forward-metric b
+     - A, write
+     - base
+     - 1.740
+     - 5.268
+     -
+     -
+     - 3.009
+     - 0.110
+   * -
+     - B, read
+     - ``buf_8``
+     - 1.534
+     - 5.290
+     - 1.867 to 1.970
+     - 0.067
+     - 2.924
+     - 0.082
+   * - lane 3 window buffer
+     - A, write
+     - base
+     - 1.696
+     - 5.267
+     -
+     -
+     - 4.089
+     - 0.091
+   * -
+     - B, read
+     - ``buf_4``
+     - 1.541
+     - 5.294
+     - 1.909 to 2.018
+     - 0.121
+     - 4.108
+     - 0.084
+   * - soft-symbol store 1
+     - A, read
+     - ``buf_16``
+     - 1.662
+     - 5.295
+     - 2.023 to 2.077
+     - 0.119
+     - 3.760
+     - 0.131
+   * -
+     - B, read and write
+     - ``buf_16``
+     - 1.665
+     - 5.293
+     - 2.030 to 2.073
+     - 0.120
+     - 3.586
+     - 0.133
+   * - soft-symbol store 2
+     - A, read
+     - ``buf_16``
+     - 1.616
+     - 5.293
+     - 1.978 to 2.031
+     - 0.123
+     - 4.110
+     - 0.072
+   * -
+     - B, read and write
+     - ``buf_16``
+     - 1.616
+     - 5.291
+     - 1.969 to 2.019
+     - 0.113
+     - 3.333
+     - 0.083
+   * - reorder buffer
+     - A, write
+     - base
+     - 1.883
+     - 5.267
+     -
+     -
+     - 4.200
+     - 0.081
+   * -
+     - B, read
+     - none
+     - 1.561
+     - 5.307
+     - 1.912 to 1.950
+     - 0.106
+     - 3.901
+     - 0.101
+
+The read ports' clock-to-output is 5.29 to 5.31 ns, the higher figures at the
+slower slews (0.08 to 0.11 ns) of a delay cell or of a gate's output net
+taken directly. Every read closes, by +0.025 ns at the worst (lane 2's
+forward-metric a port, whose tap could not land between the tree's levels
+within the skew bound). The read registers' own output paths keep +0.092 ns
+or more, the inputs of every port keep 2.297 ns or more of setup slack, and
+input hold at the fast corner is +0.065 ns or more. On the flow's extraction,
+which ``make clock-report-170`` reads, the routed skew over every ``clk_rd``
+sink is 0.531 ns at the slow corner, from the lane 1 forward-metric b port's
+clock pin at 1.479 ns to a lane 2 read register at 2.010 ns (run r24).
+
 Modes
 ~~~~~
 
@@ -441,7 +827,7 @@ Modes
    * - ``func``
      - 0
      - 0
-     - 7.407 ns (7.142 and 5.882 ns in the ECO revisions)
+     - 7.407 ns (7.142 ns in ``og2deq_eco140``, 5.882 ns in ``og2deq_170``)
      - 20 ns
    * - ``shift``
      - 1
@@ -1009,11 +1395,15 @@ which the unchanged flow rebuilds from the release 1.1 RTL (commit
 and r14. A functional round adds the cells of the release 1.2 RTL change to
 it, which gives the release 1.2 base, byte for byte as in runs r16 and r17.
 A spare round adds the spare-cell clusters of release 1.3 to that, and the
-result is the 135 MHz base revision ``og2deq``. Two faster revisions are made
-from that base by timing ECO rounds: ``og2deq_eco140`` with ``clk_rd`` at
-7.142 ns (140 MHz) and ``og2deq_eco170`` at 5.882 ns (170 MHz). Every other
-target of the specification applies to each at its own period, and the port
-budgets stay in ns.
+result is the 135 MHz base revision ``og2deq``. The 140 MHz revision
+``og2deq_eco140`` (``clk_rd`` at 7.142 ns) is made from that base by a timing
+ECO round. Every other target of the specification applies at its own
+period, and the port budgets stay in ns. Release 1.3 also made a 170 MHz
+revision ``og2deq_eco170`` (5.882 ns) this way, which met 5.993 ns at best.
+Release 1.4 builds the 170 MHz grade again from the RTL instead (170 MHz
+speed grade), and ``og2deq_eco170`` is no longer built or signed off; commit
+``42f6632`` (release 1.3) rebuilds it, and its figures below are those of
+release 1.3.
 
 Rules
 ~~~~~
@@ -1025,15 +1415,15 @@ Rules
 - At most 4% of release 1.1's 83,369 instances (3,334) may be added, resized
   or moved. The count is taken against the release 1.1 DEF, so the
   functional and spare rounds' cells count in every revision
-  (``make eco-budget-function`` for the base, ``make eco-budget``,
-  ``make eco-budget-eco170``); removed cells are listed beside it, and no
-  round removes any.
+  (``make eco-budget-function`` for the base, ``make eco-budget``, and in
+  release 1.3 ``make eco-budget-eco170``); removed cells are listed beside
+  it, and no round removes any.
 - Each round is a script on the database of the round before
   (``flow/eco_function.tcl`` and ``flow/eco_spare.tcl``, which share
   ``flow/eco_common.tcl``, then ``flow/eco.tcl``), and each revision's
   netlist is proved equal to the release 1.2 RTL, which release 1.3 keeps
-  (``make equivalence-function`` for the base, ``make equivalence-eco``,
-  ``make equivalence-eco170``).
+  (``make equivalence-function`` for the base, ``make equivalence-eco``, and
+  in release 1.3 ``make equivalence-eco170``).
 - The round logs (``runs/function_rounds.csv``, ``runs/spare_rounds.csv``,
   ``runs/eco140_rounds.csv``, ``runs/eco170_rounds.csv``) give each round's
   setup WNS and TNS at the slow corner and hold WNS at the fast corner,
@@ -1046,8 +1436,8 @@ Rules
   the equivalence checks against the resynthesized release 1.2 RTL stand for
   it. The clock-tree item counts each spare flip-flop as an added sink,
   though no clock reaches it, so both except the cells named ``spare_*``.
-  ``og2deq_eco170`` starts from the release 1.3 base DEF and keeps logic,
-  ports, clock tree, pins, pin order and outline.
+  In release 1.3 ``og2deq_eco170`` started from the release 1.3 base DEF and
+  kept logic, ports, clock tree, pins, pin order and outline.
 
 Functional round
 ~~~~~~~~~~~~~~~~
@@ -1417,4 +1807,85 @@ RTL would be needed. The 170 MHz revision therefore meets its period
 everywhere but on these paths, and the best period that it meets is 5.993 ns
 (166.9 MHz, run r12). The next paths are a lane's canceller products and the
 equalizer ring, with +0.054 and +0.071 ns at 5.882 ns on the sign-off
-command's extraction.
+command's extraction. Release 1.4 therefore builds the 170 MHz grade again
+with a clock tree designed for these paths (170 MHz speed grade).
+
+170 MHz speed grade
+-------------------
+
+Release 1.4 delivers the 170 MHz grade as a level of its own, ``og2deq_170``,
+with ``clk_rd`` at 5.882 ns in ``func``. It is built from this release's RTL
+(``ID`` 0x4F32_0302) through the whole flow at that period, and it replaces
+the 170 MHz ECO revision, whose best period was 5.993 ns (see What limits a
+faster clock).
+
+The level keeps the outline, the SRAMs' places and orientations, the pin
+sides and order and the power grid of the base, because the flow's
+floorplan and grid scripts derive them from the settings and not from the
+netlist: its DEF has the base's ``PINS`` and ``SPECIALNETS`` byte for byte,
+and the same die and rows (run r23). Synthesis, scan swap and stitching,
+placement, clock tree, routing and the spare round are its own, so every
+placed cell, net and tree branch differs from the base. The modes,
+constraints and every other target are those of the base, in
+``signoff/og2deq_170.limits.toml``, and ``signoff/og2deq_170.toml`` has no
+``[frozen]`` table, since the level is not an ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What changes at 5.882 ns
+   * - synthesis
+     - the same script at the level's period: 69,935 cells, 13,584 of them
+       flip-flops, 66,350 without buffers and ties (run r24)
+   * - floorplan, grid, placement, scan
+     - none; the placement and scan stitching follow the new netlist
+   * - clock tree
+     - each SRAM port its own tap, then the read-port plan of Clocking (SRAM
+       read ports at 170 MHz); setup repair to a margin of 0.3 ns and hold
+       repair to 0.1 ns after it, as in the base
+   * - routing
+     - none
+   * - spare round
+     - ``flow/eco_spare.tcl`` unchanged: 56 clusters of the same 16 cells,
+       896 instances, on fill sites, with the reach rule of Spare cells; the
+       largest distance from a logic cell to a cluster is 251.3 um
+       (``runs/og2deq_170_spare_reach.csv``)
+
+``make og2deq-170`` builds the level in ``build/og2deq_170/`` (the routed
+layout in ``routed/``, the spare round in ``spare/`` and the finished views
+in ``final/``), with ``CLK_RD_PERIOD`` and ``CLOCK_PLAN`` passed to every
+stage and recorded in each stage's stamp. The stages of the 135 and 140 MHz
+levels take neither, and their DEF files are byte for byte those of release
+1.3 (runs r20 and r24).
+
+.. list-table:: ``og2deq_170`` at 5.882 ns (run r24)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow corner, ``func``
+     - +0.025 ns (lane 2's forward-metric a read port)
+   * - hold slack, fast corner
+     - +0.065 ns (an address input of lane 2's window buffer, A port)
+   * - ``clk_rd`` insertion delay and skew, slow
+     - 2.010 ns and 0.531 ns
+   * - instances, fill aside
+     - 85,314, of which 896 spares
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 0.095% and 0.092%
+   * - idle against workload standard-cell power, typical corner
+     - 7.56 of 188.2 mW (4.0%)
+
+What limits a faster clock now
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 5.882 ns the SRAM reads still set the limit, at +0.025 and +0.036 ns on
+lane 2's forward-metric a and window buffer B ports, whose taps could not
+land between the tree's levels within the skew bound. The next paths are lane
+3's LLR sums (+0.09 ns) and the equalizer's FIR accumulator (+0.28 ns) on the
+sign-off command's extraction. A shorter period would move the macro clocks
+earlier still, and the skew that the plan leaves them (0.47 ns at the
+clock-tree stage, 0.531 ns routed) is most of the 0.6 ns limit, so the
+registers' tree would have to come later as a whole, which the 3.0 ns
+insertion limit allows by about 1 ns.
