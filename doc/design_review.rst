@@ -20,6 +20,13 @@ plan and the RTL as they were, so no finding was reopened. Its round and the
 limit that the SRAM read paths set on it are given in the specification (ECO
 revisions).
 
+Release 1.4 builds the 170 MHz grade again from the RTL with a clock tree
+designed for the SRAM read paths. That plan was reviewed on its own, from the
+requirements and the plan alone, with cases worked through its budgets,
+limits and mode changes. The plan was corrected for findings R3-1 and R3-2,
+and R3-3 does not occur at the measured figures. Each is closed by run r24,
+the clean-checkout sign-off of ``og2deq_170``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -164,3 +171,44 @@ revisions).
        clears and that changes only for a new request, under a level
        acknowledge that a ``clk_rd`` reset can only withdraw.
      - Reset run with ``rst_rd_n`` in each cycle of a status read. Closed: ``test=reset_both`` passes (run r10).
+   * - R3-1
+     - Taking the whole read-path offset by moving the SRAM clocks earlier
+       spends skew and loses the pessimism credit where the common path ends:
+       a port at 5.43 ns of clock-to-output would have needed 0.67 ns of
+       skew, over the 0.6 ns limit.
+     - serious
+     - The read registers come later first, on leaves of their own, up to the
+       latest flip-flop, which costs no skew; only the rest moves a read
+       port's SRAM clock earlier, each port at its own clock-to-output with a
+       margin of 0.1 ns at the clock-tree stage (specification, Clocking,
+       SRAM read ports at 170 MHz).
+     - Per-port arrivals and read slack at the clock-tree stage and at
+       sign-off, and the clock report over every ``clk_rd`` sink. Closed:
+       every read port closes, +0.025 ns at the worst, at clock-to-output of
+       5.29 to 5.31 ns; skew 0.531 ns and insertion delay 2.010 ns at the slow
+       corner (``runs/og2deq_170_sram_ports.csv``, ``make clock-report-170``,
+       run r24; the tree stage in run r23).
+   * - R3-2
+     - An SRAM clock 0.19 ns earlier costs a write path 0.27 ns, not 0.19 ns
+       (0.95 x plus the lost credit), and gains hold only about 0.11 ns, so a
+       write path at +0.22 ns would fail at -0.05 ns and trimmed hold buffers
+       would leave -0.07 ns.
+     - moderate
+     - Write setup must cover 0.95 x plus the lost credit, hold buffers shrink
+       by at most 1.05 x less that credit, and the ten write-only ports keep
+       the base's taps. The hold buffers are not taken from the base: the
+       flow repairs hold after the new tree.
+     - Setup and hold at the SRAM input pins at the slow and fast corners in
+       the sign-off run, with the worst write-side slack per port in the run
+       record. Closed: input setup slack 2.297 ns or more and input hold at
+       the fast corner +0.065 ns or more on all 24 ports; the sign-off
+       command's setup and hold items pass (run r24).
+   * - R3-3
+     - Static IR drop grows by 1.26 times from 135 to 170 MHz on the same
+       grid, so a base at 2.4% to 2.89% would pass at 135 and 140 MHz and fail
+       at 170 MHz.
+     - moderate
+     - None needed: the base measures 0.09% and the 170 MHz ECO revision
+       0.115% at 5.882 ns (run r20), so the grid stays.
+     - IR drop of ``og2deq_170`` in its sign-off run. Closed: 0.095% on
+       ``VDD`` and 0.092% on ``VSS`` (run r24).
