@@ -419,7 +419,7 @@ was added to CI, where it runs beside the bench.
 
    * - Step
      - Commit ``f77c83e``
-     - Commit ``48c8a83``
+     - Commit ``5064f56``
    * - ``check-model``
      - 15
      - 22
@@ -467,8 +467,11 @@ Each column is one run of ``.ci/run`` in a fresh clone with an empty build
 folder and an empty ``HOME``, limited to 8 of the machine's 15 cores while
 other layout and sign-off runs shared the machine. Inside the ``bench`` step
 the command reported bench 586 s, coverage 587 s, mutants 1,241 s and faults
-500 s at ``f77c83e``, and bench 550 s, coverage 625 s and mutants 742 s at
-``48c8a83`` (the checks overlap). The steps beside the bench took 221 s
+500 s at ``f77c83e``, and bench 550 s, coverage 625 s and mutants 742 s with
+the CI schedule of ``5064f56`` (the checks overlap). That column was timed on
+a branch whose ``bench``, ``unit`` and ``ci`` targets and ``.ci/run`` are
+those of ``5064f56``, before the 170 MHz grade's targets joined the Makefile
+(run r26). The steps beside the bench took 221 s
 together, and each of them took longer than alone because it shared the cores
 with the three builds.
 
