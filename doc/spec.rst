@@ -518,9 +518,9 @@ is 5.29 to 5.30 ns on a read port at clock slews of 0.04 to 0.05 ns, and
      - -0.006
 
 The latest flip-flop there arrived at 2.209 ns, so the read registers lay
-0.06 to 0.15 ns before it, and the macro clocks 0.43 ns or less after the
-earliest allowed point. A read port needs ``A_r - A_s`` of about 0.38 ns for
-a margin of 0.1 ns, and had 0.18 to 0.34 ns.
+0.06 to 0.16 ns before it and the macro clocks 0.28 to 0.43 ns before it.
+By the equation a read port needs ``A_r - A_s`` of 0.36 to 0.40 ns for a
+margin of 0.1 ns, and had 0.18 to 0.34 ns.
 
 The plan closes each read port in this order:
 
