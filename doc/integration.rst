@@ -4,20 +4,22 @@ Integration notes
 ``og2deq`` is a flat hard block on IHP SG13G2 with twelve two-port 256 x 32
 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). The read-channel SoC has one
 instance of it, between timing recovery on its west edge and the RLL and ECC
-decoder to the east. It is delivered in three revisions of one layout: the
-base revision ``og2deq`` with ``clk_rd`` at 135 MHz (7.407 ns), which ships
-first, and two ECO revisions, ``og2deq_eco140`` with ``clk_rd`` at 140 MHz
-(7.142 ns) and ``og2deq_eco170`` built for 170 MHz (5.882 ns). The 170 MHz
-revision meets its timing at 5.993 ns (166.9 MHz) at best (see Revisions).
+decoder to the east. It is delivered at three levels: the base revision
+``og2deq`` with ``clk_rd`` at 135 MHz (7.407 ns), which ships first, its ECO
+revision ``og2deq_eco140`` at 140 MHz (7.142 ns), and the 170 MHz grade
+``og2deq_170`` (5.882 ns), built again from the same RTL with a clock tree
+designed for the SRAM read paths (see Revisions).
 Ports, registers, the drain and the resets as seen from outside are given in
 the interface document (Interface), and the arithmetic, clocking and budgets
 in the specification (Ogbomosho-2DEQ specification).
 
-This is release 1.2. It changes two things that the SoC sees: ``dec_llr``
-saturates at -31 and +31, and ``ID`` reads 0x4F32_0302 (see Decision port
-and ID). Its three layouts are release 1.1's routed layout with ten cells
-added for that change, and the two faster revisions' timing rounds run again
-on it (see Revisions).
+This is release 1.4. Its RTL is that of release 1.2, in which ``dec_llr``
+saturates at -31 and +31 and ``ID`` reads 0x4F32_0302 (see Decision port and
+ID). The 135 and 140 MHz layouts are those of release 1.3: release 1.1's
+routed layout with ten cells added for that change and 56 clusters of spare
+cells, and the 140 MHz timing round on it. The 170 MHz grade ``og2deq_170``
+replaces release 1.3's 170 MHz ECO revision ``og2deq_eco170``, which met
+5.993 ns at best and is rebuilt from commit ``42f6632``.
 
 Every figure below names the run that made it. The release 1.1 layout was
 built in run r05 and signed off in run r08, and runs r09, r10 and r14 rebuilt
@@ -25,7 +27,9 @@ it from clean checkouts byte for byte. Release 1.2 rebuilds it from the
 release 1.1 RTL and adds the functional round (run r16), and release 1.3
 adds the spare round (run r19). Floorplan, pins, grid, clock tree and placed
 cells are those of release 1.1, so figures of those are still given as run
-r08. Timing, power and the clock reports of release 1.3 are from run r20.
+r08. Timing, power and the clock reports of the 135 and 140 MHz levels are
+from run r20, and run r24 rebuilt both byte for byte. ``og2deq_170`` was
+built and signed off in run r24.
 
 Decision port and ID
 --------------------
@@ -46,11 +50,11 @@ Views
 (release 1.1's layout rebuilt with ``make release-1.1`` and the functional
 round of ``make function`` on it),
 ``make eco`` those of the 140 MHz revision to ``build/eco140/final/`` and
-``make eco170`` those of the 170 MHz revision to ``build/eco170/final/``.
+``make og2deq-170`` those of the 170 MHz grade to ``build/og2deq_170/final/``.
 ``make views`` copies the three sets into ``build/views/og2deq/``,
-``build/views/og2deq_eco140/`` and ``build/views/og2deq_eco170/``, each with a
+``build/views/og2deq_eco140/`` and ``build/views/og2deq_170/``, each with a
 ``SHA256SUMS`` file, and fails if a set's ``og2deq_func.sdc`` does not give
-its revision's ``clk_rd`` period. Every file has the same name in each
+its level's ``clk_rd`` period. Every file has the same name in each
 folder.
 
 .. list-table::
@@ -106,10 +110,10 @@ folder.
      - Clocks are propagated, and every port budget refers to the clock pin
        of one register at the mean clock arrival (``-reference_pin``), which
        only the block's own netlist resolves. The driving cell names the slow
-       library ``sg13g2_stdcell_slow_1p08V_125C`` at every corner. The ECO
-       revisions' ``og2deq_func.sdc`` have ``clk_rd`` at 7.142 and 5.882 ns
-       and the bounds that follow from it. ``og2deq_shift.sdc`` is the same
-       in all three.
+       library ``sg13g2_stdcell_slow_1p08V_125C`` at every corner. The
+       ``og2deq_func.sdc`` of ``og2deq_eco140`` and ``og2deq_170`` have
+       ``clk_rd`` at 7.142 and 5.882 ns and the bounds that follow from it.
+       ``og2deq_shift.sdc`` is the same in all three.
    * - ``og2deq.def``
      - the routed layout with fill cells and the supply nets, for the SoC's
        floorplan and extraction where a DEF is preferred to the LEF
@@ -119,13 +123,13 @@ The 140 MHz round changed no instance, so the DEF, netlist, LEF and SPEF of
 the base and 140 MHz revisions are byte for byte the same (run r16). That revision's ``func`` constraints give ``clk_rd`` at 7.142 ns, and
 its fast Liberty view, written from them, differs from the base one.
 
-The 170 MHz round added 1,034 buffers and resized 955 cells of the base
-layout, with the same outline, pins, macros, grid and clock tree (run r19).
-Its DEF, netlist, SPEF, GDS and Liberty views differ from the base ones, and
-its abstract has the same size and pins. Its ``func`` constraints give
-``clk_rd`` at 5.882 ns, at which the SRAM read paths inside miss setup by up
-to 0.111 ns at the slow corner (run r20). Its slow Liberty view, written at
-5.882 ns, therefore describes a block that does not meet that period inside.
+``og2deq_170`` has the base's outline, SRAM places and orientations, pins
+(the DEF's ``PINS`` section byte for byte) and power grid (``SPECIALNETS``
+byte for byte), so its abstract has the same size, pins and supply straps.
+Everything else differs from the base: its own synthesis at 5.882 ns,
+placement, scan chains, clock tree, routing and spare clusters, so its DEF,
+netlist, SPEF, GDS and Liberty views are its own (run r24). Its ``func``
+constraints give ``clk_rd`` at 5.882 ns, which it meets inside.
 
 Placement and power
 -------------------
@@ -212,15 +216,18 @@ within the specification's 3% per rail.
    * - power at the workload, 140 MHz revision, typical corner
      - 182.5 mW, estimate
      - r20
-   * - power at the workload, 170 MHz revision at 5.882 ns, typical corner
-     - 221.5 mW, estimate
-     - r20
-   * - static IR drop, 170 MHz revision, ``VDD`` and ``VSS``
-     - 1.38 mV (0.115%) and 1.31 mV (0.109%), estimate
-     - r20
+   * - power at the workload, ``og2deq_170`` at 5.882 ns, typical corner
+     - 221.7 mW, estimate
+     - r24
+   * - static IR drop, ``og2deq_170``, ``VDD`` and ``VSS``
+     - 1.14 mV (0.095%) and 1.10 mV (0.092%), estimate
+     - r24
    * - standard-cell power, idle against workload, typical corner
      - 6.56 of 148.8 mW (4.4%), estimate
      - r20
+   * - the same, ``og2deq_170`` at 5.882 ns
+     - 7.56 of 188.2 mW (4.0%), estimate
+     - r24
 
 The power and IR figures are estimates. They come from a workload simulation
 without cell delays (so glitch power is left out), at the typical corner
@@ -236,11 +243,21 @@ Fill and density
 
 The block carries standard-cell fill cells but no metal fill on any layer.
 The kit's whole DRC deck, main and extra rules (862 rules), found no marker
-on the 135 MHz and the 170 MHz GDS of release 1.1 (run r13), and none on
-the 135, 140 and 170 MHz GDS of release 1.3 (run r22). It ran without the density
+on the 135 MHz and the 170 MHz GDS of release 1.1 (run r13), none on
+the 135, 140 and 170 MHz GDS of release 1.3 (run r22), and none on the
+``og2deq_170`` GDS (run r25). It ran without the density
 rules and took the SRAMs as black boxes. The SoC must add metal fill over the
 block and run the density rules on the chip, with the SRAMs' own layout
 included.
+
+The SRAM rows stand back to back in pairs, and at the four places where two
+macros share an edge (y = 603.54 and 1,195.74 um, in both columns) the
+deck's raw reports hold 4,138 ``M2.b`` and 16 ``NW.b1`` items between the
+two macros' own shapes, 0.06 um apart across the edge. The sign-off command
+takes the SRAMs as black boxes and does not count them (runs r22 and r25).
+A chip-level DRC with the SRAM layouts merged will see them, and they need
+the kit's word on whether these macros may abut, or a gap between the rows,
+which changes the floorplan of every level.
 
 Clocks
 ------
@@ -290,10 +307,14 @@ port, which moved the latest ``clk_cfg`` arrival at the slow corner from
 places and sinks are unchanged (frozen check, runs r17 and r20), and the
 spare round of release 1.3 moved no arrival.
 
-The 170 MHz revision has the same tree. Its round rerouted nets beside some
-clock wires, which moved the arrivals by up to 4 ps:
+``og2deq_170`` has a tree of its own, built for its SRAM read paths
+(specification, Clocking, SRAM read ports at 170 MHz). Its read registers sit
+on leaves of their own up to the latest flip-flop, and its read ports' SRAM
+clock pins come up to 0.47 ns before that at the clock-tree stage, so its
+SRAM clock pins are the earliest sinks and its skew is larger than the
+base's:
 
-.. list-table:: Clock arrival at the sinks, 170 MHz revision (``make clock-report-eco170``, run r20)
+.. list-table:: Clock arrival at the sinks, ``og2deq_170`` (``make clock-report-170``, run r24)
    :header-rows: 1
 
    * - Corner
@@ -304,26 +325,32 @@ clock wires, which moved the arrivals by up to 4 ps:
      - ``clk_cfg`` latest
      - ``clk_cfg`` skew
    * - slow
-     - 1.779 ns
-     - 2.205 ns
-     - 0.425 ns
-     - 1.063 ns
-     - 1.115 ns
-     - 0.052 ns
+     - 1.479 ns
+     - 2.010 ns
+     - 0.531 ns
+     - 0.776 ns
+     - 0.810 ns
+     - 0.033 ns
    * - typical
-     - 1.119 ns
-     - 1.370 ns
-     - 0.251 ns
-     - 0.670 ns
-     - 0.701 ns
-     - 0.031 ns
+     - 0.923 ns
+     - 1.272 ns
+     - 0.349 ns
+     - 0.486 ns
+     - 0.504 ns
+     - 0.017 ns
    * - fast
-     - 0.737 ns
-     - 0.901 ns
-     - 0.164 ns
-     - 0.453 ns
-     - 0.475 ns
-     - 0.022 ns
+     - 0.599 ns
+     - 0.842 ns
+     - 0.243 ns
+     - 0.323 ns
+     - 0.337 ns
+     - 0.015 ns
+
+The mean arrival at the port registers, from which the port budgets count,
+is 1.794 ns for ``clk_rd`` and 0.780 ns for ``clk_cfg`` in ``og2deq_170`` at
+the slow corner on the sign-off command's extraction (run r24), against
+2.028 ns and 1.069 ns in the base (run r20). An SoC balances timing
+recovery's and the decoder's clocks to the level that it builds.
 
 The specification's limits for ``clk_rd`` at the slow corner are 3.0 ns of
 insertion delay and 0.6 ns of skew. The Liberty views also carry the
@@ -441,8 +468,8 @@ mismatch.
    * - ``func``
      - 0
      - 0
-     - ``clk_rd`` 7.407 ns (7.142 and 5.882 ns in the ECO revisions),
-       ``clk_cfg`` 20 ns
+     - ``clk_rd`` 7.407 ns (7.142 ns in ``og2deq_eco140``, 5.882 ns in
+       ``og2deq_170``), ``clk_cfg`` 20 ns
    * - ``shift``
      - 1
      - 1
@@ -466,25 +493,22 @@ them in this revision of the block.
 Revisions
 ---------
 
-The three revisions of release 1.3 start from release 1.1's routed layout,
-rebuilt from the release 1.1 RTL. A functional round
-(``flow/eco_function.tcl``) adds the ten cells of the release 1.2 change to
-it, which gives the release 1.2 base, and a spare round
-(``flow/eco_spare.tcl``) adds 56 clusters of spare cells to that, which gives
-the base revision. The ECO revisions are timing ECO rounds on that base
-(``flow/eco.tcl``), with the floorplan, macros, power grid, clock gates and
-clock tree frozen and at most 4% of release 1.1's instances touched. A round
-repairs only where setup slack at its period is below 0.2 ns or hold fails.
-At 7.142 ns there was nothing to repair. At 5.882 ns round 1 sized and
-buffered every path but the SRAM read paths, which no cell lies on. The
-rounds, the repair chosen for each path class and what limits a faster clock
-are given in the specification (ECO revisions), and the round logs are
-``runs/function_rounds.csv``, ``runs/spare_rounds.csv``,
-``runs/eco140_rounds.csv`` and ``runs/eco170_rounds.csv``.
+The 135 and 140 MHz levels start from release 1.1's routed layout, rebuilt
+from the release 1.1 RTL. A functional round (``flow/eco_function.tcl``) adds
+the ten cells of the release 1.2 change to it, which gives the release 1.2
+base, and a spare round (``flow/eco_spare.tcl``) adds 56 clusters of spare
+cells to that, which gives the base revision. The 140 MHz revision is a
+timing ECO round on that base (``flow/eco.tcl``), with the floorplan, macros,
+power grid, clock gates and clock tree frozen and at most 4% of release 1.1's
+instances touched. At 7.142 ns there was nothing to repair. The rounds are
+given in the specification (ECO revisions), and the round logs are
+``runs/function_rounds.csv``, ``runs/spare_rounds.csv`` and
+``runs/eco140_rounds.csv``.
 
-From release 1.3 the base and both ECO revisions carry spare cells (see
-Spare cells), so that a functional fix after the SoC's base layers are out
-needs new metal only.
+The 170 MHz grade ``og2deq_170`` is built from the same RTL through the whole
+flow at 5.882 ns, with the base's floorplan, pins and grid, a clock tree
+designed for the SRAM read paths, and a spare round of its own
+(``runs/og2deq_170_spare_rounds.csv``; specification, 170 MHz speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +516,7 @@ needs new metal only.
    * - Figure
      - ``og2deq``
      - ``og2deq_eco140``
-     - ``og2deq_eco170``
+     - ``og2deq_170``
      - Run
    * - ``clk_rd`` period
      - 7.407 ns
@@ -502,52 +526,45 @@ needs new metal only.
    * - sign-off result
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks, frozen included
-     - SIGNOFF OPEN, 29 checks passed, slow-corner setup open
-     - r20
+     - SIGNOFF PASS, 29 checks (nothing frozen)
+     - r24
    * - release bars (``signoff run --release``)
-     - SIGNOFF PASS, 31 checks, record 21 of 21
-     - SIGNOFF PASS, 31 checks, record 21 of 21
-     - SIGNOFF FAIL, 30 checks passed, failed: slack alone (the open setup item)
-     - r20
+     - RELEASE_BASE
+     - RELEASE_ECO140
+     - RELEASE_170
+     - r24
    * - setup slack, slow corner, ``func``
      - +1.383 ns
      - +1.118 ns
-     - -0.111 ns (213 SRAM read registers)
-     - r20
-   * - shortest period met
-     -
-     -
-     - 5.993 ns (166.9 MHz)
-     - r12
+     - +0.025 ns
+     - r24
    * - hold slack, fast corner, ``func``
      - +0.041 ns
      - +0.041 ns
-     - +0.043 ns
-     - r20
+     - +0.065 ns
+     - r24
    * - instances added, resized or moved since release 1.1
      - 906 of 83,369 (10 + 896 spares)
      - 906 of 83,369 (limit 4%)
-     - 2,898 of 83,369 (3.48%)
-     - r19, r20
+     - not an ECO: 85,314 instances, 896 of them spares
+     - r24
    * - database
      - ``build/final/``
      - ``build/eco140/final/``
-     - ``build/eco170/final/``
+     - ``build/og2deq_170/final/``
      -
 
 The 135 MHz revision ships first. The 140 MHz revision is held for the faster
 media generation, which awaits the drive customer's qualification. Its frozen
 check runs against the release 1.1 DEF and passes.
 
-The 170 MHz revision is not signed off. Every check but setup at the slow
-corner passes at 5.882 ns, its frozen check included. Its SRAM read paths
-need 5.993 ns (run r12, on the release 1.1 layout, whose SRAM read paths are
-those of releases 1.2 and 1.3: -0.111 ns at 5.882 ns in runs r12, r17 and
-r20): the macro's read data comes 5.56 ns after its clock
-with the 5% derate and goes straight into the wrapper's read register, and
-the frozen tree gives that register no later clock. An SoC that runs this
-revision must keep ``clk_rd`` at 5.993 ns or longer at the slow corner, and
-time it with its views at that period.
+Release 1.3 delivered a 170 MHz ECO revision, ``og2deq_eco170``, made by a
+timing round on the base with the tree frozen. Its SRAM read paths missed by
+0.111 ns at 5.882 ns and it met 5.993 ns (166.9 MHz) at best (runs r12 and
+r20), because the frozen tree could give the read registers no later clock.
+It is no longer built or signed off. Commit ``42f6632`` (release 1.3) rebuilds
+it, and an SoC that still uses it must keep ``clk_rd`` at 5.993 ns or longer
+at the slow corner.
 
 .. list-table:: Rebuilding
    :header-rows: 1
@@ -566,22 +583,30 @@ time it with its views at that period.
    * - ``make spare``, ``make final``
      - the spare round of release 1.3 on that base, and the base revision's
        views in ``build/final/``
-   * - ``make eco``, ``make eco170``
-     - the ECO rounds on that database and each ECO revision's views in
-       ``build/eco140/final/`` and ``build/eco170/final/``
+   * - ``make eco``
+     - the 140 MHz ECO round on that database and its views in
+       ``build/eco140/final/``
+   * - ``make og2deq-170``
+     - the 170 MHz grade from the RTL at 5.882 ns, its spare round and its
+       views in ``build/og2deq_170/final/``
    * - ``make signoff``
-     - the unit tests, the sign-off command on the three revisions and the
-       project's own scripts (clock report, scan shift, idle power, and each
-       revision's ECO budget and equivalence proof)
+     - the unit tests, the sign-off command on the three levels and the
+       project's own scripts (clock report, scan shift, idle power, the
+       ECO budget of the two ECO levels, the spare count and SRAM port table
+       of ``og2deq_170``, and each level's equivalence proof)
    * - ``make views``
      - the three sets of views in ``build/views/``
 
 Spare cells
 -----------
 
-The base of release 1.3 and both ECO revisions carry 56 clusters of spare
-cells, 896 instances, added by the spare round on the routed release 1.2
-base (specification, ECO revisions, Spare cells and Spare round; run r19).
+The base and the 140 MHz revision carry 56 clusters of spare cells, 896
+instances, added by the spare round on the routed release 1.2 base
+(specification, ECO revisions, Spare cells and Spare round; run r19).
+``og2deq_170`` carries 56 clusters of the same cells, placed by the same
+round on its own routed layout, with no logic cell more than 251.3 um from a
+cluster (``runs/og2deq_170_spare_cells.csv``,
+``runs/og2deq_170_spare_reach.csv``; run r24).
 Each cluster holds one each of ``sg13g2_sdfrbpq_1``, ``mux2_1``, ``xor2_1``,
 ``nor4_1``, ``a21oi_1``, ``o21ai_1``, ``nand2_1``, ``nor2_1``, ``inv_2``,
 ``inv_4``, ``buf_2`` and ``buf_4``, and three ``tielo`` and one ``tiehi`` that
@@ -595,7 +620,7 @@ long output through the cluster's ``buf_4``.
 ``runs/spare_cells.csv`` lists every spare instance with its cluster, cell and
 lower-left corner, ``runs/spare_reach.csv`` the clusters and largest distance
 by region, and ``doc/layout_spares.png`` shows the base with the clusters
-marked. Every spare and tie instance is named ``spare_cNN_KIND`` and each tie
+marked, for the base. Every spare and tie instance is named ``spare_cNN_KIND`` and each tie
 net ``spare_cNN_tieloK_net`` or ``spare_cNN_tiehi0_net``. The spare flip-flop's
 clock, scan enable, scan input, data and reset are tied low, so the clock
 tree and the nine scan chains are as they were, and the spares are marked
@@ -631,10 +656,15 @@ Known weaknesses and unchecked items
   needs more logic than one or two clusters hold, or a spare flip-flop on a
   scan chain, changes more than metal or changes the clock tree (see Spare
   cells).
-* The 170 MHz revision misses setup at 5.882 ns on its SRAM read paths and
-  meets 5.993 ns at best (see Revisions).
+* ``og2deq_170`` meets 5.882 ns with +0.025 ns of setup slack on its SRAM
+  read paths at the slow corner and 0.531 ns of its 0.6 ns skew, so its
+  margin is small (specification, 170 MHz speed grade).
+* A fix on ``og2deq_170`` with a frozen table must start from that level's own
+  DEF (``build/og2deq_170/final/og2deq.def``), not the base's.
 * Metal fill and the density rules are left to the SoC (see Fill and
   density).
+* Back-to-back SRAMs show ``M2.b`` and ``NW.b1`` items between their own
+  shapes that the sign-off command does not count (see Fill and density).
 * The IR figure assumes ideal supplies over the TopMetal1 pins. The drop up
   to those pins belongs to the SoC's grid, and its share of the 3% is the
   SoC's to set.
@@ -653,15 +683,15 @@ Known weaknesses and unchecked items
 * The sign-off command's rtl check leaves some compare points to random
   simulation: 106 of 44,499 in runs r17 and r20, 103 in runs r10 to r14, and 410 in a
   check of commit fd4758b on another machine, so the count depends on the
-  time each proof gets. ``make equivalence``, ``make equivalence-function``,
-  ``make equivalence-eco`` and ``make equivalence-eco170`` prove the netlists
-  equal to the RTL in full.
+  time each proof gets (105 in ``og2deq_170``, run r24). ``make
+  equivalence``, ``make equivalence-function``, ``make equivalence-eco`` and
+  ``make equivalence-170`` prove the netlists equal to the RTL in full.
 * The release of ``rst_rd_n`` into its domain is listed with a reason in the
   crossing check and not verified by it. That check judges the structure of
   the crossings only, and it did not search the ``shift`` mode.
 * The testbench does not run the ``shift`` mode or the scan ports, and it runs
-  the 7.142 and 5.882 ns periods only for the ECO revisions' power
-  workloads.
+  the 7.142 and 5.882 ns periods only for the power workloads of
+  ``og2deq_eco140`` and ``og2deq_170``.
 * Capture timing, ATPG and fault coverage were not run (see Test).
 * The power, idle power and IR figures are estimates from the typical corner,
   without glitch power.

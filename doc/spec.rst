@@ -905,7 +905,12 @@ the north, and even rows are unrotated (R0), with their pins to the south.
 Each pair of rows therefore faces one channel, rows 1 and 6 are flush with the
 south and north core edges, and rows 2 and 3, and 4 and 5, stand back to back.
 The rows of cells are cut 5 um around every macro, and a placement blockage
-10 um deep runs along each pin edge to keep the pin escapes free.
+10 um deep runs along each pin edge to keep the pin escapes free. Where two
+macros stand back to back, the kit's DRC deck finds Metal2 and N-well shapes
+of the two macros 0.06 um apart across the shared edge, which the sign-off
+command does not count inside its black boxes (run r25). Whether the macros
+may abut was not settled, and a gap between those rows would change the
+floorplan of every level.
 
 .. list-table::
    :header-rows: 1

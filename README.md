@@ -15,20 +15,22 @@ supply grid left out): the SRAMs stand in two columns of six rows, each pair
 of rows facing one lane's channel, with the equalizer and register port on
 the west side and the output unit on the east. `doc/layout_spares.png`
 (`make picture-spares`) shows the same base with its 56 spare-cell clusters
-marked, and the trial placement of run r02 is in `doc/layout_placed.png`
+marked, `doc/layout_170.png` (`make picture-170`) the routed 170 MHz grade
+`og2deq_170`, and the trial placement of run r02 is in `doc/layout_placed.png`
 (`make picture`).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | `clk_rd`, 135 MHz revision | 7.407 ns | setup slack +1.383 ns, every corner and mode | r20 |
 | `clk_rd`, 140 MHz revision | 7.142 ns | setup slack +1.118 ns, hold +0.041 ns, every corner and mode | r20 |
-| `clk_rd`, 170 MHz revision | 5.882 ns | **not met**: setup slack -0.111 ns at the slow corner on 213 SRAM read registers (214 in r17), every other path, corner and mode met; the shortest period met is 5.993 ns (166.9 MHz, r12, same read paths) | r20, r12 |
+| `clk_rd`, 170 MHz grade `og2deq_170` | 5.882 ns | setup slack +0.025 ns, hold +0.065 ns, every corner and mode | r24 |
 | `clk_cfg` | 20 ns | met | r20 |
 | hold, every corner and mode | 0 ns | +0.041 ns (fast corner; +0.155 ns slow) | r20 (slow figure r08) |
 | uncertainty, derates, port budgets | as locked | sdc, clocks and constrained checks pass | r20 |
 | insertion delay / skew of `clk_rd`, slow | 3.0 ns / 0.6 ns | 2.209 ns / 0.429 ns (`make clock-report`) | r20 |
 | the same, 140 MHz revision at 7.142 ns | 3.0 ns / 0.6 ns | 2.209 ns / 0.429 ns (`make clock-report-eco`) | r20 |
-| the same, 170 MHz revision at 5.882 ns | 3.0 ns / 0.6 ns | 2.205 ns / 0.425 ns (`make clock-report-eco170`) | r20 |
+| the same, `og2deq_170` at 5.882 ns, SRAM clock pins included | 3.0 ns / 0.6 ns | 2.010 ns / 0.531 ns (`make clock-report-170`) | r24 |
+| SRAM ports of `og2deq_170` | read, write and hold met | read slack +0.025 ns or more on the 14 read ports, input setup 2.297 ns or more and fast-corner input hold +0.065 ns or more on all 24 (`make sram-ports-170`, `runs/og2deq_170_sram_ports.csv`) | r24 |
 | utilization at the floorplan | 53% | 52.96% (53.0% in the floorplan log of r10) | r02, r10 |
 | outline aspect | 1.4:1 | 1.400 (core 2,487 x 1,777 um) | r02, r10 |
 | layers | signals Metal1-Metal5, grid Metal5/TopMetal1 | nothing on TopMetal2, no signal above Metal5 | r20 |
@@ -36,102 +38,89 @@ marked, and the trial placement of run r02 is in `doc/layout_placed.png`
 | throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`, workload run) | r20 |
 | idle power against full load | 15% | 4.4% (6.56 of 148.8 mW standard-cell power) (`make idle-power`) | r20 |
 | the same, 140 MHz revision at 7.142 ns | 15% | 4.4% (6.76 of 154.3 mW standard-cell power) (`make idle-power-eco`) | r20 |
-| the same, 170 MHz revision at 5.882 ns | 15% | 4.2% (7.90 of 187.8 mW standard-cell power) (`make idle-power-eco170`) | r20 |
+| the same, `og2deq_170` at 5.882 ns | 15% | 4.0% (7.56 of 188.2 mW standard-cell power) (`make idle-power-170`) | r24 |
 | root gates at rest | each enable low within its bound | 12 of 12 bench runs, longest falls 43, 165, 165 and 118 cycles against 64, 300, 300 and 160 (`make root-gates`) | r10 (CI) |
-| scan shift, all three revisions | every chain | 9 chains, 13,584 flops, no mismatch; the 56 spare flip-flops stay out of the chains, tied (`make scan-shift`, `make scan-shift-eco`, `make scan-shift-eco170`) | r21 |
-| static IR drop | 3% per rail | 0.09% (0.115% for the 170 MHz revision at 5.882 ns) (ideal supplies over the TopMetal1 pins) | r20 |
-| DRC, LVS, antennas, router | none | pass, pass, 0, 0 on all three revisions (and 0 markers from the kit's antenna deck made stricter, run r08) | r20 |
-| the kit's whole DRC deck, extra rules included | none | 0 markers of 862 rules and 0 errors of the extra rules on each of the three release 1.3 GDS (`make full-deck`, `make full-deck-eco140`, `make full-deck-eco170`) | r22 |
+| scan shift, all three levels | every chain | 9 chains, 13,584 flops, no mismatch; the 56 spare flip-flops stay out of the chains, tied (`make scan-shift`, `make scan-shift-eco`, `make scan-shift-170`) | r21, r24 |
+| static IR drop | 3% per rail | 0.09%, and 0.095% for `og2deq_170` at 5.882 ns (ideal supplies over the TopMetal1 pins) | r20, r24 |
+| DRC, LVS, antennas, router | none | pass, pass, 0, 0 on all three levels (and 0 markers from the kit's antenna deck made stricter, run r08) | r24 |
+| the kit's whole DRC deck, extra rules included | none | 0 markers of 862 rules and 0 errors of the extra rules on the release 1.3 base and 140 MHz GDS (`make full-deck`, `make full-deck-eco140`); 0 markers and 0 errors of the extra rules on the `og2deq_170` GDS (`make full-deck-170`, 8,075 s) | r22, r25 |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r20 |
-| gate simulation | every run | 24 of 24, all three revisions | r20 |
+| gate simulation | every run | 24 of 24, all three levels | r24 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; both planted faults of release 1.2 caught | r20 |
-| ECO instances added, resized or moved, against release 1.1 | 4% | 906 of 83,369 (1.09%) at 135 and 140 MHz; 2,898 (3.48%) at 170 MHz (`make eco-budget-function`, `make eco-budget`, `make eco-budget-eco170`, round logs) | r19, r20 |
+| ECO instances added, resized or moved, against release 1.1 | 4% | 906 of 83,369 (1.09%) at 135 and 140 MHz (`make eco-budget-function`, `make eco-budget`, round logs); `og2deq_170` is not an ECO | r19, r24 |
+| spare cells | the plan's 56 clusters, reach 277 um | 896 in 56 clusters on each level; reach 263.6 um (base), 251.3 um (`og2deq_170`, `make spare-count-170`) | r19, r24 |
 | die area at the RTL freeze | 4,500,000 to 4,525,000 um2 | 4,511,731 um2 (2,507.52 x 1,799.28 um) | r10 |
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3 of the block. It changes neither the function nor the
-RTL (`ID` stays 0x4F32_0302), and adds spare cells to the routed base of all
-three revisions, so that a functional fix found after the SoC's base layers
-are out needs new metal only.
+This is release 1.4 of the block. It changes neither the function nor the
+RTL (`ID` stays 0x4F32_0302), keeps the 135 and 140 MHz revisions of release
+1.3 byte for byte, and delivers the 170 MHz grade as a level of its own,
+`og2deq_170`, built again from the RTL at 5.882 ns with a clock tree designed
+for the SRAM read paths. It replaces release 1.3's 170 MHz ECO revision,
+`og2deq_eco170`, whose frozen tree left its SRAM read paths 0.111 ns short
+(best period 5.993 ns, runs r11, r12 and r20).
 
-- The spare round, `flow/eco_spare.tcl`, starts from the routed release 1.2
-  base, which `make release-1.2` rebuilds (release 1.1 from commit c078f7e,
-  then the functional round) and checks byte for byte against runs r16 and
-  r17. It adds 56 clusters of 16 instances (896, 1.07% of release 1.1's
-  83,369) on fill sites alone: one scan flip-flop with reset, a `mux2`, an
-  `xor2`, a `nor4`, an `a21oi`, an `o21ai`, a `nand2`, a `nor2`, inverters and
-  buffers of drive 2 and 4, and three `tielo` and one `tiehi` that hold every
-  input. No start cell moved, only the 224 tie nets were routed, and slack
-  stayed +1.319 ns setup and +0.029 ns hold (run r19). No logic cell lies
-  more than 263.6 um from a cluster, within the plan's reach of 277 um
-  (specification, ECO revisions, Spare cells; `runs/spare_cells.csv`,
-  `runs/spare_reach.csv`, `runs/spare_rounds.csv`).
-- The 140 and 170 MHz revisions are that base after their timing rounds with
-  the unchanged `flow/eco.tcl`; the 170 MHz round touched 1,992 instances,
-  2,898 (3.48%) with the functional and spare rounds against release 1.1.
-- `make unit` runs every unit test under `tests/unit`, in CI beside the
-  sign-off command's bench and inside `make signoff`.
-- The base and 140 MHz configurations keep their frozen tables of release 1.2
-  and except the cells named `spare_*`, because the clock-tree item counts
-  each spare flip-flop as an added sink though its clock pin is tied low.
+- `make og2deq-170` runs the committed flow from synthesis at the level's
+  period, with `CLK_RD_PERIOD` and `CLOCK_PLAN` as settings of its own, into
+  `build/og2deq_170/`. The outline, SRAM places, pins and power grid come out
+  as in the base (the DEF's `PINS` and `SPECIALNETS` byte for byte).
+- The clock-tree stage (`flow/sram_read_clock.tcl`) gives each SRAM port a
+  tap of its own, delays the read registers on leaves of their own up to the
+  latest flip-flop, and moves a read port's SRAM clock earlier only for the
+  rest, within 0.47 ns of the latest flip-flop; the ten write-only ports keep
+  the base's taps (specification, Clocking, SRAM read ports at 170 MHz).
+  Four trials led there (run r23).
+- The spare round runs on its routed layout unchanged: 56 clusters, 896
+  instances, largest distance 251.3 um.
+- CI takes about 12 minutes instead of 31 on 8 busy cores: the sign-off
+  command's bench, coverage and mutants run beside the other steps with 12
+  jobs, the unit tests joined CI, and the planted faults moved to
+  `make signoff` (verification plan, CI).
 
-| Revision | `clk_rd` | Verdict (run r20, commit f518a1a) | Release bars (`signoff run --release`) |
+| Level | `clk_rd` | Verdict (run r24, commit 238bb7c) | Release bars (`signoff run --release`, run r24) |
 |---|---|---|---|
-| `og2deq` | 7.407 ns | SIGNOFF PASS, 30 checks passed (lock N/A in a clone) | SIGNOFF PASS, 31 passed, record 21 of 21 (r20) |
-| `og2deq_eco140` | 7.142 ns | SIGNOFF PASS, 30 checks passed, frozen included | SIGNOFF PASS, 31 passed, record 21 of 21 (r20) |
-| `og2deq_eco170` | 5.882 ns | SIGNOFF OPEN, 29 passed, open: setup at the slow corner on its SRAM read paths, the listed item | SIGNOFF FAIL, 30 passed, failed: slack alone, the listed setup item; record 21 of 21 (r20) |
+| `og2deq` | 7.407 ns | VERDICT_BASE | RELEASE_BASE |
+| `og2deq_eco140` | 7.142 ns | VERDICT_ECO140 | RELEASE_ECO140 |
+| `og2deq_170` | 5.882 ns | SIGNOFF PASS, 29 passed (lock, frozen, rebuilt, levels N/A; record N/A with `--record`) | RELEASE_170 |
 
-The 135 and 140 MHz revisions are signed off. The 170 MHz revision is not:
-setup at the slow corner misses by 0.111 ns at 213 endpoints (TNS -4.947
-ns), all SRAM read registers, against -0.111 ns at 214 endpoints (TNS -4.938
-ns) in run r17, so these paths did not get worse. The macro's read data comes
-5.56 ns after its clock with the 5% derate and goes straight into the
-wrapper's read register, so no cell lies on these paths, and the frozen clock
-tree gives that register no later clock. The best period stays 5.993 ns
-(166.9 MHz, run r12). The miss stands in `signoff/pending` with its cause.
-
-The verdicts come from run r20 (`runs/r20_release_1_3.rst`): two clean
-clones of commit f518a1a, each with an empty build folder and an empty
-`HOME`, ran `make signoff` with `--record`, one for the base and 140 MHz
-revisions and one for the 170 MHz revision, side by side. Release 1.1 and
-the release 1.2 base came out byte for byte as before. The project's scan
-shift script then failed on every revision, because the spare flip-flops are
-in no chain; it now lets tied spares stay out of the chains (commit ab60e46)
-and passed on all three in run r21. Once each revision's figures were recorded, `signoff run --release` ran in
-the same clone: the base and 140 MHz revisions pass their release bars, and
-the 170 MHz revision fails them on the listed setup item alone, as expected. The kit's whole DRC deck
-on the three GDS is run r22. `runs/signoff.csv` holds the figures of run r20.
-Release 1.2 is built from commit d425525 and release 1.1 from commit c078f7e.
-The target table's figures name their runs, and the commits after f518a1a
-change the scan shift script, the picture rules, documents, run records and
-recorded figures only.
+All three levels are signed off, and nothing stands in `signoff/pending`.
+The verdicts come from run r24 (`runs/r24_release_1_4.rst`): two clean clones
+of commit 238bb7c, each with an empty build folder and an empty `HOME`, ran
+`make signoff --record`, one for the base and 140 MHz revisions and one for
+`og2deq_170`, one after the other. The base and 140 MHz DEF files came out
+byte for byte as in run r20. The commits after 238bb7c add the SRAM port
+table (`make sram-ports-170`, run on the same clone's files), take
+`og2deq_eco170` out of `make signoff` and `make views`, change CI's
+schedule, and change documents, run records and recorded figures only. The
+kit's whole DRC deck on the `og2deq_170` GDS is run r25. Release 1.3 is built
+from commit 42f6632, release 1.2 from commit d425525 and release 1.1 from
+commit c078f7e.
 
 ## Closed and open
 
-Closed: the specification (with its floorplan, parasitic corners and ECO
-revisions chapters, the RTL changes after the freeze, the functional round
-and the spare-cell plan) and interface, the integration notes with their
-spare-cell section, the reference model with its cases and studies, the RTL
-of every unit (frozen, with the one release 1.2 change after the freeze), the
-top-level bench (12 runs, also from random start states) with coverage,
-mutants in CI and the two planted faults of release 1.2 in `make signoff`, the
-unit tests in `make unit` and CI, the four-state check and the root-gate
-check, sizing (3 lanes kept), floorplan, scan, power grid, placement, clock
-tree, routing, GDS and the views of the three revisions, the functional and
-spare rounds with their round logs, touched list and spare list, the sign-off
-of the 135 and 140 MHz revisions with their recorded figures, the timing
-rounds of both faster revisions with their round logs and equivalence proofs,
-the clock, scan-shift, idle-power and ECO-budget scripts on all three
-revisions, and all 16 review findings (`doc/design_review.rst`).
+Closed: the specification (with its floorplan, clocking with the SRAM
+read-port plan of the 170 MHz grade, parasitic corners and ECO revisions
+chapters, the RTL changes after the freeze, the functional round, the
+spare-cell plan and the 170 MHz speed grade) and interface, the integration
+notes for the three levels with their spare-cell section, the reference model
+with its cases and studies, the RTL of every unit (frozen, with the one
+release 1.2 change after the freeze), the top-level bench (12 runs, also from
+random start states) with coverage and mutants in CI and the two planted
+faults of release 1.2 in `make signoff`, the unit tests in `make unit` and
+CI, the four-state check and the root-gate check, sizing (3 lanes kept),
+floorplan, scan, power grid, placement, clock tree, routing, GDS and the
+views of the three levels, the functional and spare rounds with their round
+logs, touched list and spare list, the 140 MHz timing round with its round
+log and equivalence proof, `og2deq_170` from synthesis to GDS with its spare
+round, SRAM port table and equivalence proof, the sign-off of all three
+levels with their recorded figures and release bars, the clock, scan-shift,
+idle-power, ECO-budget and spare-count scripts, CI's per-step times before
+and after (verification plan, CI), and all 19 review findings
+(`doc/design_review.rst`).
 
-Open, in `signoff/pending`:
-
-- setup of the 170 MHz revision at the slow corner on its SRAM read paths,
-  which 5.882 ns cannot meet within the ECO rules.
-
-Nothing else is open: each revision's release bars have a verdict (run
-r20), and the kit's whole DRC deck ran on each of the three GDS (run r22).
+Open: nothing; `signoff/pending` is gone with its last row, the setup miss of
+release 1.3's 170 MHz ECO revision, which `og2deq_170` replaces.
 
 The runs are in `runs/`.
 
@@ -143,22 +132,37 @@ Known weaknesses:
   that they change no port rests on reading the RTL, with no proof (see the
   verification plan, Mutants).
 - The command's rtl check leaves some compare points to 64 random runs of
-  20,000 cycles: 106 of 44,499 in run r20 (106 in r17, 103 in runs r10
-  to r14, and 410 in a check of commit fd4758b on another machine). The count
-  depends on the time each proof gets and varies from run to run.
-  `make equivalence`, `make equivalence-function`, `make equivalence-eco` and
-  `make equivalence-eco170` prove the netlists equal to the RTL in full.
+  20,000 cycles: 105 of 44,499 for `og2deq_170` in run r24, 106 in runs
+  r17 and r20, 103 in runs r10 to r14, and 410 in a check of commit fd4758b
+  on another machine. The count depends on the time each proof gets and
+  varies from run to run. `make equivalence`, `make equivalence-function`,
+  `make equivalence-eco` and `make equivalence-170` prove the netlists equal
+  to the RTL in full.
 - The two planted faults of release 1.2 run in `make signoff` and in the
   release bars, not in CI, so a bench change that lets one of them pass shows
   only there (verification plan, CI). The unit tests call Verilator
   themselves rather than the flow's simulator.
-- The spare clusters reach every logic cell within 263.6 um; a fix that needs
+- `og2deq_170` meets 5.882 ns with +0.025 ns of setup slack, on lane 2's
+  forward-metric a read port, and uses 0.531 ns of the 0.6 ns skew, so its
+  margin is small; its next paths are lane 3's LLR sums at +0.09 ns
+  (specification, 170 MHz speed grade).
+- `og2deq_170`'s SRAM port table judges nothing: the sign-off command's
+  timing checks judge those paths, and the table gives their figures by port.
+- The spare clusters reach every logic cell within 263.6 um (251.3 um in
+  `og2deq_170`); a fix that needs
   more than the cells of one or two clusters, or a spare flip-flop on a scan
   chain, changes more than metal or changes the clock tree (integration
   notes, Spare cells).
 - The frozen checks of the base and 140 MHz revisions except the cells named
   `spare_*`, since the command counts each tied spare flip-flop as an added
   clock sink.
+- Where two SRAM rows stand back to back (y = 603.54 and 1,195.74 um, in
+  both columns), the kit's deck reports 4,138 `M2.b` and 16 `NW.b1` items
+  between the two macros' own shapes, 0.06 um apart across the shared edge.
+  The sign-off command takes the SRAMs as black boxes and passes them, and no
+  project check judges them, so a chip-level DRC with the SRAM layouts merged
+  would see them. Every level shares them, since they come from the floorplan
+  of release 1.0 (run r25).
 - The metal density rules were not run, since the block carries no metal
   fill.
 - IR drop was judged with ideal supplies over the TopMetal1 pins, not at the
@@ -166,7 +170,8 @@ Known weaknesses:
 - The Metal5 straps run only over the SRAMs, with TopMetal1 across the core.
 - The SRAM wrappers' read registers and the register port's holding registers
   have no reset by design.
-- Hold slack at the fast corner is only +0.041 ns (+0.043 ns at 170 MHz).
+- Hold slack at the fast corner is only +0.041 ns (+0.065 ns in
+  `og2deq_170`).
 - The slow and fast parasitics scale capacitance only, so wire resistance at
   125 C and the kit's resistance corners are left out (specification,
   Parasitic corners).
@@ -187,16 +192,18 @@ Known weaknesses:
 | `make release-1.1` | the release 1.1 layout from the RTL of commit c078f7e, through every stage to GDS under `build/release_1_1/`, checked byte for byte against runs r10 and r14 |
 | `make function`, `make release-1.2` | the functional round on that layout, finished in `build/release_1_2/final/` and checked byte for byte against runs r16 and r17 |
 | `make spare`, `make final` | the spare round on the release 1.2 base and the release 1.3 base views in `build/final/` |
-| `make eco`, `make eco170` | the 140 and 170 MHz timing rounds on the base and their views |
+| `make eco` | the 140 MHz timing round on the base and its views |
+| `make og2deq-170` | the 170 MHz grade from the RTL at 5.882 ns with the SRAM read-port clock plan, its spare round and its views in `build/og2deq_170/final/` |
 | `make equivalence-function`, `make equivalence-release-1.1` | the base netlist against the release 1.2 RTL, and against the release 1.1 RTL, which must fail at the changed registers |
-| `make views` | collects every view of the three revisions into `build/views/og2deq/`, `build/views/og2deq_eco140/` and `build/views/og2deq_eco170/` |
-| `make round-log` | writes the round logs of the four rounds to `runs/function_rounds.csv`, `runs/spare_rounds.csv`, `runs/eco140_rounds.csv` and `runs/eco170_rounds.csv`, the functional round's touched list to `runs/function_touched.txt`, and the spare list and reach to `runs/spare_cells.csv` and `runs/spare_reach.csv` |
+| `make views` | collects every view of the three levels into `build/views/og2deq/`, `build/views/og2deq_eco140/` and `build/views/og2deq_170/` |
+| `make round-log` | writes the round logs of the functional, spare and 140 MHz rounds to `runs/function_rounds.csv`, `runs/spare_rounds.csv` and `runs/eco140_rounds.csv`, the functional round's touched list to `runs/function_touched.txt`, and the spare list and reach to `runs/spare_cells.csv` and `runs/spare_reach.csv` (`runs/eco170_rounds.csv` is release 1.3's) |
+| `make round-log-170`, `make sram-ports-log-170` | the spare round, spare list and reach of `og2deq_170` (`runs/og2deq_170_spare_*.csv`), and its SRAM port table from the sign-off run's parasitics (`runs/og2deq_170_sram_ports.csv`) |
 | `make unit` | every unit test under `tests/unit` |
-| `make signoff` | the unit tests, the sign-off command on the three revisions and the project's own scripts on each (clock report, scan shift, idle power, ECO budget against release 1.1 and equivalence); `SIGNOFF_FLAGS`, `ECO_SIGNOFF_FLAGS` and `ECO170_SIGNOFF_FLAGS` pass `--record` or `--release`, `SIGNOFF_JOBS` sets the command's jobs, and `SIGNOFF_REVISIONS` picks revisions among `base eco140 eco170` |
-| `make full-deck`, `make full-deck-eco140`, `make full-deck-eco170` | the kit's whole DRC deck, extra rules included, on one core, on the GDS of one revision (`signoff/og2deq_full_deck.toml`) |
+| `make signoff` | the unit tests, the sign-off command on the three levels and the project's own scripts on each (clock report, scan shift, idle power and equivalence; the ECO budget against release 1.1 for the two ECO levels; the spare count and SRAM port table for `og2deq_170`); `SIGNOFF_FLAGS`, `ECO_SIGNOFF_FLAGS` and `L170_SIGNOFF_FLAGS` pass `--record` or `--release`, `SIGNOFF_JOBS` sets the command's jobs, and `SIGNOFF_REVISIONS` picks levels among `base eco140 170` |
+| `make full-deck`, `make full-deck-eco140`, `make full-deck-170` | the kit's whole DRC deck, extra rules included, on one core, on the GDS of one level (`signoff/og2deq_full_deck.toml`) |
 | `make early` | early sign-off on the placed design |
 | `make model` | regenerates the test cases from the reference model |
-| `make picture`, `make picture-routed`, `make picture-spares` | draw `doc/layout_placed.png`, `doc/layout_routed.png` and `doc/layout_spares.png` |
+| `make picture`, `make picture-routed`, `make picture-spares`, `make picture-170` | draw `doc/layout_placed.png`, `doc/layout_routed.png`, `doc/layout_spares.png` and `doc/layout_170.png` |
 
 `build/` may be a link to a cache folder. Run one `make` at a time in a
 checkout, since the stages' content stamps are shared. CI runs `.ci/run`,
@@ -206,8 +213,8 @@ which installs its Debian packages and calls `make ci`.
 
 The project needs the installed `signoff` command (the project's sign-off,
 configured in `signoff/og2deq.toml`, `signoff/og2deq_eco140.toml` and
-`signoff/og2deq_eco170.toml` with the locked limits in
-`signoff/og2deq.limits.toml`), git with the repository's history back to
+`signoff/og2deq_170.toml` with the locked limits in
+`signoff/og2deq.limits.toml` and `signoff/og2deq_170.limits.toml`), git with the repository's history back to
 commit c078f7e (for the release 1.1 layout), OpenROAD, KLayout, Verilator,
 Yosys, Python 3 with NumPy, `patch`, and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis, layout,
 simulation and equivalence tools and how each step calls them are in
@@ -217,14 +224,15 @@ simulation and equivalence tools and how each step calls them are in
 
 - `doc/spec.rst`: the specification, with the arithmetic, schedule, memories,
   clocking, floorplan and power grid, budgets, parasitic corners, sizes, the
-  RTL freeze with the changes after it, and the ECO revisions with the
-  functional round and the spare cells.
+  RTL freeze with the changes after it, the ECO revisions with the
+  functional round and the spare cells, and the 170 MHz speed grade.
 - `doc/integration.rst`: integration notes for the SoC team.
 - `doc/interface.rst`: ports, registers, drain and resets.
 - `doc/design_review.rst`: the review table.
 - `doc/verification.rst`: the verification plan, bench runs and mutants.
 - `doc/test_cases.rst`: the case files that the model writes.
 - `runs/`: the run table, a record of each run that decided something, the
-  round logs of the functional, spare and both timing rounds, the functional
-  round's touched list and the spare list (written by `make round-log`), and
-  `runs/signoff.csv`, which the sign-off command's `--record` writes.
+  round logs of the functional, spare and timing rounds, the functional
+  round's touched list and the spare list (written by `make round-log`), the
+  spare round and SRAM port table of `og2deq_170`, and `runs/signoff.csv`,
+  which the sign-off command's `--record` writes.
