@@ -681,6 +681,12 @@ define collect_views
 	cp $(addprefix $(1)/,$(VIEW_FILES)) $(VIEWS_DIR)/$(2)/
 	grep -q 'create_clock -name clk_rd -period $(3)0* ' $(VIEWS_DIR)/$(2)/og2deq_func.sdc \
 	    || { echo "$(2): og2deq_func.sdc does not give clk_rd $(3) ns"; exit 1; }
+	awk '/pin\("clk_rd"\)/ { pin = 1 } pin && /minimum_period/ { period = 1 } \
+	    period && /values/ { gsub(/[^0-9.]/, ""); print; exit }' $(VIEWS_DIR)/$(2)/og2deq_slow.lib > $(VIEWS_DIR)/$(2)/min_period.txt
+	awk -v limit=$(3) 'NR == 1 { found = 1; if ($$1 + 0 > limit) { print "$(2): the slow Liberty view needs clk_rd at " $$1 " ns, over " limit; exit 1 } \
+	    print "$(2): the slow Liberty view needs clk_rd at " $$1 " ns, within " limit } \
+	    END { if (!found) { print "$(2): no minimum period of clk_rd in the slow Liberty view"; exit 1 } }' $(VIEWS_DIR)/$(2)/min_period.txt
+	rm $(VIEWS_DIR)/$(2)/min_period.txt
 	cd $(VIEWS_DIR)/$(2) && sha256sum $(VIEW_FILES) > SHA256SUMS
 endef
 
