@@ -129,7 +129,10 @@ byte for byte), so its abstract has the same size, pins and supply straps.
 Everything else differs from the base: its own synthesis at 5.882 ns,
 placement, scan chains, clock tree, routing and spare clusters, so its DEF,
 netlist, SPEF, GDS and Liberty views are its own (run r24). Its ``func``
-constraints give ``clk_rd`` at 5.882 ns, which it meets inside.
+constraints give ``clk_rd`` at 5.882 ns, which it meets inside: its slow
+Liberty view gives ``clk_rd`` a minimum period of 5.854 ns, against 6.088 ns
+in the base's and the 140 MHz revision's. ``make views`` fails if a level's
+slow view needs a longer period than the level's own.
 
 Placement and power
 -------------------

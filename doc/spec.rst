@@ -555,12 +555,12 @@ also takes address and enables, and the soft-symbol stores' B ports take
 write data. The inputs had 2.38 ns or more of setup slack in the ECO
 revision, and the plan moves a clock pin at most 0.30 ns earlier than the
 base's rule puts it on the same tree (run r23), so the write side is not at
-risk.
-The hold buffers are not trimmed from the base's: the flow repairs hold after
+risk. The hold buffers are not trimmed from the base's: the flow repairs hold after
 the tree to a margin of 0.1 ns on the new arrivals. A read register whose
 clock comes later by ``y`` leaves its own output paths (into the lanes, the
-soft-symbol readers and the output unit) ``0.95 y`` less, and repair after the
-tree covers them.
+soft-symbol readers and the output unit) ``0.95 y`` less, so each must have
+that much slack before the delay, about 0.1 ns for one leaf buffer, and setup
+repair after the tree covers any that do not.
 
 In ``shift`` the SRAM enables are held low, so no read or write path is
 timed through the macros, and the chains shift at 40 ns. The plan moves no
