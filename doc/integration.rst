@@ -534,7 +534,7 @@ designed for the SRAM read paths, and a spare round of its own
    * - release bars (``signoff run --release``)
      - RELEASE_BASE
      - RELEASE_ECO140
-     - RELEASE_170
+     - SIGNOFF PASS, 30 checks, record 21 of 21
      - r24
    * - setup slack, slow corner, ``func``
      - +1.383 ns

@@ -473,7 +473,8 @@ a branch whose ``bench``, ``unit`` and ``ci`` targets and ``.ci/run`` are
 those of ``5064f56``, before the 170 MHz grade's targets joined the Makefile
 (run r26). The steps beside the bench took 221 s
 together, and each of them took longer than alone because it shared the cores
-with the three builds.
+with the three builds. A clean clone of ``8135bdf``, beside three sign-off
+runs on all 15 cores, passed 13 of 13 steps in 675 s (run r26).
 
 No step rests on files kept outside the build folder. ``HOME`` held only the
 command history of Yosys after each run, and traces of the four-state runs and
@@ -501,14 +502,23 @@ Not checked
 * The value read from the write-only ``CMD``, which the interface document does
   not give.
 * ``ROT_COUNT`` wrapping, the ``shift`` mode and the scan ports.
-* The ECO periods of 7.142 and 5.882 ns, which the bench accepts through
-  ``+period_ns`` for each ECO revision's power workload, but which no entry
-  of ``design.json`` runs.
+* The periods of 7.142 and 5.882 ns, which the bench accepts through
+  ``+period_ns`` for the power workloads of ``og2deq_eco140`` and
+  ``og2deq_170``, but which no entry of ``design.json`` runs.
 * Gate-level runs other than those under Results, coverage and mutants, which
   belong to the sign-off command.
 
 Results
 -------
+
+In run r24, the whole sign-off of release 1.4 from clean clones of commit
+238bb7c, the bench passed 16 of 16 items on each level, gate simulation 24
+of 24, coverage 100% of lines and 99.1% of branches, the mutant check 29 of
+30 and 17 of 20 with survivors 9, 97, 99 and 106, and the faults check caught
+both planted faults; ``make unit`` passed every unit test. On ``og2deq_170``
+the gate simulation ran on its own netlist, synthesized at 5.882 ns, and the
+rtl check left 105 of 44,499 compare points to random simulation (106 on the
+base). ECO140_RESULT
 
 In run r20, the whole sign-off of release 1.3 from clean clones of commit
 f518a1a, the bench passed 16 of 16 items on each revision, gate simulation

@@ -52,3 +52,8 @@ targets and ``.ci/run`` are those of ``5064f56``. The mutant scores (29 of 30 an
 of branches) came out as before. The per-step times are in the verification
 plan (CI). Not checked: CI alone on all 15 cores, as it runs at a landing,
 and whether the mutant runs slow down when 12 jobs share 8 cores.
+
+A third clean clone ran ``.ci/run`` at commit ``8135bdf``, the schedule of
+``5064f56`` with the 170 MHz grade's make targets and ``og2deq_eco170``
+taken out, on all 15 cores beside three sign-off runs of run r24: 13 of 13
+steps passed in 675 s, the ``bench`` step in 673 s.

@@ -63,3 +63,15 @@ r22,f518a1a,full DRC deck 140 MHz,7.142,,,,,0,,the same on the 140 MHz GDS: 0 ma
 r22,f518a1a,full DRC deck 170 MHz,5.882,,,,,0,,the same on the 170 MHz GDS: 0 markers; extra rules 0 errors; 8600 s (a first start was stopped for memory)
 r20,f518a1a,release 140 MHz,7.142,1.118,0,0.041,0,0,1515000,signoff run --release in clone 1 after the record run: SIGNOFF PASS (31 passed; record 21 of 21)
 r20,f518a1a,release 170 MHz,5.882,-0.111,-4.947,0.043,0,0,1525890,signoff run --release in clone 2 after the record run: SIGNOFF FAIL (30 passed; failed: slack alone, the pending setup item; record 21 of 21)
+r23,work tree,og2deq_170 synthesis,5.882,,,,,,1190686,synthesis at the level's period: 69935 cells (66350 without buffers and ties); latest path an SRAM read by the estimate
+r23,work tree,og2deq_170 clock-tree trial 1,5.882,-0.012,-0.054,0.076,0,0,,flow figures after routing; buf_2 read leaves and earlier taps to 0.5 ns before the latest flip-flop; routed skew 0.617 ns over the limit (clock report FAIL)
+r23,work tree,og2deq_170 clock-tree trial 2,5.882,-0.202,-7.709,0.100,,,,flow figures at the tree stage; taps bound to 0.42 ns: no earlier net fitted; not routed
+r23,work tree,og2deq_170 clock-tree trial 3,5.882,-0.016,-0.093,0.058,0,0,,flow figures after routing; tap cells buf_16 to buf_2 on earlier nets within 0.47 ns; lane 2's read ports and the reorder buffer short at the tree stage
+r23,5acf331,og2deq_170 clock-tree trial 4,5.882,0.020,0,0.077,0,0,,flow figures after routing; buf_1 and dlygate4sd1_1 tap cells and the gate output without a cell; routed skew 0.531 ns; signoff --only slack electrical: setup +0.025 ns hold +0.065 ns
+r24,238bb7c,sign-off 170 MHz grade,5.882,0.025,0,0.065,0,0,1527300,second clean clone make signoff with --record: SIGNOFF PASS og2deq_170 (29 passed); equivalence EQUIVALENT; spare count PASS; clock report PASS 2.010/0.531 ns; scan shift PASS; idle 4.0%
+r24,238bb7c,sign-off,7.407,1.383,0,0.041,0,0,1515000,first clean clone make signoff with --record: SIGNOFF PASS (30 passed); DEF byte for byte that of r20; unit tests pass
+r25,238bb7c,full DRC deck 170 MHz grade,5.882,,,,,0,,kit's whole deck (862 rules) on the og2deq_170 GDS of r24's second clone: 0 markers; extra rules 0 errors; 8075 s on one core
+r26,f77c83e,CI before,,,,,,,,clean clone .ci/run on 8 shared cores: 12 of 12 steps passed in 1867 s (bench step 1742 s)
+r26,5064f56,CI after,,,,,,,,the same with the bench beside the other steps at 12 jobs and the unit tests added: 13 of 13 passed in 745 s (bench step 742 s)
+r26,8135bdf,CI at release 1.4,,,,,,,,clean clone .ci/run on all 15 cores beside three sign-off runs: 13 of 13 passed in 675 s
+r24,238bb7c,release 170 MHz grade,5.882,0.025,0,0.065,0,0,1527300,signoff run --release in the second clone after its record run: SIGNOFF PASS (30 passed; record 21 of 21)

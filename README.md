@@ -82,7 +82,7 @@ for the SRAM read paths. It replaces release 1.3's 170 MHz ECO revision,
 |---|---|---|---|
 | `og2deq` | 7.407 ns | VERDICT_BASE | RELEASE_BASE |
 | `og2deq_eco140` | 7.142 ns | VERDICT_ECO140 | RELEASE_ECO140 |
-| `og2deq_170` | 5.882 ns | SIGNOFF PASS, 29 passed (lock, frozen, rebuilt, levels N/A; record N/A with `--record`) | RELEASE_170 |
+| `og2deq_170` | 5.882 ns | SIGNOFF PASS, 29 passed (lock, frozen, rebuilt, levels N/A; record N/A with `--record`) | SIGNOFF PASS, 30 passed, record 21 of 21 |
 
 All three levels are signed off, and nothing stands in `signoff/pending`.
 The verdicts come from run r24 (`runs/r24_release_1_4.rst`): two clean clones
