@@ -532,7 +532,7 @@ designed for the SRAM read paths, and a spare round of its own
      - SIGNOFF PASS, 29 checks (nothing frozen)
      - r24
    * - release bars (``signoff run --release``)
-     - RELEASE_BASE
+     - SIGNOFF PASS, 31 checks, record 21 of 21
      - RELEASE_ECO140
      - SIGNOFF PASS, 30 checks, record 21 of 21
      - r24

@@ -518,7 +518,7 @@ of 24, coverage 100% of lines and 99.1% of branches, the mutant check 29 of
 both planted faults; ``make unit`` passed every unit test. On ``og2deq_170``
 the gate simulation ran on its own netlist, synthesized at 5.882 ns, and the
 rtl check left 105 of 44,499 compare points to random simulation (106 on the
-base). ECO140_RESULT
+base and the 140 MHz revision).
 
 In run r20, the whole sign-off of release 1.3 from clean clones of commit
 f518a1a, the bench passed 16 of 16 items on each revision, gate simulation

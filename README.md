@@ -21,35 +21,35 @@ marked, `doc/layout_170.png` (`make picture-170`) the routed 170 MHz grade
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_rd`, 135 MHz revision | 7.407 ns | setup slack +1.383 ns, every corner and mode | r20 |
-| `clk_rd`, 140 MHz revision | 7.142 ns | setup slack +1.118 ns, hold +0.041 ns, every corner and mode | r20 |
+| `clk_rd`, 135 MHz revision | 7.407 ns | setup slack +1.383 ns, every corner and mode | r20, r24 |
+| `clk_rd`, 140 MHz revision | 7.142 ns | setup slack +1.118 ns, hold +0.041 ns, every corner and mode | r20, r24 |
 | `clk_rd`, 170 MHz grade `og2deq_170` | 5.882 ns | setup slack +0.025 ns, hold +0.065 ns, every corner and mode | r24 |
-| `clk_cfg` | 20 ns | met | r20 |
-| hold, every corner and mode | 0 ns | +0.041 ns (fast corner; +0.155 ns slow) | r20 (slow figure r08) |
-| uncertainty, derates, port budgets | as locked | sdc, clocks and constrained checks pass | r20 |
-| insertion delay / skew of `clk_rd`, slow | 3.0 ns / 0.6 ns | 2.209 ns / 0.429 ns (`make clock-report`) | r20 |
-| the same, 140 MHz revision at 7.142 ns | 3.0 ns / 0.6 ns | 2.209 ns / 0.429 ns (`make clock-report-eco`) | r20 |
+| `clk_cfg` | 20 ns | met | r24 |
+| hold, every corner and mode | 0 ns | +0.041 ns on the 135 and 140 MHz levels and +0.065 ns on `og2deq_170` (fast corner; +0.155 ns slow on the base, r08) | r24 |
+| uncertainty, derates, port budgets | as locked | sdc, clocks and constrained checks pass on all three levels | r24 |
+| insertion delay / skew of `clk_rd`, slow | 3.0 ns / 0.6 ns | 2.209 ns / 0.429 ns (`make clock-report`) | r20, r24 |
+| the same, 140 MHz revision at 7.142 ns | 3.0 ns / 0.6 ns | 2.209 ns / 0.429 ns (`make clock-report-eco`) | r20, r24 |
 | the same, `og2deq_170` at 5.882 ns, SRAM clock pins included | 3.0 ns / 0.6 ns | 2.010 ns / 0.531 ns (`make clock-report-170`) | r24 |
 | SRAM ports of `og2deq_170` | read, write and hold met | read slack +0.025 ns or more on the 14 read ports, input setup 2.297 ns or more and fast-corner input hold +0.065 ns or more on all 24 (`make sram-ports-170`, `runs/og2deq_170_sram_ports.csv`) | r24 |
 | utilization at the floorplan | 53% | 52.96% (53.0% in the floorplan log of r10) | r02, r10 |
 | outline aspect | 1.4:1 | 1.400 (core 2,487 x 1,777 um) | r02, r10 |
-| layers | signals Metal1-Metal5, grid Metal5/TopMetal1 | nothing on TopMetal2, no signal above Metal5 | r20 |
-| size | about 32,000 cells estimated, planned size corrected to about 65,000 at the first synthesis (run r01: 65,415 logic cells, because the storage that the plan gives each unit is mostly flip-flops, 13,584 of them; see the specification, Sizes) | 65,547 logic cells (69,409 with buffers and ties) | r10 |
-| throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`, workload run) | r20 |
-| idle power against full load | 15% | 4.4% (6.56 of 148.8 mW standard-cell power) (`make idle-power`) | r20 |
-| the same, 140 MHz revision at 7.142 ns | 15% | 4.4% (6.76 of 154.3 mW standard-cell power) (`make idle-power-eco`) | r20 |
+| layers | signals Metal1-Metal5, grid Metal5/TopMetal1 | nothing on TopMetal2, no signal above Metal5, all three levels | r24 |
+| size | about 32,000 cells estimated, planned size corrected to about 65,000 at the first synthesis (run r01: 65,415 logic cells, because the storage that the plan gives each unit is mostly flip-flops, 13,584 of them; see the specification, Sizes) | 65,547 logic cells (69,409 with buffers and ties); `og2deq_170`, synthesized at 5.882 ns: 66,350 (69,935) | r10, r24 |
+| throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`, workload run) | r24 |
+| idle power against full load | 15% | 4.4% (6.56 of 148.8 mW standard-cell power) (`make idle-power`) | r20, r24 |
+| the same, 140 MHz revision at 7.142 ns | 15% | 4.4% (6.76 of 154.3 mW standard-cell power) (`make idle-power-eco`) | r20, r24 |
 | the same, `og2deq_170` at 5.882 ns | 15% | 4.0% (7.56 of 188.2 mW standard-cell power) (`make idle-power-170`) | r24 |
 | root gates at rest | each enable low within its bound | 12 of 12 bench runs, longest falls 43, 165, 165 and 118 cycles against 64, 300, 300 and 160 (`make root-gates`) | r10 (CI) |
 | scan shift, all three levels | every chain | 9 chains, 13,584 flops, no mismatch; the 56 spare flip-flops stay out of the chains, tied (`make scan-shift`, `make scan-shift-eco`, `make scan-shift-170`) | r21, r24 |
 | static IR drop | 3% per rail | 0.09%, and 0.095% for `og2deq_170` at 5.882 ns (ideal supplies over the TopMetal1 pins) | r20, r24 |
 | DRC, LVS, antennas, router | none | pass, pass, 0, 0 on all three levels (and 0 markers from the kit's antenna deck made stricter, run r08) | r24 |
 | the kit's whole DRC deck, extra rules included | none | 0 markers of 862 rules and 0 errors of the extra rules on the release 1.3 base and 140 MHz GDS (`make full-deck`, `make full-deck-eco140`); 0 markers and 0 errors of the extra rules on the `og2deq_170` GDS (`make full-deck-170`, 8,075 s) | r22, r25 |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r20 |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r24 |
 | gate simulation | every run | 24 of 24, all three levels | r24 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; both planted faults of release 1.2 caught | r20 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; both planted faults of release 1.2 caught | r24 |
 | ECO instances added, resized or moved, against release 1.1 | 4% | 906 of 83,369 (1.09%) at 135 and 140 MHz (`make eco-budget-function`, `make eco-budget`, round logs); `og2deq_170` is not an ECO | r19, r24 |
 | spare cells | the plan's 56 clusters, reach 277 um | 896 in 56 clusters on each level; reach 263.6 um (base), 251.3 um (`og2deq_170`, `make spare-count-170`) | r19, r24 |
-| die area at the RTL freeze | 4,500,000 to 4,525,000 um2 | 4,511,731 um2 (2,507.52 x 1,799.28 um) | r10 |
+| die area at the RTL freeze | 4,500,000 to 4,525,000 um2 | 4,511,731 um2 (2,507.52 x 1,799.28 um), the same on every level | r10, r24 |
 
 ## Release 1.4
 
@@ -80,8 +80,8 @@ for the SRAM read paths. It replaces release 1.3's 170 MHz ECO revision,
 
 | Level | `clk_rd` | Verdict (run r24, commit 238bb7c) | Release bars (`signoff run --release`, run r24) |
 |---|---|---|---|
-| `og2deq` | 7.407 ns | VERDICT_BASE | RELEASE_BASE |
-| `og2deq_eco140` | 7.142 ns | VERDICT_ECO140 | RELEASE_ECO140 |
+| `og2deq` | 7.407 ns | SIGNOFF PASS, 30 passed (lock, rebuilt, levels N/A; record N/A with `--record`) | SIGNOFF PASS, 31 passed, record 21 of 21 |
+| `og2deq_eco140` | 7.142 ns | SIGNOFF PASS, 30 passed, frozen 7 of 7 with the spare exception | RELEASE_ECO140 |
 | `og2deq_170` | 5.882 ns | SIGNOFF PASS, 29 passed (lock, frozen, rebuilt, levels N/A; record N/A with `--record`) | SIGNOFF PASS, 30 passed, record 21 of 21 |
 
 All three levels are signed off, and nothing stands in `signoff/pending`.
