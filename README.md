@@ -87,12 +87,13 @@ for the SRAM read paths. It replaces release 1.3's 170 MHz ECO revision,
 All three levels are signed off, and nothing stands in `signoff/pending`.
 The verdicts come from run r24 (`runs/r24_release_1_4.rst`): two clean clones
 of commit 238bb7c, each with an empty build folder and an empty `HOME`, ran
-`make signoff --record`, one for the base and 140 MHz revisions and one for
+`make signoff` with `SIGNOFF_FLAGS=--record`, one for the base and 140 MHz revisions and one for
 `og2deq_170`, one after the other. The base and 140 MHz DEF files came out
 byte for byte as in run r20. The commits after 238bb7c add the SRAM port
-table (`make sram-ports-170`, run on the same clone's files), take
-`og2deq_eco170` out of `make signoff` and `make views`, change CI's
-schedule, and change documents, run records and recorded figures only. The
+table (`make sram-ports-170`, run on the same clone's files) and a check of
+the Liberty views' minimum period to `make views`, take `og2deq_eco170` out
+of `make signoff` and `make views`, change CI's schedule, and change
+documents, run records and recorded figures only. The
 kit's whole DRC deck on the `og2deq_170` GDS is run r25. Release 1.3 is built
 from commit 42f6632, release 1.2 from commit d425525 and release 1.1 from
 commit c078f7e.
