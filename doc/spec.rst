@@ -802,6 +802,15 @@ the flow's own.
      - 3.901
      - 0.101
 
+At the clock-tree stage (run r23) the plan moved the read ports' SRAM clocks
+0.06 to 0.29 ns earlier than the base's rule put them on the same tree, and
+the earliest read register of each port 0.00 to 0.05 ns later. The read
+registers already lay within 0.12 ns of the latest flip-flop, and on most
+of their leaves even the strongest buffer would have taken them past it, so
+30 leaf buffers fitted and most of the offset came from the SRAM clocks,
+within the skew that the plan leaves them.
+The write-only ports' clocks moved by 0.03 ns or less.
+
 The read ports' clock-to-output is 5.29 to 5.31 ns, the higher figures at the
 slower slews (0.08 to 0.11 ns) of a delay cell or of a gate's output net
 taken directly. Every read closes, by +0.025 ns at the worst (lane 2's
