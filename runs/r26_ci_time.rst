@@ -57,3 +57,5 @@ A third clean clone ran ``.ci/run`` at commit ``8135bdf``, the schedule of
 ``5064f56`` with the 170 MHz grade's make targets and ``og2deq_eco170``
 taken out, on all 15 cores beside three sign-off runs of run r24: 13 of 13
 steps passed in 675 s, the ``bench`` step in 673 s.
+A fourth at commit ``6703b4a``, beside one sign-off run, passed 13 of 13 in
+708 s.

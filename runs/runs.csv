@@ -75,3 +75,6 @@ r26,f77c83e,CI before,,,,,,,,clean clone .ci/run on 8 shared cores: 12 of 12 ste
 r26,5064f56,CI after,,,,,,,,the same with the bench beside the other steps at 12 jobs and the unit tests added: 13 of 13 passed in 745 s (bench step 742 s)
 r26,8135bdf,CI at release 1.4,,,,,,,,clean clone .ci/run on all 15 cores beside three sign-off runs: 13 of 13 passed in 675 s
 r24,238bb7c,release 170 MHz grade,5.882,0.025,0,0.065,0,0,1527300,signoff run --release in the second clone after its record run: SIGNOFF PASS (30 passed; record 21 of 21)
+r26,6703b4a,CI at release 1.4,,,,,,,,clean clone .ci/run on all 15 cores beside one sign-off run: 13 of 13 passed in 708 s
+r24,238bb7c,sign-off 140 MHz,7.142,1.118,0,0.041,0,0,1515000,first clean clone make signoff with --record: SIGNOFF PASS (30 passed; frozen 7 of 7 with the spare exception); DEF byte for byte that of r20; own scripts pass
+r24,238bb7c,release,7.407,1.383,0,0.041,0,0,1515000,signoff run --release in the first clone after its record run: SIGNOFF PASS (31 passed; record 21 of 21)
