@@ -544,9 +544,12 @@ The plan closes each read port in this order:
    taps, since an earlier clock only costs them setup.
 
 The skew over every ``clk_rd`` sink is the latest flip-flop against the
-earliest SRAM clock pin. The plan holds it to 0.47 ns at the clock-tree
-stage, and routing added 0.04 to 0.08 ns in the trials (run r23), which
-leaves at least 0.05 ns of the 0.6 ns limit.
+earliest SRAM clock pin. The plan keeps the SRAM clock pins within 0.47 ns of
+the latest flip-flop at the clock-tree stage, and routing added 0.04 to
+0.08 ns in the trials (run r23), which leaves at least 0.05 ns of the 0.6 ns
+limit. In the committed run the tree stage showed 0.490 ns, since
+legalizing took some read registers' new buffers 0.02 ns past the latest
+flip-flop, and the routed skew is 0.531 ns.
 
 An SRAM clock that comes earlier by ``x`` costs each path into that port
 ``0.95 x`` of setup plus the credit lost where its common path now ends, and
@@ -555,8 +558,8 @@ also takes address and enables, and the soft-symbol stores' B ports take
 write data. The inputs had 2.38 ns or more of setup slack in the ECO
 revision, and the plan moves a clock pin at most 0.30 ns earlier than the
 base's rule puts it on the same tree (run r23), so the write side is not at
-risk. The hold buffers are not trimmed from the base's: the flow repairs hold after
-the tree to a margin of 0.1 ns on the new arrivals. A read register whose
+risk. The hold buffers are not trimmed from the base's: the flow repairs
+hold after the tree to a margin of 0.1 ns on the new arrivals. A read register whose
 clock comes later by ``y`` leaves its own output paths (into the lanes, the
 soft-symbol readers and the output unit) ``0.95 y`` less, so each must have
 that much slack before the delay, about 0.1 ns for one leaf buffer, and setup
