@@ -533,7 +533,7 @@ designed for the SRAM read paths, and a spare round of its own
      - r24
    * - release bars (``signoff run --release``)
      - SIGNOFF PASS, 31 checks, record 21 of 21
-     - RELEASE_ECO140
+     - SIGNOFF PASS, 31 checks, record 21 of 21
      - SIGNOFF PASS, 30 checks, record 21 of 21
      - r24
    * - setup slack, slow corner, ``func``

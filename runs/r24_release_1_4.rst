@@ -165,7 +165,32 @@ The specification (Clocking, SRAM read ports at 170 MHz) gives every port.
 Release bars
 ------------
 
-RELEASE_TABLE
+Each ran in the clone that had recorded the level's figures, after its
+record run: the base's from 22:23 to 23:24 and the 140 MHz revision's from
+23:39 to 00:31 in clone 1, and ``og2deq_170``'s from 21:43 to 22:49 in clone
+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Command
+     - Verdict
+     - Excerpt
+   * - ``og2deq``
+     - ``signoff run signoff/og2deq.toml --release -j 5``
+     - SIGNOFF PASS, 31 passed, record 21 of 21
+     - ``excerpts/r24_release_base.txt``
+   * - ``og2deq_eco140``
+     - ``signoff run signoff/og2deq_eco140.toml --release -j 8``
+     - SIGNOFF PASS, 31 passed, record 21 of 21
+     - ``excerpts/r24_release_eco140.txt``
+   * - ``og2deq_170``
+     - ``signoff run signoff/og2deq_170.toml --release -j 5``
+     - SIGNOFF PASS, 30 passed (frozen N/A), record 21 of 21
+     - ``excerpts/r24_release_170.txt``
+
+Every level passes its release bars, and nothing is pending.
 
 Recorded figures
 ----------------

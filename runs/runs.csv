@@ -78,3 +78,4 @@ r24,238bb7c,release 170 MHz grade,5.882,0.025,0,0.065,0,0,1527300,signoff run --
 r26,6703b4a,CI at release 1.4,,,,,,,,clean clone .ci/run on all 15 cores beside one sign-off run: 13 of 13 passed in 708 s
 r24,238bb7c,sign-off 140 MHz,7.142,1.118,0,0.041,0,0,1515000,first clean clone make signoff with --record: SIGNOFF PASS (30 passed; frozen 7 of 7 with the spare exception); DEF byte for byte that of r20; own scripts pass
 r24,238bb7c,release,7.407,1.383,0,0.041,0,0,1515000,signoff run --release in the first clone after its record run: SIGNOFF PASS (31 passed; record 21 of 21)
+r24,238bb7c,release 140 MHz,7.142,1.118,0,0.041,0,0,1515000,signoff run --release in the first clone after its record run: SIGNOFF PASS (31 passed; record 21 of 21)

@@ -81,7 +81,7 @@ for the SRAM read paths. It replaces release 1.3's 170 MHz ECO revision,
 | Level | `clk_rd` | Verdict (run r24, commit 238bb7c) | Release bars (`signoff run --release`, run r24) |
 |---|---|---|---|
 | `og2deq` | 7.407 ns | SIGNOFF PASS, 30 passed (lock, rebuilt, levels N/A; record N/A with `--record`) | SIGNOFF PASS, 31 passed, record 21 of 21 |
-| `og2deq_eco140` | 7.142 ns | SIGNOFF PASS, 30 passed, frozen 7 of 7 with the spare exception | RELEASE_ECO140 |
+| `og2deq_eco140` | 7.142 ns | SIGNOFF PASS, 30 passed, frozen 7 of 7 with the spare exception | SIGNOFF PASS, 31 passed, record 21 of 21 |
 | `og2deq_170` | 5.882 ns | SIGNOFF PASS, 29 passed (lock, frozen, rebuilt, levels N/A; record N/A with `--record`) | SIGNOFF PASS, 30 passed, record 21 of 21 |
 
 All three levels are signed off, and nothing stands in `signoff/pending`.
