@@ -184,9 +184,11 @@ module og2deq_intake #(
                 padded <= 1'b1;
             end
 
-            if (stop | end_drain) begin
+            // A read that ends a drain, or starts while one is finishing,
+            // leaves the earlier read's decisions inside, so they still count.
+            if (stop) begin
                 real_seen <= 1'b0;
-            end else if (real_pass) begin
+            end else if (real_pass | (starts & finishing)) begin
                 real_seen <= 1'b1;
             end
 
