@@ -121,6 +121,15 @@ def stim_word(valid, beam=0, data=0, drain=False):
 
 # intake
 
+# The block completes a drain only once its pipeline has gone quiet after the
+# last padding rotation, some hundreds of cycles later, which the model does not
+# time. A read that starts sooner than FINISH_SURE cycles after that rotation
+# meets the drain still finishing, and one that starts FINISH_DONE cycles or more
+# after it meets the drain completed. In between the model refuses the stimulus.
+FINISH_SURE = 300
+FINISH_DONE = 800
+
+
 class Rotation:
     __slots__ = ('samples', 'pads', 'cycle', 'real')
 
@@ -141,6 +150,7 @@ class Intake:
         self.padding_started = False
         self.idle = 0
         self.real_since_drain = False
+        self.finish_cycle = None
         self.last_real = None
         self.rot_err = False
         self.drained = False
@@ -181,8 +191,16 @@ class Intake:
     def start_rotation(self, cycle, data):
         if self.armed and self.padding_started:
             self.armed = False
-            self.real_since_drain = False
             self.log.append((cycle, 'drain ended by beam 0 at rotation %d' % len(self.rotations)))
+        if self.finish_cycle is not None:
+            age = cycle - self.finish_cycle
+            if age < FINISH_SURE:
+                self.real_since_drain = True
+                self.log.append((cycle, 'read starts while the drain finishes'))
+            elif age < FINISH_DONE:
+                raise ModelError('a read starts %d cycles after the last padding rotation, '
+                                 'where the drain may still be finishing' % age)
+            self.finish_cycle = None
         self.drained = False
         self.waiting = False
         self.held = [(data, False)]
@@ -195,6 +213,7 @@ class Intake:
             self.armed = False
             self.drained = True
             self.real_since_drain = False
+            self.finish_cycle = cycle
             self.log.append((cycle, 'drain complete after rotation %d' % (len(self.rotations) - 1)))
 
     def sample(self, cycle, beam, data):

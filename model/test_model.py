@@ -109,6 +109,36 @@ def test_padding_only_while_idle():
     assert intake.rotations[-1].pads == [False] * 5 + [True] * 3
 
 
+def drain_then_break(lanes, restart):
+    # read A of 40 rotations, a drain, read B of beams 0, 1, 2 and 7 at restart
+    # cycles after the drain, a second drain
+    words = rotation_words([list(range(8))] * 40)
+    words += [model.stim_word(False, drain=True)] + [0] * (restart - 1)
+    words += rotation_words([[0, 1, 2, 7]]) + [0] * 100
+    words += [model.stim_word(False, drain=True)] + [0] * (8 * 16 * (2 * lanes + 2))
+    return words
+
+
+def test_drain_ended_by_broken_read():
+    for lanes in (3, 4):
+        result = model.run(drain_then_break(lanes, 200), [], lanes)
+        assert result.intake.rot_err and result.intake.drained
+        assert [text for _, text in result.intake.log if 'ended' in text]
+        assert len(result.rotations) == 16 * (39 // 16 + 2 * lanes)
+        assert len(result.decisions) == 320 and result.undecided == 0
+
+
+def test_read_while_drain_finishes():
+    for lanes in (3, 4):
+        stop = 8 * (16 * (39 // 16 + 2 * lanes) - 40)
+        result = model.run(drain_then_break(lanes, stop + 50), [], lanes)
+        assert [text for _, text in result.intake.log if 'while the drain finishes' in text]
+        assert len(result.rotations) == 16 * (39 // 16 + 2 * lanes) + 1
+        assert len(result.decisions) == 320 and result.intake.drained
+        text = expect_error(lambda: model.run(drain_then_break(lanes, stop + 500), [], lanes))
+        assert 'may still be finishing' in text
+
+
 # generator checks
 
 def test_gap_check_catches_padding():
