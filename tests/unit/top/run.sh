@@ -48,10 +48,12 @@ else
     echo "pass soft +collide (assertion fired)"
 fi
 
-# top at both lane counts
+# top at both lane counts, and reads that end a drain
 for lanes in 3 4; do
     build top$lanes -GLANES=$lanes --top-module og2deq_top_tb tests/unit/top/og2deq_top_tb.sv -f rtl/files.f $models
     check top$lanes
+    build drain$lanes -GLANES=$lanes --top-module og2deq_drain_tb tests/unit/top/og2deq_drain_tb.sv -f rtl/files.f $models
+    check drain$lanes
 done
 
 exit $failed
