@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: og2deq-170 sram-ports-log-170 sram-ports-170 round-log-170 equivalence-170 clock-report-170 scan-shift-170 idle-power-170 spare-count-170 signoff-170 full-deck-170 picture-170 release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco equivalence-eco round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-signoff full-deck full-deck-eco140 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function views ci signoff FORCE
+.PHONY: release-1.3 drain og2deq-170 sram-ports-log-170 sram-ports-170 round-log-170 equivalence-170 clock-report-170 scan-shift-170 idle-power-170 spare-count-170 signoff-170 full-deck-170 picture-170 release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco equivalence-eco round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-signoff full-deck full-deck-eco140 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -19,7 +19,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 include tools/tools.mk
 
 # RTL_ROOT is the folder that holds rtl/, with a trailing slash: empty for
-# this release, the extracted release 1.1 for the layout's own flow
+# this release, the extracted release 1.1 or 1.4 for the layouts built from it
 RTL_ROOT ?=
 RTL_LIST := $(RTL_ROOT)rtl/files.f
 RTL_WORDS := $(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(RTL_LIST) 2>/dev/null)
@@ -238,6 +238,13 @@ RELEASE_1_2_DIR := $(BUILD)/release_1_2
 RELEASE_1_2_FINAL := $(RELEASE_1_2_DIR)/final/og2deq
 RELEASE_1_2_DEF_SHA256 := 3b75f65fa568724d06ab3ee941b071627a5bd484c5b5277a790911cb8a26edb9
 
+# Release 1.5 changes the RTL of the intake after release 1.3's layout was
+# signed off. Its base starts from release 1.3's routed base, which the spare
+# round rebuilds and which must come out byte for byte as in runs r20 and r24.
+RELEASE_1_3_DIR := $(BUILD)/release_1_3
+RELEASE_1_3_FINAL := $(RELEASE_1_3_DIR)/final/og2deq
+RELEASE_1_3_DEF_SHA256 := 944a4db9f71a5fb0e0dd8fd9810ba94395240eea17c9b39ffb41f21f8218d5e6
+
 # the spare-cell plan: clusters and the reach that each logic cell must
 # find one within (specification, ECO revisions, Spare cells)
 SPARE_CLUSTERS := 56
@@ -334,26 +341,67 @@ $(SPARE_DB): $(SPARE_DIR)/inputs.sha256
 	cp $(@D)/round1.odb $@
 	cat $(@D)/rounds.csv $(@D)/round1_reach.txt
 
-# release 1.3 base layout, the 135 MHz revision
-final: $(FINAL_GDS)
+# release 1.3 base layout, finished as in release 1.3
+release-1.3: $(RELEASE_1_3_DIR)/layout.sha256
 
-$(FINAL_DIR)/inputs.sha256: $(SPARE_DB) FORCE
+$(RELEASE_1_3_DIR)/final/inputs.sha256: $(SPARE_DB) FORCE
 	$(call stamp,$(SPARE_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS))
 
-$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
+$(RELEASE_1_3_FINAL).gds: $(RELEASE_1_3_DIR)/final/inputs.sha256
 	$(call layout_late,flow/finish.tcl,IN_DB=$(SPARE_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
 
-# 170 MHz speed grade: this release's RTL through the whole flow at its own
+$(RELEASE_1_3_DIR)/layout.sha256: $(RELEASE_1_3_FINAL).gds
+	echo '$(RELEASE_1_3_DEF_SHA256)  $(RELEASE_1_3_FINAL).def' | sha256sum --check --quiet \
+	    || { echo "the rebuilt release 1.3 base DEF differs from that of runs r20 and r24"; exit 1; }
+	$(call stamp,$(RELEASE_1_3_FINAL).odb $(RELEASE_1_3_FINAL).def $(RELEASE_1_3_FINAL)_slow.spef $(RELEASE_1_3_FINAL)_fast.spef,)
+
+# drain round: release 1.5's change of the intake on the routed release 1.3 base
+DRAIN_DIR := $(BUILD)/drain
+DRAIN_DB := $(DRAIN_DIR)/og2deq.odb
+
+drain: $(DRAIN_DB)
+
+$(DRAIN_DIR)/inputs.sha256: $(RELEASE_1_3_DIR)/layout.sha256 FORCE
+	$(call stamp,$(RELEASE_1_3_DIR)/layout.sha256 flow/eco_drain.tcl flow/eco_common.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(BASE_PERIOD))
+
+$(DRAIN_DB): $(DRAIN_DIR)/inputs.sha256
+	rm -f $(@D)/rounds.csv
+	$(call layout_late,flow/eco_drain.tcl,IN_DB=$(RELEASE_1_3_FINAL).odb SPEF_SLOW=$(RELEASE_1_3_FINAL)_slow.spef SPEF_FAST=$(RELEASE_1_3_FINAL)_fast.spef OUT_DB=$(@D)/round1.odb OUT_DEF=$(@D)/round1.def ECO_PERIOD=$(BASE_PERIOD) ECO_LOG=$(@D)/rounds.csv,$(@D)/round1.log)
+	grep '^eco:' $(@D)/round1.log
+	cp $(@D)/round1.odb $@
+	cat $(@D)/rounds.csv
+
+# release 1.5 base layout, the 135 MHz revision
+final: $(FINAL_GDS)
+
+$(FINAL_DIR)/inputs.sha256: $(DRAIN_DB) FORCE
+	$(call stamp,$(DRAIN_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS))
+
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
+	$(call layout_late,flow/finish.tcl,IN_DB=$(DRAIN_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
+
+# 170 MHz speed grade: release 1.4's RTL through the whole flow at its own
 # period, with the SRAM read-port clock plan (specification, Clocking), then
-# the spare round and the finish
+# the spare round and the finish, which must give release 1.4's DEF byte for
+# byte as in run r24, then the drain round and the finish
+RELEASE_1_4 := 238bb7c
 L170_PERIOD := 5.882
 L170_DIR := $(BUILD)/og2deq_170
 L170_FINAL := $(L170_DIR)/final
-L170_FLOW := FLOW_ROOT=$(L170_DIR) FINAL_DIR=$(L170_DIR)/routed CLK_RD_PERIOD=$(L170_PERIOD) CLOCK_PLAN=sram_read
+L170_RELEASE_1_4 := $(L170_DIR)/release_1_4
+L170_RELEASE_1_4_DEF_SHA256 := 425ef3b89df73cc4884783265c19bac39613ccd069a3017150a5d49e8a7a93c7
+L170_FLOW := FLOW_ROOT=$(L170_DIR) FINAL_DIR=$(L170_DIR)/routed CLK_RD_PERIOD=$(L170_PERIOD) CLOCK_PLAN=sram_read RTL_ROOT=$(L170_DIR)/
 
 og2deq-170: $(L170_FINAL)/og2deq.gds
 
-$(L170_DIR)/layout.sha256: FORCE
+$(L170_DIR)/rtl/files.f: FORCE
+	@git cat-file -e '$(RELEASE_1_4)^{commit}' 2>/dev/null \
+	    || { echo "release 1.4: commit $(RELEASE_1_4) is not in this checkout; the 170 MHz grade needs a clone with that history"; exit 1; }
+	@rm -rf $(L170_DIR)/rtl
+	@mkdir -p $(L170_DIR)
+	git archive $(RELEASE_1_4) rtl | tar -x -C $(L170_DIR)
+
+$(L170_DIR)/layout.sha256: $(L170_DIR)/rtl/files.f FORCE
 	$(MAKE) --no-print-directory final $(L170_FLOW)
 	$(call stamp,$(L170_DIR)/routed/og2deq.odb $(L170_DIR)/routed/og2deq_slow.spef $(L170_DIR)/routed/og2deq_fast.spef,)
 
@@ -367,11 +415,32 @@ $(L170_DIR)/spare/og2deq.odb: $(L170_DIR)/spare/inputs.sha256
 	cp $(@D)/round1.odb $@
 	cat $(@D)/rounds.csv $(@D)/round1_reach.txt
 
-$(L170_FINAL)/inputs.sha256: $(L170_DIR)/spare/og2deq.odb FORCE
+$(L170_RELEASE_1_4)/inputs.sha256: $(L170_DIR)/spare/og2deq.odb FORCE
 	$(call stamp,$(L170_DIR)/spare/og2deq.odb flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(L170_PERIOD))
 
-$(L170_FINAL)/og2deq.gds: $(L170_FINAL)/inputs.sha256
+$(L170_RELEASE_1_4)/og2deq.gds: $(L170_RELEASE_1_4)/inputs.sha256
 	$(call layout_late,flow/finish.tcl,IN_DB=$(L170_DIR)/spare/og2deq.odb OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(L170_PERIOD),$(@D)/finish.log)
+
+$(L170_RELEASE_1_4)/layout.sha256: $(L170_RELEASE_1_4)/og2deq.gds
+	echo '$(L170_RELEASE_1_4_DEF_SHA256)  $(L170_RELEASE_1_4)/og2deq.def' | sha256sum --check --quiet \
+	    || { echo "the rebuilt release 1.4 DEF of the 170 MHz grade differs from that of run r24"; exit 1; }
+	$(call stamp,$(L170_RELEASE_1_4)/og2deq.odb $(L170_RELEASE_1_4)/og2deq.def $(L170_RELEASE_1_4)/og2deq_slow.spef $(L170_RELEASE_1_4)/og2deq_fast.spef,)
+
+$(L170_DIR)/drain/inputs.sha256: $(L170_RELEASE_1_4)/layout.sha256 FORCE
+	$(call stamp,$(L170_RELEASE_1_4)/layout.sha256 flow/eco_drain.tcl flow/eco_common.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(L170_PERIOD))
+
+$(L170_DIR)/drain/og2deq.odb: $(L170_DIR)/drain/inputs.sha256
+	rm -f $(@D)/rounds.csv
+	$(call layout_late,flow/eco_drain.tcl,IN_DB=$(L170_RELEASE_1_4)/og2deq.odb SPEF_SLOW=$(L170_RELEASE_1_4)/og2deq_slow.spef SPEF_FAST=$(L170_RELEASE_1_4)/og2deq_fast.spef OUT_DB=$(@D)/round1.odb OUT_DEF=$(@D)/round1.def ECO_PERIOD=$(L170_PERIOD) ECO_LOG=$(@D)/rounds.csv,$(@D)/round1.log)
+	grep '^eco:' $(@D)/round1.log
+	cp $(@D)/round1.odb $@
+	cat $(@D)/rounds.csv
+
+$(L170_FINAL)/inputs.sha256: $(L170_DIR)/drain/og2deq.odb FORCE
+	$(call stamp,$(L170_DIR)/drain/og2deq.odb flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(L170_PERIOD))
+
+$(L170_FINAL)/og2deq.gds: $(L170_FINAL)/inputs.sha256
+	$(call layout_late,flow/finish.tcl,IN_DB=$(L170_DIR)/drain/og2deq.odb OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(L170_PERIOD),$(@D)/finish.log)
 
 endif
 
@@ -432,10 +501,9 @@ $(ECO_DIR)/final/og2deq.gds: $(ECO_DB)
 	mkdir -p $(@D)
 	$(call layout_late,flow/finish.tcl,IN_DB=$(ECO_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(ECO_PERIOD),$(@D)/finish.log)
 
-# the base netlist (functional and spare rounds) proved equal to this
-# release's RTL; the same
-# proof against the release 1.1 RTL, with FLOW_ROOT and RTL_ROOT of that
-# release, fails at the changed registers only (run r16)
+# the base netlist (functional, spare and drain rounds) proved equal to this
+# release's RTL; the same proof against the release 1.1 RTL, with FLOW_ROOT
+# and RTL_ROOT of that release, fails at the changed registers only
 BASE_NETLIST := $(BUILD)/final/og2deq.v
 
 equivalence-function: $(EQUIV_DIR)/function.passed
@@ -460,8 +528,8 @@ $(EQUIV_DIR)/eco.passed: $(EQUIV_DIR)/eco.sha256
 	$(call prove,$(EQUIV_DIR)/eco,$(ECO_DIR)/final/og2deq.v,$(SYNTH_DIR)/hints,$(LANES))
 	cp $< $@
 
-# the 170 MHz grade's final netlist, spare cells included, proved equal to
-# this release's RTL with the hints of its own synthesis
+# the 170 MHz grade's final netlist, spare cells and drain round included,
+# proved equal to this release's RTL with the hints of its own synthesis
 equivalence-170: $(EQUIV_DIR)/og2deq_170.passed
 
 $(EQUIV_DIR)/og2deq_170.sha256: $(L170_FINAL)/og2deq.gds FORCE
@@ -471,8 +539,8 @@ $(EQUIV_DIR)/og2deq_170.passed: $(EQUIV_DIR)/og2deq_170.sha256
 	$(call prove,$(EQUIV_DIR)/og2deq_170,$(L170_FINAL)/og2deq.v,$(L170_DIR)/synth/hints,$(LANES))
 	cp $< $@
 
-# the round logs of the functional round, the spare round and both timing
-# rounds, the functional round's touched instances and the spare list,
+# the round logs of the functional, spare, drain and 140 MHz rounds, the
+# functional rounds' touched instances and the spare list,
 # committed as generated files; the last column counts each round's DEF
 # against release 1.1 with the ECO budget script
 ROUND_LOG_HEADER := round,period_ns,setup_wns_before_ns,setup_tns_before_ns,hold_wns_before_ns,setup_wns_ns,setup_tns_ns,hold_wns_ns,added,resized,moved,removed,touched,instances,touched_since_release_1_1
@@ -486,7 +554,7 @@ define round_log
 	cat $(2)
 endef
 
-round-log: $(FUNCTION_DB) $(SPARE_DB) $(ECO_DB) $(RELEASE_1_1_DIR)/layout.sha256
+round-log: $(FUNCTION_DB) $(SPARE_DB) $(DRAIN_DB) $(ECO_DB) $(RELEASE_1_1_DIR)/layout.sha256
 	$(call round_log,$(FUNCTION_DIR),runs/function_rounds.csv,flow/eco_function.tcl)
 	{ echo '# generated by make round-log from flow/eco_function.tcl: instances that the functional round added, resized, moved or removed'; \
 	  cat $(FUNCTION_DIR)/round1_touched.txt; } > runs/function_touched.txt
@@ -497,18 +565,24 @@ round-log: $(FUNCTION_DB) $(SPARE_DB) $(ECO_DB) $(RELEASE_1_1_DIR)/layout.sha256
 	{ echo '# generated by make round-log from flow/eco_spare.tcl: logic cells and clusters by region, and the largest distance along the routing grid from a logic cell to the middle of the nearest cluster'; \
 	  cat $(SPARE_DIR)/round1_reach.txt; } > runs/spare_reach.csv
 	cat runs/spare_reach.csv
+	$(call round_log,$(DRAIN_DIR),runs/drain_rounds.csv,flow/eco_drain.tcl)
+	{ echo '# generated by make round-log from flow/eco_drain.tcl: instances that the drain round added, resized, moved or removed'; \
+	  cat $(DRAIN_DIR)/round1_touched.txt; } > runs/drain_touched.txt
+	cat runs/drain_touched.txt
 	$(call round_log,$(ECO_DIR),runs/eco140_rounds.csv,flow/eco.tcl)
 
-# the 170 MHz grade's spare round, its spare list and reach, committed as
-# generated files
-round-log-170: $(L170_DIR)/spare/og2deq.odb
+# the 170 MHz grade's spare and drain rounds, its spare list and reach,
+# committed as generated files
+round-log-170: $(L170_DIR)/spare/og2deq.odb $(L170_DIR)/drain/og2deq.odb
 	{ echo '# generated by make round-log-170 from flow/eco_spare.tcl: slack on extracted wires, slow corner for setup and fast for hold'; \
 	  echo '$(ROUND_LOG_HEADER)' | sed 's/,touched_since_release_1_1$$//'; cat $(L170_DIR)/spare/rounds.csv; } > runs/og2deq_170_spare_rounds.csv
 	{ echo '# generated by make round-log-170 from flow/eco_spare.tcl: every spare instance, its cluster and its lower-left corner'; \
 	  cat $(L170_DIR)/spare/round1_spares.csv; } > runs/og2deq_170_spare_cells.csv
 	{ echo '# generated by make round-log-170 from flow/eco_spare.tcl: logic cells and clusters by region, and the largest distance along the routing grid from a logic cell to the middle of the nearest cluster'; \
 	  cat $(L170_DIR)/spare/round1_reach.txt; } > runs/og2deq_170_spare_reach.csv
-	cat runs/og2deq_170_spare_rounds.csv runs/og2deq_170_spare_reach.csv
+	{ echo '# generated by make round-log-170 from flow/eco_drain.tcl: slack on extracted wires, slow corner for setup and fast for hold'; \
+	  echo '$(ROUND_LOG_HEADER)' | sed 's/,touched_since_release_1_1$$//'; cat $(L170_DIR)/drain/rounds.csv; } > runs/og2deq_170_drain_rounds.csv
+	cat runs/og2deq_170_spare_rounds.csv runs/og2deq_170_spare_reach.csv runs/og2deq_170_drain_rounds.csv
 
 # insertion delay, skew and clock slew of the final layout at every corner and mode
 # $(call clock_report,FOLDER,CLK_RD_PERIOD)
@@ -588,8 +662,8 @@ spare-count-170: $(L170_FINAL)/og2deq.gds
 	python3 scripts/spare_count.py --def $(L170_FINAL)/og2deq.def --clusters $(SPARE_CLUSTERS)
 
 # instances added, resized or moved since the release 1.1 layout: the base
-# counts the functional and spare rounds, each faster revision its timing
-# round too
+# counts the functional, spare and drain rounds, the 140 MHz revision its
+# timing round too
 eco-budget-function: $(FINAL_GDS) $(RELEASE_1_1_DIR)/layout.sha256
 	mkdir -p $(OWN_DIR)
 	python3 scripts/eco_budget.py --base $(RELEASE_1_1_FINAL).def --eco $(FINAL_DIR)/og2deq.def --list $(OWN_DIR)/function_touched.txt
@@ -628,7 +702,7 @@ signoff: $(FINAL_GDS) $(NETLIST)
 # the 170 MHz grade's sign-off and own scripts
 L170_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff-170: $(L170_FINAL)/og2deq.gds
+signoff-170: $(L170_FINAL)/og2deq.gds $(NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory equivalence-170 || status=1; \
 	$(MAKE) --no-print-directory spare-count-170 || status=1; \

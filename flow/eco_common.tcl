@@ -1,7 +1,7 @@
 # Steps shared by the rounds that add cells to a routed database without
-# moving any placed cell: the functional round (eco_function.tcl) and the
-# spare round (eco_spare.tcl). Each round script sources settings.tcl and this
-# file, and calls the steps in this order:
+# moving any placed cell: the functional rounds (eco_function.tcl and
+# eco_drain.tcl) and the spare round (eco_spare.tcl). Each round script
+# sources settings.tcl and this file, and calls the steps in this order:
 #
 #   eco_open SCRIPT       read the start at ECO_PERIOD; in the session that
 #                         only times the start, print its figures and exit
@@ -116,6 +116,40 @@ proc reconnect {iterm net} {
   $iterm connect $net
   dict set ::changed_nets [$net getName] $net
   lappend ::rewired "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A register output already at the kit's fanout limit of 8 hands one of its
+# loads, the nearest to the new logic that is not a scan input, to a buffer,
+# which then also drives the new cell.
+proc tap {net near} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] < 8} { return $net }
+  lassign $near near_x near_y
+  set moved {}
+  set best {}
+  foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { continue }
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $near_x) + abs([$box yMin] - $near_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set moved $iterm
+    }
+  }
+  if {$moved eq ""} { error "no load of [$net getName] can move to a buffer" }
+  set name "eco_[string trimright [string map {. _ \[ _ \] _} [plain_name $net]] _]"
+  set copy [add_net ${name}_copy]
+  add_cell sg13g2_buf_1 ${name}_buf [list A $net X $copy]
+  reconnect $moved $copy
+  return $copy
+}
+
+proc register_centre {pattern} {
+  set box [[find_register $pattern] getBBox]
+  return [list [$box xMin] [$box yMin]]
 }
 
 # every placed cell, and the start's figures on its extracted wires

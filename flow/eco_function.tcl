@@ -6,40 +6,6 @@ set_thread_count $::env(THREADS)
 # routed release 1.1 database at the base period
 eco_open [info script]
 
-# A register output already at the kit's fanout limit of 8 hands one of its
-# loads, the nearest to the new logic that is not a scan input, to a buffer,
-# which then also drives the new cell.
-proc tap {net near} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks $iterm }
-  }
-  if {[llength $sinks] < 8} { return $net }
-  lassign $near near_x near_y
-  set moved {}
-  set best {}
-  foreach iterm $sinks {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { continue }
-    set box [[$iterm getInst] getBBox]
-    set distance [expr {abs([$box xMin] - $near_x) + abs([$box yMin] - $near_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set moved $iterm
-    }
-  }
-  if {$moved eq ""} { error "no load of [$net getName] can move to a buffer" }
-  set name "eco_[string trimright [string map {. _ \[ _ \] _} [plain_name $net]] _]"
-  set copy [add_net ${name}_copy]
-  add_cell sg13g2_buf_1 ${name}_buf [list A $net X $copy]
-  reconnect $moved $copy
-  return $copy
-}
-
-proc register_centre {pattern} {
-  set box [[find_register $pattern] getBBox]
-  return [list [$box xMin] [$box yMin]]
-}
-
 # combinational cells in the fan-in of a pin, a few levels deep
 proc fanin_cells {iterm depth} {
   set cells [dict create]

@@ -1,10 +1,12 @@
 include = ["signoff/og2deq_170.limits.toml", "signoff/og2deq_common.toml"]
 design = "design.json"
 
-# The 170 MHz grade is built from this release's RTL through the whole flow
-# at its own period, so it has no [frozen] table.
+# The 170 MHz grade is release 1.4's RTL through the whole flow at its own
+# period, then the drain round of this release, so it has no [frozen] table,
+# and its final netlist is judged against the synthesized netlist of this
+# release's RTL.
 [files]
-synth = "build/og2deq_170/synth/og2deq.v"
+synth = "build/synth/og2deq.v"
 def = "build/og2deq_170/final/og2deq.def"
 gds = "build/og2deq_170/final/og2deq.gds"
 
