@@ -143,8 +143,8 @@ partial rotation held so far is then discarded, and the sticky status bit
 ``rot_err`` is set. If the breaking sample is of beam 0 it starts a new
 rotation, otherwise it is dropped as well and the intake waits for the next
 sample of beam 0. After a ``clk_rd`` reset, and while waiting after a break, the
-intake drops samples until one of beam 0 arrives. The wait after a reset never
-sets ``rot_err``.
+intake drops samples until one of beam 0 arrives. Samples dropped while waiting,
+after a reset or after a break, never set ``rot_err``.
 
 Decision stream
 ---------------
@@ -153,9 +153,8 @@ Decisions leave in the order of the samples, time by time and, within one time,
 from beam 0 to beam 7. ``dec_beam`` gives the beam of each decision, and padding
 never appears on the port. There is no back-pressure, and ``dec_valid`` can be
 high in every cycle. A decision leaves once the later samples that the detector
-waits for have arrived, 96 to 111 rotations after its own (see the
-specification, Latency). At the end of a read a drain pushes the last decisions
-out.
+waits for have arrived (see the specification, Latency). At the end of a read a
+drain pushes the last decisions out.
 
 ``dec_llr`` saturates at -31 and +31 and never carries -32 (0x20). A part
 whose ``ID`` revision is 1 sends -32 for the most confident 0, so firmware
@@ -170,12 +169,13 @@ low completes the rotation that the intake holds with padding symbols, or, if
 the intake holds none, inserts a whole rotation of padding. Padding flows
 through the detector like samples, so that the last real symbols are pushed out,
 and is then dropped at the output. Padding continues until the detector holds no
-real symbol that can still leave. ``drained`` is then set and ``draining``
-falls once the detector has gone idle, never before the last real decision has
-left on the decision port and at most 300 ``clk_rd`` cycles after it. A drain
-requested while nothing real is inside completes at once, with no padding.
-``drained`` falls when the next read's first rotation starts, and when a new
-drain is requested.
+real symbol that can still leave. ``drained`` is then set and ``draining`` falls
+once the detector has gone idle, never before the last real decision has left on
+the decision port and at most 300 ``clk_rd`` cycles after it. A drain requested
+while the intake holds no real sample, and no real rotation has been passed
+since the last reset or the last completed drain, completes at once, with no
+padding. A drain that a new read ends is not completed. ``drained`` falls when
+the next read's first rotation starts, and when a new drain is requested.
 
 The first sample of beam 0 that arrives at a rotation boundary after padding
 has started ends the drain. Padding stops, ``drained`` and ``draining`` fall,
@@ -252,12 +252,12 @@ same times. The specification gives the arithmetic.
 
 ``STATUS`` and ``ROT_COUNT`` live in the ``clk_rd`` domain. ``rot_err`` is
 sticky. ``drained`` and ``draining`` follow the drain above. ``in_flight`` is 1
-from the first real sample after a reset or a completed drain until the next
-drain completes, and it falls together with ``draining`` when ``drained`` rises.
-``ROT_COUNT`` counts the rotations that held at least one real sample, and
-wraps. A write with
-``CMD.clear`` = 1 clears ``rot_err``. A write with both ``CMD`` bits set
-clears first and then requests the drain.
+while the intake holds a real sample, while a real rotation has been passed
+since the last reset or completed drain, and from a drain's last padding
+rotation until the drain completes. It falls together with ``draining`` when
+``drained`` rises. ``ROT_COUNT`` counts the rotations that held at least one
+real sample, and wraps. A write with ``CMD.clear`` = 1 clears ``rot_err``. A
+write with both ``CMD`` bits set clears first and then requests the drain.
 
 Timing of transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -275,18 +275,25 @@ Timing of transfers
      - 2 ``clk_cfg`` cycles after ``cfg_req`` is sampled high
      - within 12 ``clk_cfg`` cycles and the next rotation boundary of the intake
    * - read of ``STATUS`` or ``ROT_COUNT``
-     - about 8 ``clk_cfg`` cycles (two crossings)
+     - 5 or 6 ``clk_cfg`` cycles (two crossings)
      - the value at the ``clk_rd`` cycle in which the request was taken
    * - write of ``CMD``
-     - about 8 ``clk_cfg`` cycles (two crossings)
+     - 5 or 6 ``clk_cfg`` cycles (two crossings)
      - taken in ``clk_rd`` before the acknowledge
+   * - any other transfer: a read of ``CMD`` (which returns 0) or of an unused
+       address, or a write to an unused address or a read-only register
+     - 2 ``clk_cfg`` cycles after ``cfg_req`` is sampled high
+     - none
 
 The datapath works from its own copy of the settings. The copy is loaded whole,
 from a snapshot of all settings taken after the last write, and only while the
-intake holds no partial rotation. New settings therefore apply whole at a
-rotation boundary. The rotation from which a write applies depends on the phase
-of the two clocks, so a host that wants repeatable decisions changes settings
-only while no samples flow. The seeds are loaded into the coefficients only
+intake holds no partial rotation. New settings therefore reach the equalizer
+whole at a rotation boundary. The lanes use ``ic_step`` and ``apr_weight`` of
+the copy in every cycle, so a change also reaches symbols that they are still
+working on, inside a window. The rotation from which a write applies depends on
+the phase of the two clocks, so a host that wants repeatable decisions changes
+settings only after a completed drain, and starts the next read 12 ``clk_cfg``
+cycles or more after the write. The seeds are loaded into the coefficients only
 after a ``clk_rd`` reset, so a seed written later takes effect at the next
 ``clk_rd`` reset.
 

@@ -35,16 +35,17 @@ interface document and passes each completed rotation, eight samples
 ``x = 0`` and ``p = 1``. A rotation is passed at the cycle in which its last
 sample or padding is added, so two rotations are at least 8 cycles apart.
 
-While a drain is armed, the intake counts consecutive cycles with
-``smp_valid`` low, from 0 after each valid sample and after each padding
-insertion. When the count reaches 8 the held rotation is completed with
-padding in every missing position, or a whole padding rotation is made if none
-is held, and passed. Let ``R`` be the index of the last rotation that holds a
-real sample. Padding stops once rotation ``16 (floor(R / 16) + 2 LANES) - 1`` has
-been passed, which is the last rotation that the final lane's last job of
-window ``floor(R / 16)`` waits for (see Lane schedule). If no real rotation has
-been passed since the last reset or the end of the last drain, the drain
-completes at once.
+While a drain is armed, the intake counts consecutive cycles with ``smp_valid``
+low, from the cycle in which the drain is taken, that cycle included, and from 0
+again after each valid sample and each padding insertion. When the count reaches
+8 the held rotation is completed with padding in every missing position, or a
+whole padding rotation is made if none is held, and passed. Let ``R`` be the
+index of the last rotation that holds a real sample. Padding stops once rotation
+``16 (floor(R / 16) + 2 LANES) - 1`` has been passed, which is the last rotation
+that the final lane's last job of window ``floor(R / 16)`` waits for (see Lane
+schedule). Padding also stops once no real sample is held and no real rotation
+has been passed since the last reset or completed drain, and an armed drain
+inserts at least one padding rotation.
 
 Front equalizer
 ~~~~~~~~~~~~~~~
@@ -221,11 +222,20 @@ Latency
 ~~~~~~~
 
 A decision of window ``j`` can leave once the intake has passed rotation
-``16 (j + 2 LANES) - 1``, that is 96 to 111 rotations (768 to 888 symbols) after
-its own rotation at ``LANES`` = 3. The slots of the three lanes and the
-equalizer, and the reorder of one window of 128 decisions, add about 300
-cycles. In sustained traffic a decision leaves about 1,100 symbol times after
-its sample.
+``16 (j + 2 LANES) - 1``, that is 80 to 95 rotations (640 to 760 symbol times)
+after its own rotation at ``LANES`` = 3, and 112 to 127 at ``LANES`` = 4.
+
+From the cycle in which the intake passes that rotation, lane 1 starts its
+job ``(7, j + 2 LANES - 2)`` within 128 cycles, behind the equalizer and the
+seven other jobs of that window, and ends it at most 48 cycles later. Each
+further lane adds 74 cycles, and the output unit drives the window's
+decisions from 6 to 133 cycles after the final lane's job ``(7, j)`` ends.
+Window ``j``'s last decision therefore leaves at most 457 cycles after that
+pass at ``LANES`` = 3 and at most 531 cycles after it at ``LANES`` = 4. Its
+first decision leaves at least 322 and 396 cycles after it, at full rate, and
+gaps never make it earlier. The intake registers the sample port, so the pass
+is one cycle after the rotation's last sample is on the port. In sustained
+traffic a decision leaves about 1,100 symbol times after its sample.
 
 Units
 -----
@@ -1402,59 +1412,70 @@ failing test, given in its commit message and in the run records.
        ``dec_llr`` reached -32, which the decoder's 5-bit sign-magnitude
        input cannot hold, so the two decisions had unequal weight at
        saturation (runs r15 and r16)
+   * - ``898d28b``
+     - 1.5
+     - the intake keeps ``real_seen`` when a new read ends a drain, and sets
+       it when a read starts while a drain finishes
+     - a read that ended a drain and then broke off left the earlier read's
+       decisions inside with ``in_flight`` at 0, and the next drain completed
+       at once without them; a read that started and broke off while a
+       drain finished let ``drained`` rise before the earlier read's last
+       decision (run r27)
 
 ECO revisions
 -------------
 
-Every layout of release 1.3 starts from the routed layout of release 1.1,
-which the unchanged flow rebuilds from the release 1.1 RTL (commit
-``c078f7e``, taken from the repository's history) byte for byte as in runs r10
-and r14. A functional round adds the cells of the release 1.2 RTL change to
-it, which gives the release 1.2 base, byte for byte as in runs r16 and r17.
-A spare round adds the spare-cell clusters of release 1.3 to that, and the
-result is the 135 MHz base revision ``og2deq``. The 140 MHz revision
-``og2deq_eco140`` (``clk_rd`` at 7.142 ns) is made from that base by a timing
-ECO round. Every other target of the specification applies at its own
-period, and the port budgets stay in ns. Release 1.3 also made a 170 MHz
-revision ``og2deq_eco170`` (5.882 ns) this way, which met 5.993 ns at best.
-Release 1.4 builds the 170 MHz grade again from the RTL instead (170 MHz
-speed grade), and ``og2deq_eco170`` is no longer built or signed off; commit
-``42f6632`` (release 1.3) rebuilds it, and its figures below are those of
-release 1.3.
+Every layout of release 1.5 starts from the routed layout of release 1.1, which
+the unchanged flow rebuilds from the release 1.1 RTL (commit ``c078f7e``, taken
+from the repository's history) byte for byte as in runs r10 and r14. A
+functional round adds the cells of the release 1.2 RTL change to it, which gives
+the release 1.2 base, byte for byte as in runs r16 and r17. A spare round adds
+the spare-cell clusters of release 1.3 to that, which gives the release 1.3
+base, byte for byte as in runs r20 and r24. A second functional round, the drain
+round, adds release 1.5's change of the intake, and the result is the 135 MHz
+base revision ``og2deq``. The 140 MHz revision ``og2deq_eco140`` (``clk_rd`` at
+7.142 ns) is made from that base by a timing ECO round. Every other target of
+the specification applies at its own period, and the port budgets stay in ns.
+Release 1.3 also made a 170 MHz revision ``og2deq_eco170`` (5.882 ns) this way,
+which met 5.993 ns at best. Release 1.4 builds the 170 MHz grade again from the
+RTL instead (170 MHz speed grade), and ``og2deq_eco170`` is no longer built or
+signed off; commit ``42f6632`` (release 1.3) rebuilds it, and its figures below
+are those of release 1.3.
 
 Rules
 ~~~~~
 
-- The functional round starts from the routed release 1.1 database, the
-  spare round from the routed release 1.2 base and the timing rounds from the
-  routed release 1.3 base. Floorplan, macros, power grid, clock gates and
-  clock tree stay as they are.
+- The functional round starts from the routed release 1.1 database, the spare
+  round from the routed release 1.2 base, the drain round from the routed
+  release 1.3 base and the timing rounds from the routed release 1.5 base.
+  Floorplan, macros, power grid, clock gates and clock tree stay as they are.
 - At most 4% of release 1.1's 83,369 instances (3,334) may be added, resized
   or moved. The count is taken against the release 1.1 DEF, so the
-  functional and spare rounds' cells count in every revision
+  functional, spare and drain rounds' cells count in every revision
   (``make eco-budget-function`` for the base, ``make eco-budget``, and in
   release 1.3 ``make eco-budget-eco170``); removed cells are listed beside
   it, and no round removes any.
 - Each round is a script on the database of the round before
-  (``flow/eco_function.tcl`` and ``flow/eco_spare.tcl``, which share
-  ``flow/eco_common.tcl``, then ``flow/eco.tcl``), and each revision's
-  netlist is proved equal to the release 1.2 RTL, which release 1.3 keeps
-  (``make equivalence-function`` for the base, ``make equivalence-eco``, and
-  in release 1.3 ``make equivalence-eco170``).
+  (``flow/eco_function.tcl``, ``flow/eco_spare.tcl`` and ``flow/eco_drain.tcl``,
+  which share ``flow/eco_common.tcl``, then ``flow/eco.tcl``), and each
+  revision's netlist is proved equal to the release 1.5 RTL (``make
+  equivalence-function`` for the base, ``make equivalence-eco``, and in release
+  1.3 ``make equivalence-eco170``).
 - The round logs (``runs/function_rounds.csv``, ``runs/spare_rounds.csv``,
-  ``runs/eco140_rounds.csv``, ``runs/eco170_rounds.csv``) give each round's
-  setup WNS and TNS at the slow corner and hold WNS at the fast corner,
-  before and after, on extracted wires, the instances added, resized, moved
-  and removed, and the round's layout counted against release 1.1.
+  ``runs/drain_rounds.csv``, ``runs/eco140_rounds.csv``,
+  ``runs/eco170_rounds.csv``) give each round's setup WNS and TNS at the slow
+  corner and hold WNS at the fast corner, before and after, on extracted wires,
+  the instances added, resized, moved and removed, and the round's layout
+  counted against release 1.1.
 - Each revision has its own sign-off configuration with a ``[frozen]`` table.
   ``og2deq`` and ``og2deq_eco140`` start from the release 1.1 DEF and keep
-  ports, clock tree, pins, pin order, outline and placement (no start cell
-  moved or removed). Their function has changed, so logic is not kept, and
-  the equivalence checks against the resynthesized release 1.2 RTL stand for
-  it. The clock-tree item counts each spare flip-flop as an added sink,
-  though no clock reaches it, so both except the cells named ``spare_*``.
-  In release 1.3 ``og2deq_eco170`` started from the release 1.3 base DEF and
-  kept logic, ports, clock tree, pins, pin order and outline.
+  ports, clock tree, pins, pin order, outline and placement (no start cell moved
+  or removed). Their function has changed, so logic is not kept, and the
+  equivalence checks against the resynthesized release 1.5 RTL stand for it. The
+  clock-tree item counts each spare flip-flop as an added sink, though no clock
+  reaches it, so both except the cells named ``spare_*``. In release 1.3
+  ``og2deq_eco170`` started from the release 1.3 base DEF and kept logic, ports,
+  clock tree, pins, pin order and outline.
 
 Functional round
 ~~~~~~~~~~~~~~~~
@@ -1700,6 +1721,43 @@ lists every spare with its cluster and place, ``runs/spare_reach.csv`` gives
 the regions and distances, and ``doc/layout_spares.png`` (``make
 picture-spares``) shows the base with the clusters marked.
 
+Drain round
+~~~~~~~~~~~
+
+``flow/eco_drain.tcl`` makes release 1.5's change of the intake (see RTL
+freeze) on the routed release 1.3 base at 7.407 ns and on release 1.4's
+routed ``og2deq_170`` at 5.882 ns. With ``starts = in_valid & in_ready &
+(in_beam == 0)``, the new next state of ``real_seen`` is the old one or'ed
+with ``starts & (finishing | armed & padded & real_seen)``. A starting read
+never passes a rotation or ends padding in the same cycle, so the old next
+state already gives every other case. Every term is a register output, found
+by name, so the round adds five cells and rewires the ``D`` pin of
+``real_seen`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``sg13g2_nor3_1``
+     - ``in_beam == 0``
+   * - ``sg13g2_and3_1``
+     - ``starts``
+   * - ``sg13g2_and3_1``
+     - ``armed & padded & real_seen``
+   * - ``sg13g2_or2_1``
+     - or'ed with ``finishing``
+   * - ``sg13g2_a21o_1``
+     - the old next state or'ed with ``starts`` and the above, into ``D``
+
+No register output that it taps has 8 loads, so no buffer is added. Each
+cell goes on the fill cells nearest to the middle of its pins, 8 fill cells
+are taken out, and the 15 nets on the new cells are routed again with no
+routing or antenna violation. On the base the setup slack at the slow corner
+went from +1.319 to +1.276 ns and hold stayed +0.029 ns, on the flow's
+extraction. On ``og2deq_170`` both stayed as they were, +0.028 and +0.061 ns
+(run r27, ``runs/drain_rounds.csv`` and ``runs/og2deq_170_drain_rounds.csv``).
+
 A round
 ~~~~~~~
 
@@ -1738,16 +1796,16 @@ Revisions
      - Instances touched since release 1.1
    * - ``og2deq``
      - 7.407 ns
-     - functional, then spare
-     - +1.319 / +1.319 ns
+     - functional, spare, then drain
+     - +1.319 / +1.276 ns
      - +0.029 ns
-     - 906 added (10 + 896), 1.09%
+     - 911 added (10 + 896 + 5), 1.09%
    * - ``og2deq_eco140``
      - 7.142 ns
-     - functional, spare, then 1, nothing to repair
-     - +1.054 / +1.054 ns
+     - functional, spare, drain, then 1, nothing to repair
+     - +1.011 / +1.011 ns
      - +0.029 ns
-     - 906 (1.09%)
+     - 911 (1.09%)
    * - ``og2deq_eco170``
      - 5.882 ns
      - functional, spare, then 1 (1,992 touched)
@@ -1755,9 +1813,9 @@ Revisions
      - +0.031 ns
      - 2,898 (3.48%)
 
-The figures are the flow's, on its own extraction (run r19; the setup
-figures before the timing rounds are those of the release 1.3 base at each
-period). On the sign-off command's extraction the 170 MHz revision has
+The figures are the flow's, on its own extraction (runs r19 and r27; the
+setup figures before the timing rounds are those of the release 1.5 base at
+each period, and the 170 MHz revision's are release 1.3's). On the sign-off command's extraction the 170 MHz revision has
 -0.111 ns of setup slack at 213 endpoints and +0.043 ns of
 hold slack (run r20), against -0.111 ns at 214 endpoints and +0.043 ns on
 release 1.2 (run r17).
@@ -1831,10 +1889,15 @@ with a clock tree designed for these paths (170 MHz speed grade).
 -------------------
 
 Release 1.4 delivers the 170 MHz grade as a level of its own, ``og2deq_170``,
-with ``clk_rd`` at 5.882 ns in ``func``. It is built from this release's RTL
-(``ID`` 0x4F32_0302) through the whole flow at that period, and it replaces
-the 170 MHz ECO revision, whose best period was 5.993 ns (see What limits a
-faster clock).
+with ``clk_rd`` at 5.882 ns in ``func``. It is release 1.4's RTL through the
+whole flow at that period, and release 1.5 adds the drain round to it (see Drain
+round). It replaces the 170 MHz ECO revision, whose best period was 5.993 ns
+(see What limits a faster clock). The whole flow from the release 1.5 RTL gave
++0.014 ns of setup slack and -0.025 ns of hold slack on the flow's extraction,
+at an address input of lane 2's forward-metric a read port, against +0.028 and
++0.061 ns for release 1.4's netlist, because a changed netlist is placed and
+clocked anew (run r27). The drain round keeps the signed-off layout and adds
+five cells.
 
 The level keeps the outline, the SRAMs' places and orientations, the pin
 sides and order and the power grid of the base, because the flow's
@@ -1845,7 +1908,7 @@ placement, clock tree, routing and the spare round are its own, so every
 placed cell, net and tree branch differs from the base. The modes,
 constraints and every other target are those of the base, in
 ``signoff/og2deq_170.limits.toml``, and ``signoff/og2deq_170.toml`` has no
-``[frozen]`` table, since the level is not an ECO.
+``[frozen]`` table, since its floorplan is not frozen.
 
 .. list-table::
    :header-rows: 1
@@ -1853,8 +1916,9 @@ constraints and every other target are those of the base, in
    * - Step
      - What changes at 5.882 ns
    * - synthesis
-     - the same script at the level's period: 69,935 cells, 13,584 of them
-       flip-flops, 66,350 without buffers and ties (run r24)
+     - the same script at the level's period, on release 1.4's RTL: 69,935
+       cells, 13,584 of them flip-flops, 66,350 without buffers and ties (run
+       r24)
    * - floorplan, grid, placement, scan
      - none; the placement and scan stitching follow the new netlist
    * - clock tree
@@ -1869,12 +1933,14 @@ constraints and every other target are those of the base, in
        largest distance from a logic cell to a cluster is 251.3 um
        (``runs/og2deq_170_spare_reach.csv``)
 
-``make og2deq-170`` builds the level in ``build/og2deq_170/`` (the routed
-layout in ``routed/``, the spare round in ``spare/`` and the finished views
-in ``final/``), with ``CLK_RD_PERIOD`` and ``CLOCK_PLAN`` passed to every
-stage and recorded in each stage's stamp. The stages of the 135 and 140 MHz
-levels take neither, and their DEF files are byte for byte those of release
-1.3 (runs r20 and r24).
+``make og2deq-170`` takes release 1.4's RTL from the repository's history
+(commit ``238bb7c``) and builds the level in ``build/og2deq_170/``: the routed
+layout in ``routed/``, the spare round in ``spare/``, release 1.4's finished
+layout in ``release_1_4/``, whose DEF must equal run r24's byte for byte
+(SHA-256 ``425ef3b8...``), the drain round in ``drain/`` and the finished views
+in ``final/``. ``CLK_RD_PERIOD`` and ``CLOCK_PLAN`` are passed to every stage
+and recorded in each stage's stamp, and the stages of the 135 and 140 MHz levels
+take neither.
 
 .. list-table:: ``og2deq_170`` at 5.882 ns (run r24)
    :header-rows: 1

@@ -377,15 +377,26 @@ the clip.
 Unit tests
 ----------
 
-``tests/unit`` holds a unit test for each part of the RTL, written against
-the specification and the model: the register port, its crossings and the
-soft-symbol store with the top at three and four lanes (``top/run.sh``), one
-lane at each position with its SRAMs (``lane/run_lane.py``, five scenarios a
-lane), and the intake, equalizer and output unit (``front/run_front.py``, 20
-runs and five output runs). Each builds its own benches in Verilator from the
-RTL and the kit's SRAM models. ``make unit`` runs all three scripts and fails
-if one of them fails; it took 82 s from an empty build folder on commit
-``fe9a825``, and all runs passed.
+``tests/unit`` holds a unit test for each part of the RTL, written against the
+specification and the model: the register port, its crossings and the
+soft-symbol store with the top at three and four lanes, and the drains that a
+read ends and then breaks off (``top/run.sh``), one lane at each position with
+its SRAMs (``lane/run_lane.py``, five scenarios a lane), and the intake,
+equalizer and output unit (``front/run_front.py``, 20 runs and five output
+runs). Each builds its own benches in Verilator from the RTL and the kit's SRAM
+models. ``make unit`` runs all three scripts and fails if one of them fails; it
+took 82 s from an empty build folder on commit ``fe9a825``, and all runs passed.
+
+The drain bench (``top/og2deq_drain_tb.sv``) plays a read of 40 rotations, a
+drain, and then a read of beams 0, 1, 2 and 7 that either ends the drain
+during padding or starts 50 cycles after its last padding rotation, and a
+second drain, at three and four lanes. It expects ``in_flight`` to stay 1, the
+second drain to arm, and ``drained`` to rise only after the 320 decisions of
+the first read have all left. On the RTL of release 1.4 it fails 8 checks at
+each lane count (run r27). It reads ``STATUS`` about every 25 ``clk_rd``
+cycles, so a ``drained`` that rose less than one read before the last
+decision would pass. The model's tests (``model/test_model.py``) play the
+same two cases.
 
 ``make unit`` runs in CI, beside the sign-off command's bench, and in
 ``make signoff`` with the base revision.
