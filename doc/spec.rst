@@ -225,17 +225,17 @@ A decision of window ``j`` can leave once the intake has passed rotation
 ``16 (j + 2 LANES) - 1``, that is 80 to 95 rotations (640 to 760 symbol times)
 after its own rotation at ``LANES`` = 3, and 112 to 127 at ``LANES`` = 4.
 
-From the cycle in which the intake passes that rotation, lane 1 starts its
-job ``(7, j + 2 LANES - 2)`` within 128 cycles, behind the equalizer and the
-seven other jobs of that window, and ends it at most 48 cycles later. Each
-further lane adds 74 cycles, and the output unit drives the window's
-decisions from 6 to 133 cycles after the final lane's job ``(7, j)`` ends.
-Window ``j``'s last decision therefore leaves at most 457 cycles after that
-pass at ``LANES`` = 3 and at most 531 cycles after it at ``LANES`` = 4. Its
-first decision leaves at least 322 and 396 cycles after it, at full rate, and
-gaps never make it earlier. The intake registers the sample port, so the pass
-is one cycle after the rotation's last sample is on the port. In sustained
-traffic a decision leaves about 1,100 symbol times after its sample.
+From the cycle in which the intake passes that rotation, lane 1 starts its job
+``(7, j + 2 LANES - 2)`` within 128 cycles, behind the equalizer and the seven
+other jobs of that window, and ends it at most 48 cycles later. Each further
+lane adds 74 cycles, and the output unit drives the window's decisions from 6 to
+133 cycles after the final lane's job ``(7, j)`` ends. Window ``j``'s last
+decision therefore leaves at most 457 cycles after that pass at ``LANES`` = 3
+and at most 531 cycles after it at ``LANES`` = 4. Its first decision leaves at
+least 322 and 396 cycles after it, at full rate, and gaps never make it earlier.
+The intake registers the sample port, so the pass is one cycle after the
+rotation's last sample is on the port (run r27). In sustained traffic a decision
+leaves about 1,100 symbol times after its sample.
 
 Units
 -----

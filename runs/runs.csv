@@ -79,3 +79,7 @@ r26,6703b4a,CI at release 1.4,,,,,,,,clean clone .ci/run on all 15 cores beside 
 r24,238bb7c,sign-off 140 MHz,7.142,1.118,0,0.041,0,0,1515000,first clean clone make signoff with --record: SIGNOFF PASS (30 passed; frozen 7 of 7 with the spare exception); DEF byte for byte that of r20; own scripts pass
 r24,238bb7c,release,7.407,1.383,0,0.041,0,0,1515000,signoff run --release in the first clone after its record run: SIGNOFF PASS (31 passed; record 21 of 21)
 r24,238bb7c,release 140 MHz,7.142,1.118,0,0.041,0,0,1515000,signoff run --release in the first clone after its record run: SIGNOFF PASS (31 passed; record 21 of 21)
+r27,6e05801,170 MHz grade from the release 1.5 RTL (trial),5.882,0.014,0,-0.025,0,0,,whole flow from the mended RTL; flow extraction before the spare round; hold miss at lane 2 fma B_ADDR[4]; not kept
+r27,18ad31f,drain round base,7.407,1.276,0,0.029,0,0,,flow extraction; 5 cells added on the release 1.3 base; 911 touched since release 1.1
+r27,18ad31f,140 MHz round on the release 1.5 base,7.142,1.011,0,0.029,0,0,,flow extraction; nothing to repair
+r27,18ad31f,drain round 170 MHz grade,5.882,0.028,0,0.061,0,0,,flow extraction; 5 cells added on release 1.4's layout rebuilt byte for byte
