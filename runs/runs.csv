@@ -83,3 +83,6 @@ r27,6e05801,170 MHz grade from the release 1.5 RTL (trial),5.882,0.014,0,-0.025,
 r27,18ad31f,drain round base,7.407,1.276,0,0.029,0,0,,flow extraction; 5 cells added on the release 1.3 base; 911 touched since release 1.1
 r27,18ad31f,140 MHz round on the release 1.5 base,7.142,1.011,0,0.029,0,0,,flow extraction; nothing to repair
 r27,18ad31f,drain round 170 MHz grade,5.882,0.028,0,0.061,0,0,,flow extraction; 5 cells added on release 1.4's layout rebuilt byte for byte
+r28,18ad31f,release,7.407,1.329,0,0.041,0,0,,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31 passed; record 21 of 21); reports lost in a machine shutdown
+r28,18ad31f,release 140 MHz,7.142,,,,,,,no verdict: the sign-off command's run was ended by the out-of-memory killer with two DRC decks beside it; own scripts passed
+r28,18ad31f,release 170 MHz grade,5.882,,,,,,,no verdict: the machine was shut down during the sign-off command's run; equivalence and spare count passed
