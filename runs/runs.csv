@@ -86,3 +86,7 @@ r27,18ad31f,drain round 170 MHz grade,5.882,0.028,0,0.061,0,0,,flow extraction; 
 r28,18ad31f,release,7.407,1.329,0,0.041,0,0,,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31 passed; record 21 of 21); reports lost in a machine shutdown
 r28,18ad31f,release 140 MHz,7.142,,,,,,,no verdict: the sign-off command's run was ended by the out-of-memory killer with two DRC decks beside it; own scripts passed
 r28,18ad31f,release 170 MHz grade,5.882,,,,,,,no verdict: the machine was shut down during the sign-off command's run; equivalence and spare count passed
+r29,9cfef82,release,7.407,1.329,0,0.041,0,0,1515058,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31 passed; frozen 7 of 7; record 21 of 21); own scripts pass
+r29,9cfef82,release 140 MHz,7.142,1.064,0,0.041,0,0,1515058,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31 passed; frozen 7 of 7; record 21 of 21); own scripts pass
+r29,9cfef82,release 170 MHz grade,5.882,0.025,0,0.065,0,0,1527335,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (30 passed; record 21 of 21); own scripts pass
+r29,9cfef82,full deck base,7.407,,,,,0,,make full-deck in the work tree on the release 1.5 base GDS: 862 rules and the extra rules with no marker (9223 s)
