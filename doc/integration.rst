@@ -7,29 +7,32 @@ instance of it, between timing recovery on its west edge and the RLL and ECC
 decoder to the east. It is delivered at three levels: the base revision
 ``og2deq`` with ``clk_rd`` at 135 MHz (7.407 ns), which ships first, its ECO
 revision ``og2deq_eco140`` at 140 MHz (7.142 ns), and the 170 MHz grade
-``og2deq_170`` (5.882 ns), built again from the same RTL with a clock tree
-designed for the SRAM read paths (see Revisions).
+``og2deq_170`` (5.882 ns), a layout of its own with a clock tree designed
+for the SRAM read paths (see Revisions).
 Ports, registers, the drain and the resets as seen from outside are given in
 the interface document (Interface), and the arithmetic, clocking and budgets
 in the specification (Ogbomosho-2DEQ specification).
 
-This is release 1.4. Its RTL is that of release 1.2, in which ``dec_llr``
+This is release 1.5. Its RTL is that of release 1.2, in which ``dec_llr``
 saturates at -31 and +31 and ``ID`` reads 0x4F32_0302 (see Decision port and
-ID). The 135 and 140 MHz layouts are those of release 1.3: release 1.1's
-routed layout with ten cells added for that change and 56 clusters of spare
-cells, and the 140 MHz timing round on it. The 170 MHz grade ``og2deq_170``
-replaces release 1.3's 170 MHz ECO revision ``og2deq_eco170``, which met
-5.993 ns at best and is rebuilt from commit ``42f6632``.
+ID), with one change of the intake's drain (see Drain). The 135 and 140 MHz
+layouts are release 1.1's routed layout with ten cells added for the release
+1.2 change, 56 clusters of spare cells and five cells for the drain, and the
+140 MHz timing round on it. The 170 MHz grade ``og2deq_170`` is release 1.4's
+layout with the same five cells. It replaces release 1.3's 170 MHz ECO
+revision ``og2deq_eco170``, which met 5.993 ns at best and is rebuilt from
+commit ``42f6632``.
 
 Every figure below names the run that made it. The release 1.1 layout was
 built in run r05 and signed off in run r08, and runs r09, r10 and r14 rebuilt
 it from clean checkouts byte for byte. Release 1.2 rebuilds it from the
-release 1.1 RTL and adds the functional round (run r16), and release 1.3
-adds the spare round (run r19). Floorplan, pins, grid, clock tree and placed
-cells are those of release 1.1, so figures of those are still given as run
-r08. Timing, power and the clock reports of the 135 and 140 MHz levels are
-from run r20, and run r24 rebuilt both byte for byte. ``og2deq_170`` was
-built and signed off in run r24.
+release 1.1 RTL and adds the functional round (run r16), release 1.3 adds
+the spare round (run r19), and release 1.5 the drain round (run r27).
+Floorplan, pins, grid, clock tree and placed cells are those of release 1.1,
+so figures of those are still given as run r08. ``og2deq_170`` was built in
+run r24 and took the same drain round in run r27. Timing, power and the
+clock reports of all three levels are from run r29, which signed them off
+from a clean clone.
 
 Decision port and ID
 --------------------
@@ -43,12 +46,24 @@ the same in both. ``ID`` reads 0x4F32_0302: code 0x4F32, 3 lanes and
 revision 2, and firmware can read ``ID[7:0]`` to tell a part that can send
 -32 from one that cannot.
 
+Drain
+-----
+
+A drain that a new read ends is not completed. When a read starts during the
+padding and breaks off before its first whole rotation, or starts and breaks
+off while the drain finishes, ``STATUS`` shows ``in_flight`` 1 and
+``drained`` 0, and the earlier read's last decisions stay inside until the
+host requests another drain, which pads on from where the padding stopped.
+In release 1.4 and earlier, ``in_flight`` reads 0 there and the next drain
+completes at once, while those decisions are still inside. ``ID`` reads the
+same in both releases.
+
 Views
 -----
 
 ``make final`` writes the views of the base revision to ``build/final/``
-(release 1.1's layout rebuilt with ``make release-1.1`` and the functional
-round of ``make function`` on it),
+(release 1.1's layout rebuilt with ``make release-1.1``, and the functional,
+spare and drain rounds on it),
 ``make eco`` those of the 140 MHz revision to ``build/eco140/final/`` and
 ``make og2deq-170`` those of the 170 MHz grade to ``build/og2deq_170/final/``.
 ``make views`` copies the three sets into ``build/views/og2deq/``,
@@ -128,10 +143,11 @@ its fast Liberty view, written from them, differs from the base one.
 byte for byte), so its abstract has the same size, pins and supply straps.
 Everything else differs from the base: its own synthesis at 5.882 ns,
 placement, scan chains, clock tree, routing and spare clusters, so its DEF,
-netlist, SPEF, GDS and Liberty views are its own (run r24). Its ``func``
-constraints give ``clk_rd`` at 5.882 ns, which it meets inside: its slow
-Liberty view gives ``clk_rd`` a minimum period of 5.854 ns, against 6.088 ns
-in the base's and the 140 MHz revision's. ``make views`` fails if a level's
+netlist, SPEF, GDS and Liberty views are its own (run r24), with the drain
+round's five cells in other places (run r27). Its ``func`` constraints give
+``clk_rd`` at 5.882 ns, which it meets inside: its slow Liberty view gives
+``clk_rd`` a minimum period of 5.854 ns, against 6.131 ns in the base's and
+the 140 MHz revision's (``make views`` at commit ``18ad31f``). ``make views`` fails if a level's
 slow view needs a longer period than the level's own.
 
 Placement and power
@@ -209,28 +225,28 @@ within the specification's 3% per rail.
      - Run
    * - static IR drop, ``VDD``
      - 0.877 mV (0.073%), estimate
-     - r20
+     - r29
    * - static IR drop, ``VSS``
      - 1.08 mV (0.090%), estimate
-     - r20
+     - r29
    * - power at the workload, base revision, typical corner
      - 176.1 mW, estimate
-     - r20
+     - r29
    * - power at the workload, 140 MHz revision, typical corner
      - 182.5 mW, estimate
-     - r20
+     - r29
    * - power at the workload, ``og2deq_170`` at 5.882 ns, typical corner
      - 221.7 mW, estimate
-     - r24
+     - r29
    * - static IR drop, ``og2deq_170``, ``VDD`` and ``VSS``
      - 1.14 mV (0.095%) and 1.10 mV (0.092%), estimate
-     - r24
+     - r29
    * - standard-cell power, idle against workload, typical corner
-     - 6.56 of 148.8 mW (4.4%), estimate
-     - r20
+     - 6.57 of 148.8 mW (4.4%), estimate
+     - r29
    * - the same, ``og2deq_170`` at 5.882 ns
      - 7.56 of 188.2 mW (4.0%), estimate
-     - r24
+     - r29
 
 The power and IR figures are estimates. They come from a workload simulation
 without cell delays (so glitch power is left out), at the typical corner
@@ -247,8 +263,11 @@ Fill and density
 The block carries standard-cell fill cells but no metal fill on any layer.
 The kit's whole DRC deck, main and extra rules (862 rules), found no marker
 on the 135 MHz and the 170 MHz GDS of release 1.1 (run r13), none on
-the 135, 140 and 170 MHz GDS of release 1.3 (run r22), and none on the
-``og2deq_170`` GDS (run r25). It ran without the density
+the 135, 140 and 170 MHz GDS of release 1.3 (run r22), none on release
+1.4's ``og2deq_170`` GDS (run r25), and none on the release 1.5 base GDS
+(run r29), whose DEF the 140 MHz revision shares byte for byte. The deck has given no result yet on release 1.5's
+``og2deq_170`` GDS.
+It ran without the density
 rules and took the SRAMs as black boxes. The SoC must add metal fill over the
 block and run the density rules on the chip, with the SRAMs' own layout
 included.
@@ -271,7 +290,7 @@ derate. The ``clk_rd`` sinks are 13,168 flip-flops and the 24 SRAM clock pins,
 and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
 ``func`` and ``shift``.
 
-.. list-table:: Clock arrival at the sinks (``make clock-report``, run r20)
+.. list-table:: Clock arrival at the sinks (``make clock-report``, run r29)
    :header-rows: 1
 
    * - Corner
@@ -307,8 +326,9 @@ The ``clk_rd`` figures are those of release 1.1 (run r08). The functional
 round routed again some nets beside the ``clk_cfg`` wires at the register
 port, which moved the latest ``clk_cfg`` arrival at the slow corner from
 1.107 to 1.115 ns and its skew from 0.043 to 0.051 ns. The tree's cells,
-places and sinks are unchanged (frozen check, runs r17 and r20), and the
-spare round of release 1.3 moved no arrival.
+places and sinks are unchanged (frozen check, runs r17, r20 and r29), and
+neither the spare round of release 1.3 nor the drain round of release 1.5
+moved an arrival (run r29).
 
 ``og2deq_170`` has a tree of its own, built for its SRAM read paths
 (specification, Clocking, SRAM read ports at 170 MHz). Its read registers sit
@@ -317,7 +337,7 @@ clock pins come up to 0.47 ns before that at the clock-tree stage, so its
 SRAM clock pins are the earliest sinks and its skew is larger than the
 base's:
 
-.. list-table:: Clock arrival at the sinks, ``og2deq_170`` (``make clock-report-170``, run r24)
+.. list-table:: Clock arrival at the sinks, ``og2deq_170`` (``make clock-report-170``, run r29)
    :header-rows: 1
 
    * - Corner
@@ -351,8 +371,8 @@ base's:
 
 The mean arrival at the port registers, from which the port budgets count,
 is 1.794 ns for ``clk_rd`` and 0.780 ns for ``clk_cfg`` in ``og2deq_170`` at
-the slow corner on the sign-off command's extraction (run r24), against
-2.028 ns and 1.069 ns in the base (run r20). An SoC balances timing
+the slow corner on the sign-off command's extraction, against 2.028 ns and
+1.069 ns in the base and the 140 MHz revision (run r29). An SoC balances timing
 recovery's and the decoder's clocks to the level that it builds.
 
 The specification's limits for ``clk_rd`` at the slow corner are 3.0 ns of
@@ -499,19 +519,21 @@ Revisions
 The 135 and 140 MHz levels start from release 1.1's routed layout, rebuilt
 from the release 1.1 RTL. A functional round (``flow/eco_function.tcl``) adds
 the ten cells of the release 1.2 change to it, which gives the release 1.2
-base, and a spare round (``flow/eco_spare.tcl``) adds 56 clusters of spare
-cells to that, which gives the base revision. The 140 MHz revision is a
+base, a spare round (``flow/eco_spare.tcl``) adds 56 clusters of spare cells
+to that, and a drain round (``flow/eco_drain.tcl``) adds the five cells of
+the release 1.5 change, which gives the base revision. The 140 MHz revision is a
 timing ECO round on that base (``flow/eco.tcl``), with the floorplan, macros,
 power grid, clock gates and clock tree frozen and at most 4% of release 1.1's
 instances touched. At 7.142 ns there was nothing to repair. The rounds are
 given in the specification (ECO revisions), and the round logs are
-``runs/function_rounds.csv``, ``runs/spare_rounds.csv`` and
-``runs/eco140_rounds.csv``.
+``runs/function_rounds.csv``, ``runs/spare_rounds.csv``,
+``runs/drain_rounds.csv`` and ``runs/eco140_rounds.csv``.
 
-The 170 MHz grade ``og2deq_170`` is built from the same RTL through the whole
-flow at 5.882 ns, with the base's floorplan, pins and grid, a clock tree
-designed for the SRAM read paths, and a spare round of its own
-(``runs/og2deq_170_spare_rounds.csv``; specification, 170 MHz speed grade).
+The 170 MHz grade ``og2deq_170`` is release 1.4's RTL through the whole flow
+at 5.882 ns, with the base's floorplan, pins and grid, a clock tree designed
+for the SRAM read paths and a spare round of its own
+(``runs/og2deq_170_spare_rounds.csv``), and the drain round on that
+(``runs/og2deq_170_drain_rounds.csv``; specification, 170 MHz speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -526,31 +548,26 @@ designed for the SRAM read paths, and a spare round of its own
      - 7.142 ns
      - 5.882 ns
      -
-   * - sign-off result
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks, frozen included
-     - SIGNOFF PASS, 29 checks (nothing frozen)
-     - r24
-   * - release bars (``signoff run --release``)
-     - SIGNOFF PASS, 31 checks, record 21 of 21
-     - SIGNOFF PASS, 31 checks, record 21 of 21
-     - SIGNOFF PASS, 30 checks, record 21 of 21
-     - r24
+   * - sign-off with the release bars (``signoff run --release``)
+     - SIGNOFF PASS, 31 checks, frozen included, record 21 of 21
+     - SIGNOFF PASS, 31 checks, frozen included, record 21 of 21
+     - SIGNOFF PASS, 30 checks (nothing frozen), record 21 of 21
+     - r29
    * - setup slack, slow corner, ``func``
-     - +1.383 ns
-     - +1.118 ns
+     - +1.329 ns
+     - +1.064 ns
      - +0.025 ns
-     - r24
+     - r29
    * - hold slack, fast corner, ``func``
      - +0.041 ns
      - +0.041 ns
      - +0.065 ns
-     - r24
+     - r29
    * - instances added, resized or moved since release 1.1
-     - 906 of 83,369 (10 + 896 spares)
-     - 906 of 83,369 (limit 4%)
-     - not an ECO: 85,314 instances, 896 of them spares
-     - r24
+     - 911 of 83,369 (10 + 896 spares + 5)
+     - 911 of 83,369 (limit 4%)
+     - not an ECO: 85,319 instances, 896 of them spares
+     - r29
    * - database
      - ``build/final/``
      - ``build/eco140/final/``
@@ -583,15 +600,21 @@ at the slow corner.
      - the functional round of release 1.2 on that layout, finished in
        ``build/release_1_2/final/``; it fails unless the DEF is byte for byte
        that of runs r16 and r17
-   * - ``make spare``, ``make final``
-     - the spare round of release 1.3 on that base, and the base revision's
+   * - ``make spare``, ``make release-1.3``
+     - the spare round of release 1.3 on that base, finished in
+       ``build/release_1_3/final/``; it fails unless the DEF is byte for byte
+       that of runs r20 and r24
+   * - ``make drain``, ``make final``
+     - the drain round of release 1.5 on that base, and the base revision's
        views in ``build/final/``
    * - ``make eco``
      - the 140 MHz ECO round on that database and its views in
        ``build/eco140/final/``
    * - ``make og2deq-170``
-     - the 170 MHz grade from the RTL at 5.882 ns, its spare round and its
-       views in ``build/og2deq_170/final/``
+     - the 170 MHz grade from release 1.4's RTL (commit ``238bb7c``) at 5.882
+       ns, its spare round, finished in ``build/og2deq_170/release_1_4/``,
+       where it fails unless the DEF is byte for byte that of run r24, then
+       the drain round and its views in ``build/og2deq_170/final/``
    * - ``make signoff``
      - the unit tests, the sign-off command on the three levels and the
        project's own scripts (clock report, scan shift, idle power, the
@@ -684,9 +707,10 @@ Known weaknesses and unchecked items
   reset of a flip-flop whose source the reset clears. That they cannot change
   a port rests on reading the RTL, and no proof was run.
 * The sign-off command's rtl check leaves some compare points to random
-  simulation: 106 of 44,499 in runs r17 and r20, 103 in runs r10 to r14, and 410 in a
-  check of commit fd4758b on another machine, so the count depends on the
-  time each proof gets (105 in ``og2deq_170``, run r24). ``make
+  simulation: 106 of 44,499 on each level in run r29, 106 in runs r17 and
+  r20, 103 in runs r10 to r14, and 410 in a check of commit fd4758b on
+  another machine, so the count depends on the time each proof gets (105 in
+  ``og2deq_170``, run r24). ``make
   equivalence``, ``make equivalence-function``, ``make equivalence-eco`` and
   ``make equivalence-170`` prove the netlists equal to the RTL in full.
 * The release of ``rst_rd_n`` into its domain is listed with a reason in the

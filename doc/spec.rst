@@ -580,13 +580,13 @@ timed through the macros, and the chains shift at 40 ns. The plan moves no
 root gate and no enable of one, so the gates' enable checks keep the base's
 structure, and sign-off times both modes.
 
-The grade's sign-off (run r24, ``make sram-ports-170`` on the sign-off
+The grade's sign-off (run r29, ``make sram-ports-170`` on the sign-off
 command's parasitics, ``runs/og2deq_170_sram_ports.csv``) gives each port the
 following. Arrivals are late arrivals at the slow corner on the sign-off
 command's extraction, which puts every clock arrival about 0.05 ns later than
 the flow's own.
 
-.. list-table:: SRAM ports of ``og2deq_170`` at 5.882 ns (run r24)
+.. list-table:: SRAM ports of ``og2deq_170`` at 5.882 ns (run r29)
    :header-rows: 1
 
    * - SRAM
@@ -745,7 +745,7 @@ the flow's own.
    * - lane 3 window buffer
      - A, write
      - base
-     - 1.696
+     - 1.697
      - 5.267
      -
      -
@@ -774,7 +774,7 @@ the flow's own.
      - ``buf_16``
      - 1.665
      - 5.293
-     - 2.030 to 2.073
+     - 2.031 to 2.073
      - 0.120
      - 3.586
      - 0.133
@@ -1942,7 +1942,7 @@ in ``final/``. ``CLK_RD_PERIOD`` and ``CLOCK_PLAN`` are passed to every stage
 and recorded in each stage's stamp, and the stages of the 135 and 140 MHz levels
 take neither.
 
-.. list-table:: ``og2deq_170`` at 5.882 ns (run r24)
+.. list-table:: ``og2deq_170`` at 5.882 ns (run r29)
    :header-rows: 1
 
    * - Figure
@@ -1954,7 +1954,7 @@ take neither.
    * - ``clk_rd`` insertion delay and skew, slow
      - 2.010 ns and 0.531 ns
    * - instances, fill aside
-     - 85,314, of which 896 spares
+     - 85,319, of which 896 spares and 5 of the drain round
    * - static IR drop, ``VDD`` and ``VSS``
      - 0.095% and 0.092%
    * - idle against workload standard-cell power, typical corner
