@@ -138,3 +138,10 @@ run on its GDS. Excerpt: ``excerpts/r29_full_deck_base.txt``.
 The same deck on release 1.5's ``og2deq_170`` GDS (``make full-deck-170``)
 started at 18:34 in the work tree and had not ended when this record was
 written.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``943fae5``, with an empty ``HOME``,
+beside the deck on ``og2deq_170``: 13 passed, 0 failed, in 930 s (the
+bench step 927 s).

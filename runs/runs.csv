@@ -90,4 +90,4 @@ r29,9cfef82,release,7.407,1.329,0,0.041,0,0,1515058,clean clone make signoff SIG
 r29,9cfef82,release 140 MHz,7.142,1.064,0,0.041,0,0,1515058,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31 passed; frozen 7 of 7; record 21 of 21); own scripts pass
 r29,9cfef82,release 170 MHz grade,5.882,0.025,0,0.065,0,0,1527335,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (30 passed; record 21 of 21); own scripts pass
 r29,9cfef82,full deck base,7.407,,,,,0,,make full-deck in the work tree on the release 1.5 base GDS: 862 rules and the extra rules with no marker (9223 s)
-r30,943fae5,CI at release 1.5,,,,,,,,clean clone .ci/run with an empty HOME beside the whole DRC deck on og2deq_170: 13 of 13 passed in 930 s (bench step 927 s)
+r29,943fae5,CI at release 1.5,,,,,,,,clean clone .ci/run with an empty HOME beside the whole DRC deck on og2deq_170: 13 of 13 passed in 930 s (bench step 927 s)
