@@ -136,8 +136,9 @@ The 140 MHz revision's DEF is byte for byte the base's, and the deck was not
 run on its GDS. Excerpt: ``excerpts/r29_full_deck_base.txt``.
 
 The same deck on release 1.5's ``og2deq_170`` GDS (``make full-deck-170``)
-started at 18:34 in the work tree and had not ended when this record was
-written.
+ran from 18:34 to 21:21 in the work tree (9,457 s in the sign-off command):
+no marker, and 0 errors of the extra rules (7,530 s, 8.7 GB). Excerpt:
+``excerpts/r29_full_deck_170.txt``.
 
 CI
 --

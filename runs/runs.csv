@@ -91,3 +91,4 @@ r29,9cfef82,release 140 MHz,7.142,1.064,0,0.041,0,0,1515058,clean clone make sig
 r29,9cfef82,release 170 MHz grade,5.882,0.025,0,0.065,0,0,1527335,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (30 passed; record 21 of 21); own scripts pass
 r29,9cfef82,full deck base,7.407,,,,,0,,make full-deck in the work tree on the release 1.5 base GDS: 862 rules and the extra rules with no marker (9223 s)
 r29,943fae5,CI at release 1.5,,,,,,,,clean clone .ci/run with an empty HOME beside the whole DRC deck on og2deq_170: 13 of 13 passed in 930 s (bench step 927 s)
+r29,9cfef82,full deck 170 MHz grade,5.882,,,,,0,,make full-deck-170 in the work tree on release 1.5's og2deq_170 GDS: 862 rules and the extra rules with no marker (9457 s)
