@@ -267,8 +267,7 @@ The kit's whole DRC deck, main and extra rules (862 rules), found no marker
 on the 135 MHz and the 170 MHz GDS of release 1.1 (run r13), none on
 the 135, 140 and 170 MHz GDS of release 1.3 (run r22), none on release
 1.4's ``og2deq_170`` GDS (run r25), and none on the release 1.5 base GDS
-(run r29), whose DEF the 140 MHz revision shares byte for byte. The deck has given no result yet on release 1.5's
-``og2deq_170`` GDS.
+(run r29), whose DEF the 140 MHz revision shares byte for byte, and none on release 1.5's ``og2deq_170`` GDS (run r29).
 It ran without the density
 rules and took the SRAMs as black boxes. The SoC must add metal fill over the
 block and run the density rules on the chip, with the SRAMs' own layout

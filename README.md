@@ -43,7 +43,7 @@ marked, `doc/layout_170.png` (`make picture-170`) the routed 170 MHz grade
 | scan shift, all three levels | every chain | 9 chains, 13,584 flops, no mismatch; the 56 spare flip-flops stay out of the chains, tied (`make scan-shift`, `make scan-shift-eco`, `make scan-shift-170`) | r29 |
 | static IR drop | 3% per rail | 0.090% on the base, 0.093% on the 140 MHz revision and 0.095% on `og2deq_170` (ideal supplies over the TopMetal1 pins) | r29 |
 | DRC, LVS, antennas, router | none | pass, pass, 0, 0 on all three levels (and 0 markers from the kit's antenna deck made stricter, run r08) | r29 |
-| the kit's whole DRC deck, extra rules included | none | 0 markers of 862 rules and 0 errors of the extra rules on the release 1.5 base GDS (`make full-deck`, 9,223 s), whose DEF the 140 MHz revision shares byte for byte; 0 markers and 0 errors of the extra rules on release 1.4's `og2deq_170` GDS (`make full-deck-170`, 8,075 s, r25), and no result yet on release 1.5's | r25, r29 |
+| the kit's whole DRC deck, extra rules included | none | 0 markers of 862 rules and 0 errors of the extra rules on the release 1.5 base GDS (`make full-deck`, 9,223 s), whose DEF the 140 MHz revision shares byte for byte; 0 markers and 0 errors of the extra rules on release 1.5's `og2deq_170` GDS (`make full-deck-170`, 9,457 s) | r29 |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r29 |
 | gate simulation | every run | 24 of 24, all three levels | r29 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; both planted faults of release 1.2 caught | r29 |
@@ -115,15 +115,13 @@ their round logs, touched lists and spare list, the 140 MHz timing round with it
 log and equivalence proof, `og2deq_170` from synthesis to GDS with its spare
 round, SRAM port table and equivalence proof, and release 1.4's layout of it
 with the drain round, the sign-off of all three levels of release 1.5 with
-their release bars (run r29), the clock, scan-shift,
+their release bars and the kit's whole DRC deck on the base and
+`og2deq_170` GDS (run r29), the clock, scan-shift,
 idle-power, ECO-budget and spare-count scripts, CI's per-step times before
 and after (verification plan, CI), and all 19 review findings
 (`doc/design_review.rst`).
 
-Open: nothing stands in `signoff/pending`. The kit's whole DRC deck has not
-given a result on release 1.5's `og2deq_170` GDS: it passed on release
-1.4's (run r25), which lacks only the drain round's five cells and their
-wires.
+Open: nothing, and nothing stands in `signoff/pending`.
 
 The runs are in `runs/`.
 
