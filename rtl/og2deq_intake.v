@@ -50,6 +50,7 @@ module og2deq_intake #(
     wire       complete;
     wire       real_pass;
     wire       window_end;
+    wire [3:0] windows_base;
     wire [3:0] windows_next;
     wire       real_next;
     wire       stop;
@@ -86,7 +87,8 @@ module og2deq_intake #(
     assign complete = (add & in_beam == 3'd7) | pad_now;
     assign real_pass = (add & in_beam == 3'd7) | (pad_now & held);
     assign window_end = complete & (time_low == 4'd15);
-    assign windows_next = (real_pass ? DRAIN_WINDOWS : windows_left) - {3'd0, window_end};
+    assign windows_base = real_pass ? DRAIN_WINDOWS : windows_left;
+    assign windows_next = (windows_base == 4'd0) ? 4'd0 : windows_base - {3'd0, window_end};
     assign real_next = real_seen | real_pass;
     assign stop = pad_now & (~real_next | windows_next == 4'd0);
     assign end_drain = starts & armed & padded;
@@ -184,11 +186,12 @@ module og2deq_intake #(
                 padded <= 1'b1;
             end
 
-            // A read that ends a drain, or starts while one is finishing,
-            // leaves the earlier read's decisions inside, so they still count.
-            if (stop) begin
+            // real_seen clears only when a drain completes. A read that ends
+            // a drain, or starts while one is finishing, keeps it, so the
+            // earlier read's decisions still count.
+            if (finishing & quiet & ~starts) begin
                 real_seen <= 1'b0;
-            end else if (real_pass | (starts & finishing)) begin
+            end else if (real_pass) begin
                 real_seen <= 1'b1;
             end
 
