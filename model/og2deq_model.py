@@ -125,7 +125,9 @@ def stim_word(valid, beam=0, data=0, drain=False):
 # last padding rotation, some hundreds of cycles later, which the model does not
 # time. A read that starts sooner than FINISH_SURE cycles after that rotation
 # meets the drain still finishing, and one that starts FINISH_DONE cycles or more
-# after it meets the drain completed. In between the model refuses the stimulus.
+# after it meets the drain completed. In between the model refuses the stimulus
+# when the drain had real decisions inside, since only then does the outcome
+# differ.
 FINISH_SURE = 300
 FINISH_DONE = 800
 
@@ -151,6 +153,7 @@ class Intake:
         self.idle = 0
         self.real_since_drain = False
         self.finish_cycle = None
+        self.finish_real = False
         self.last_real = None
         self.rot_err = False
         self.drained = False
@@ -195,9 +198,9 @@ class Intake:
         if self.finish_cycle is not None:
             age = cycle - self.finish_cycle
             if age < FINISH_SURE:
-                self.real_since_drain = True
+                self.real_since_drain = self.real_since_drain or self.finish_real
                 self.log.append((cycle, 'read starts while the drain finishes'))
-            elif age < FINISH_DONE:
+            elif age < FINISH_DONE and self.finish_real:
                 raise ModelError('a read starts %d cycles after the last padding rotation, '
                                  'where the drain may still be finishing' % age)
             self.finish_cycle = None
@@ -212,6 +215,7 @@ class Intake:
         if self.armed and (not self.real_since_drain or len(self.rotations) - 1 >= self.stop_index()):
             self.armed = False
             self.drained = True
+            self.finish_real = self.real_since_drain
             self.real_since_drain = False
             self.finish_cycle = cycle
             self.log.append((cycle, 'drain complete after rotation %d' % (len(self.rotations) - 1)))

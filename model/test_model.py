@@ -139,6 +139,44 @@ def test_read_while_drain_finishes():
         assert 'may still be finishing' in text
 
 
+def empty_drain_words(restart=None):
+    # beam 0, a drain, beams 1 to 5 six cycles apart and a break by beam 7, so
+    # that the drain pads one rotation with nothing real inside; a read of
+    # beams 0, 1 and 4 restart cycles after that rotation
+    words = [model.stim_word(True, 0, 1), model.stim_word(False, drain=True)] + [0] * 5
+    for beam in (1, 2, 3, 4, 5):
+        words += [model.stim_word(True, beam, beam)] + [0] * 6
+    words += [model.stim_word(True, 7, 7)] + [0] * 8
+    if restart is not None:
+        words += [0] * (restart - 1) + rotation_words([[0, 1, 4]])
+    return words + [0] * 320
+
+
+def run_intake(words, lanes):
+    intake = model.Intake(lanes)
+    for cycle, word in enumerate(words):
+        intake.step(cycle, word)
+    return intake
+
+
+def test_drains_with_nothing_inside_complete():
+    for lanes in (3, 4):
+        intake = run_intake(empty_drain_words() * 17, lanes)
+        assert intake.rot_err and intake.drained and not intake.armed
+        assert len([text for _, text in intake.log if 'drain complete after' in text]) == 17
+        assert len(intake.rotations) == 17 and not any(r.real for r in intake.rotations)
+
+
+def test_read_while_empty_drain_finishes():
+    for lanes in (3, 4):
+        for restart in (2, 12):
+            words = empty_drain_words(restart) + [model.stim_word(False, drain=True)] + [0] * 400
+            intake = run_intake(words, lanes)
+            assert [text for _, text in intake.log if 'while the drain finishes' in text]
+            assert intake.log[-1][1] == 'drain complete at once'
+            assert intake.drained and not intake.armed and len(intake.rotations) == 1
+
+
 # generator checks
 
 def test_gap_check_catches_padding():
