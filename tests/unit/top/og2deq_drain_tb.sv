@@ -12,6 +12,7 @@ module og2deq_drain_tb #(
     localparam [31:0]  ARMED = 32'hD;
     localparam [31:0]  BROKEN = 32'h9;
     localparam [31:0]  DONE = 32'h3;
+    localparam [31:0]  CLEARED = 32'h2;
 
     reg         clk_rd = 1'b0;
     reg         clk_cfg = 1'b0;
@@ -39,6 +40,10 @@ module og2deq_drain_tb #(
     integer     window_two = -1;
     integer     case_number = 0;
     integer     first_delay [1:2];
+    integer     padding = 0;
+    integer     partial = 0;
+    integer     passed = 0;
+    integer     last_padding = -1;
     reg  [31:0] rdata;
 
     og2deq #(
@@ -101,6 +106,20 @@ module og2deq_drain_tb #(
         end
     end
 
+    // rotations passed by the intake, by their pad flags
+    always @(negedge clk_rd) begin
+        if (rst_rd_n && dut.u_intake.rot_valid === 1'b1) begin
+            if (dut.u_intake.rot_pad === 8'hFF) begin
+                padding = padding + 1;
+                last_padding = cycle;
+            end else if (dut.u_intake.rot_pad !== 8'h00) begin
+                partial = partial + 1;
+            end else begin
+                passed = passed + 1;
+            end
+        end
+    end
+
     function automatic void fail(input string message);
         errors = errors + 1;
         $display("ERROR case %0d LANES %0d cycle %0d: %s", case_number, LANES, cycle, message);
@@ -153,8 +172,8 @@ module og2deq_drain_tb #(
         smp_valid = 1'b0;
     endtask
 
-    // resets, then a whole read A and a drain command
-    task automatic start_read(output integer acknowledge);
+    // both resets, then the settings reload
+    task automatic reset_both;
         rst_rd_n = 1'b0;
         rst_cfg_n = 1'b0;
         repeat (10) @(negedge clk_cfg);
@@ -164,8 +183,17 @@ module og2deq_drain_tb #(
         first_decision = -1;
         last_decision = -1;
         window_two = -1;
+        padding = 0;
+        partial = 0;
+        passed = 0;
+        last_padding = -1;
         expect_status(32'h0, "after reset");
         repeat (40) @(negedge clk_cfg);
+    endtask
+
+    // resets, then a whole read A and a drain command
+    task automatic start_read(output integer acknowledge);
+        reset_both();
 
         for (int i = 0; i < READ_DECISIONS; i = i + 1) begin
             send(i % 8);
@@ -241,9 +269,114 @@ module og2deq_drain_tb #(
         expect_status(DONE, "at the end");
     endtask
 
+    // beams 0 to 5 with gaps of 6 cycles, a drain taken while they are held,
+    // then a break by beam 7
+    task automatic held_drain(output integer broken);
+        fork
+            transfer(1'b1, 12'h008, 32'h1, rdata);
+            begin
+                send(0);
+                for (int beam = 1; beam < 6; beam = beam + 1) begin
+                    repeat (6) idle();
+                    send(beam);
+                end
+                repeat (6) idle();
+                send(7);
+                broken = cycle;
+                idle();
+            end
+        join
+    endtask
+
+    // a drain with nothing real inside, polled until drained is seen, then a clear
+    task automatic empty_round(input integer round, output integer delay);
+        integer broken;
+        integer earlier;
+        integer seen;
+        earlier = padding;
+        held_drain(broken);
+        seen = -1;
+        while (seen < 0 && cycle < broken + 3000) begin
+            transfer(1'b0, 12'h00C, 32'd0, rdata);
+            if (rdata[1] === 1'b1) begin
+                seen = cycle;
+            end
+        end
+        delay = seen < 0 ? -1 : seen - broken;
+
+        // nothing real is inside, so the 300 cycles and the poll are counted from the break
+        if (seen < 0) begin
+            fail($sformatf("round %0d: drained never seen, STATUS %h %0d cycles after the break", round, rdata, cycle - broken));
+        end else if (rdata !== DONE) begin
+            fail($sformatf("round %0d: STATUS %h when drained is seen, expected %h", round, rdata, DONE));
+        end else if (delay > 300 + 60) begin
+            fail($sformatf("round %0d: drained seen %0d cycles after the break", round, delay));
+        end
+        if (padding - earlier != 1 || partial != 0 || passed != 0) begin
+            fail($sformatf("round %0d: %0d padding, %0d partial and %0d real rotations, expected one padding rotation",
+                           round, padding - earlier, partial, passed));
+        end
+        if (decisions != 0) begin
+            fail($sformatf("round %0d: %0d decisions, expected none", round, decisions));
+        end
+
+        transfer(1'b1, 12'h008, 32'h2, rdata);
+        transfer(1'b0, 12'h00C, 32'd0, rdata);
+        if (rdata !== CLEARED) begin
+            fail($sformatf("round %0d: STATUS %h after the clear, expected %h", round, rdata, CLEARED));
+        end
+        repeat (320) @(negedge clk_rd);
+    endtask
+
+    // empty rounds, then a read that starts while an empty drain finishes and breaks
+    // off, then a drain that must complete at once
+    task automatic late_read(input integer rounds);
+        integer broken;
+        integer delay;
+        integer earlier;
+        integer start;
+        integer gap;
+        reset_both();
+        for (int round = 1; round <= rounds; round = round + 1) begin
+            empty_round(round, delay);
+        end
+
+        held_drain(broken);
+        repeat (15) idle();
+        send(0);
+        start = cycle;
+        send(1);
+        send(4);
+        idle();
+        gap = last_padding < broken ? -1 : start - last_padding;
+        if (gap < 2 || gap > 12) begin
+            fail($sformatf("read started %0d cycles after the padding rotation, expected 2 to 12", gap));
+        end
+
+        repeat (320) @(negedge clk_rd);
+        expect_status(32'h1, "after the broken read");
+
+        earlier = padding;
+        transfer(1'b1, 12'h008, 32'h1, rdata);
+        expect_status(DONE, "right after the drain command");
+        repeat (3000) @(negedge clk_rd);
+        expect_status(DONE, "at the end");
+        $display("case %0d: %0d rounds, read %0d cycles after the padding rotation, %0d padding rotations after the drain command",
+                 case_number, rounds, gap, padding - earlier);
+        if (padding != earlier) begin
+            fail($sformatf("%0d padding rotations after the drain command, expected none", padding - earlier));
+        end
+        if (decisions != 0 || partial != 0 || passed != 0) begin
+            fail($sformatf("%0d decisions, %0d partial and %0d real rotations, expected none", decisions, partial, passed));
+        end
+    endtask
+
     initial begin
         integer acknowledge;
         integer start;
+        integer delay;
+        integer longest;
+        integer drained_rounds;
 
         // case 1, read B ends the drain while padding runs
         case_number = 1;
@@ -296,6 +429,29 @@ module og2deq_drain_tb #(
         end else if (first_delay[1] - first_delay[2] < 100) begin
             fail("first decision not delayed, so read B did not pause the padding");
         end
+
+        // case 3, empty drains until a padding rotation ends window 0
+        case_number = 3;
+        reset_both();
+        longest = 0;
+        drained_rounds = 0;
+        for (int round = 1; round <= 16; round = round + 1) begin
+            empty_round(round, delay);
+            if (delay >= 0) begin
+                drained_rounds = drained_rounds + 1;
+                longest = delay > longest ? delay : longest;
+            end
+        end
+        $display("case 3: drained seen in %0d of 16 rounds, at most %0d cycles after the break, %0d padding rotations",
+                 drained_rounds, longest, padding);
+
+        // case 4, a read that starts while an empty drain finishes, then breaks off
+        case_number = 4;
+        late_read(0);
+
+        // case 5, as case 4 with the next padding rotation the last of window 0
+        case_number = 5;
+        late_read(14);
 
         if (errors == 0) begin
             $display("BENCH PASS");
