@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: release-1.3 drain og2deq-170 sram-ports-log-170 sram-ports-170 round-log-170 equivalence-170 clock-report-170 scan-shift-170 idle-power-170 spare-count-170 signoff-170 full-deck-170 picture-170 release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco equivalence-eco round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-signoff full-deck full-deck-eco140 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function views ci signoff FORCE
+.PHONY: release-1.3 drain drain-empty og2deq-170 sram-ports-log-170 sram-ports-170 round-log-170 equivalence-170 clock-report-170 scan-shift-170 idle-power-170 spare-count-170 signoff-170 full-deck-170 picture-170 release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco equivalence-eco round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-signoff full-deck full-deck-eco140 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -371,14 +371,30 @@ $(DRAIN_DB): $(DRAIN_DIR)/inputs.sha256
 	cp $(@D)/round1.odb $@
 	cat $(@D)/rounds.csv
 
-# release 1.5 base layout, the 135 MHz revision
+# empty drain round: release 1.6's change of the intake on the drain round
+DRAIN_EMPTY_DIR := $(BUILD)/drain_empty
+DRAIN_EMPTY_DB := $(DRAIN_EMPTY_DIR)/og2deq.odb
+
+drain-empty: $(DRAIN_EMPTY_DB)
+
+$(DRAIN_EMPTY_DIR)/inputs.sha256: $(DRAIN_DB) FORCE
+	$(call stamp,$(DRAIN_DB) $(DRAIN_DIR)/round1_slow.spef $(DRAIN_DIR)/round1_fast.spef flow/eco_drain_empty.tcl flow/eco_common.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(BASE_PERIOD))
+
+$(DRAIN_EMPTY_DB): $(DRAIN_EMPTY_DIR)/inputs.sha256
+	rm -f $(@D)/rounds.csv
+	$(call layout_late,flow/eco_drain_empty.tcl,IN_DB=$(DRAIN_DB) SPEF_SLOW=$(DRAIN_DIR)/round1_slow.spef SPEF_FAST=$(DRAIN_DIR)/round1_fast.spef OUT_DB=$(@D)/round1.odb OUT_DEF=$(@D)/round1.def ECO_PERIOD=$(BASE_PERIOD) ECO_LOG=$(@D)/rounds.csv,$(@D)/round1.log)
+	grep '^eco:' $(@D)/round1.log
+	cp $(@D)/round1.odb $@
+	cat $(@D)/rounds.csv
+
+# release 1.6 base layout, the 135 MHz revision
 final: $(FINAL_GDS)
 
-$(FINAL_DIR)/inputs.sha256: $(DRAIN_DB) FORCE
-	$(call stamp,$(DRAIN_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS))
+$(FINAL_DIR)/inputs.sha256: $(DRAIN_EMPTY_DB) FORCE
+	$(call stamp,$(DRAIN_EMPTY_DB) flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS))
 
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
-	$(call layout_late,flow/finish.tcl,IN_DB=$(DRAIN_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
+	$(call layout_late,flow/finish.tcl,IN_DB=$(DRAIN_EMPTY_DB) OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE),$(@D)/finish.log)
 
 # 170 MHz speed grade: release 1.4's RTL through the whole flow at its own
 # period, with the SRAM read-port clock plan (specification, Clocking), then
@@ -436,11 +452,21 @@ $(L170_DIR)/drain/og2deq.odb: $(L170_DIR)/drain/inputs.sha256
 	cp $(@D)/round1.odb $@
 	cat $(@D)/rounds.csv
 
-$(L170_FINAL)/inputs.sha256: $(L170_DIR)/drain/og2deq.odb FORCE
-	$(call stamp,$(L170_DIR)/drain/og2deq.odb flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(L170_PERIOD))
+$(L170_DIR)/drain_empty/inputs.sha256: $(L170_DIR)/drain/og2deq.odb FORCE
+	$(call stamp,$(L170_DIR)/drain/og2deq.odb $(L170_DIR)/drain/round1_slow.spef $(L170_DIR)/drain/round1_fast.spef flow/eco_drain_empty.tcl flow/eco_common.tcl $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(L170_PERIOD))
+
+$(L170_DIR)/drain_empty/og2deq.odb: $(L170_DIR)/drain_empty/inputs.sha256
+	rm -f $(@D)/rounds.csv
+	$(call layout_late,flow/eco_drain_empty.tcl,IN_DB=$(L170_DIR)/drain/og2deq.odb SPEF_SLOW=$(L170_DIR)/drain/round1_slow.spef SPEF_FAST=$(L170_DIR)/drain/round1_fast.spef OUT_DB=$(@D)/round1.odb OUT_DEF=$(@D)/round1.def ECO_PERIOD=$(L170_PERIOD) ECO_LOG=$(@D)/rounds.csv,$(@D)/round1.log)
+	grep '^eco:' $(@D)/round1.log
+	cp $(@D)/round1.odb $@
+	cat $(@D)/rounds.csv
+
+$(L170_FINAL)/inputs.sha256: $(L170_DIR)/drain_empty/og2deq.odb FORCE
+	$(call stamp,$(L170_DIR)/drain_empty/og2deq.odb flow/finish.tcl flow/gds.py constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS),THREADS=$(THREADS) PERIOD=$(L170_PERIOD))
 
 $(L170_FINAL)/og2deq.gds: $(L170_FINAL)/inputs.sha256
-	$(call layout_late,flow/finish.tcl,IN_DB=$(L170_DIR)/drain/og2deq.odb OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(L170_PERIOD),$(@D)/finish.log)
+	$(call layout_late,flow/finish.tcl,IN_DB=$(L170_DIR)/drain_empty/og2deq.odb OUT_DIR=$(@D) PYTHON_EXE=$(PYTHON_EXE) CLK_RD_PERIOD=$(L170_PERIOD),$(@D)/finish.log)
 
 endif
 
@@ -539,7 +565,7 @@ $(EQUIV_DIR)/og2deq_170.passed: $(EQUIV_DIR)/og2deq_170.sha256
 	$(call prove,$(EQUIV_DIR)/og2deq_170,$(L170_FINAL)/og2deq.v,$(L170_DIR)/synth/hints,$(LANES))
 	cp $< $@
 
-# the round logs of the functional, spare, drain and 140 MHz rounds, the
+# the round logs of the functional, spare, both drain and 140 MHz rounds, the
 # functional rounds' touched instances and the spare list,
 # committed as generated files; the last column counts each round's DEF
 # against release 1.1 with the ECO budget script
@@ -554,7 +580,7 @@ define round_log
 	cat $(2)
 endef
 
-round-log: $(FUNCTION_DB) $(SPARE_DB) $(DRAIN_DB) $(ECO_DB) $(RELEASE_1_1_DIR)/layout.sha256
+round-log: $(FUNCTION_DB) $(SPARE_DB) $(DRAIN_DB) $(DRAIN_EMPTY_DB) $(ECO_DB) $(RELEASE_1_1_DIR)/layout.sha256
 	$(call round_log,$(FUNCTION_DIR),runs/function_rounds.csv,flow/eco_function.tcl)
 	{ echo '# generated by make round-log from flow/eco_function.tcl: instances that the functional round added, resized, moved or removed'; \
 	  cat $(FUNCTION_DIR)/round1_touched.txt; } > runs/function_touched.txt
@@ -569,11 +595,15 @@ round-log: $(FUNCTION_DB) $(SPARE_DB) $(DRAIN_DB) $(ECO_DB) $(RELEASE_1_1_DIR)/l
 	{ echo '# generated by make round-log from flow/eco_drain.tcl: instances that the drain round added, resized, moved or removed'; \
 	  cat $(DRAIN_DIR)/round1_touched.txt; } > runs/drain_touched.txt
 	cat runs/drain_touched.txt
+	$(call round_log,$(DRAIN_EMPTY_DIR),runs/drain_empty_rounds.csv,flow/eco_drain_empty.tcl)
+	{ echo '# generated by make round-log from flow/eco_drain_empty.tcl: instances that the empty drain round added, resized, moved or removed'; \
+	  cat $(DRAIN_EMPTY_DIR)/round1_touched.txt; } > runs/drain_empty_touched.txt
+	cat runs/drain_empty_touched.txt
 	$(call round_log,$(ECO_DIR),runs/eco140_rounds.csv,flow/eco.tcl)
 
 # the 170 MHz grade's spare and drain rounds, its spare list and reach,
 # committed as generated files
-round-log-170: $(L170_DIR)/spare/og2deq.odb $(L170_DIR)/drain/og2deq.odb
+round-log-170: $(L170_DIR)/spare/og2deq.odb $(L170_DIR)/drain/og2deq.odb $(L170_DIR)/drain_empty/og2deq.odb
 	{ echo '# generated by make round-log-170 from flow/eco_spare.tcl: slack on extracted wires, slow corner for setup and fast for hold'; \
 	  echo '$(ROUND_LOG_HEADER)' | sed 's/,touched_since_release_1_1$$//'; cat $(L170_DIR)/spare/rounds.csv; } > runs/og2deq_170_spare_rounds.csv
 	{ echo '# generated by make round-log-170 from flow/eco_spare.tcl: every spare instance, its cluster and its lower-left corner'; \
@@ -582,7 +612,9 @@ round-log-170: $(L170_DIR)/spare/og2deq.odb $(L170_DIR)/drain/og2deq.odb
 	  cat $(L170_DIR)/spare/round1_reach.txt; } > runs/og2deq_170_spare_reach.csv
 	{ echo '# generated by make round-log-170 from flow/eco_drain.tcl: slack on extracted wires, slow corner for setup and fast for hold'; \
 	  echo '$(ROUND_LOG_HEADER)' | sed 's/,touched_since_release_1_1$$//'; cat $(L170_DIR)/drain/rounds.csv; } > runs/og2deq_170_drain_rounds.csv
-	cat runs/og2deq_170_spare_rounds.csv runs/og2deq_170_spare_reach.csv runs/og2deq_170_drain_rounds.csv
+	{ echo '# generated by make round-log-170 from flow/eco_drain_empty.tcl: slack on extracted wires, slow corner for setup and fast for hold'; \
+	  echo '$(ROUND_LOG_HEADER)' | sed 's/,touched_since_release_1_1$$//'; cat $(L170_DIR)/drain_empty/rounds.csv; } > runs/og2deq_170_drain_empty_rounds.csv
+	cat runs/og2deq_170_spare_rounds.csv runs/og2deq_170_spare_reach.csv runs/og2deq_170_drain_rounds.csv runs/og2deq_170_drain_empty_rounds.csv
 
 # insertion delay, skew and clock slew of the final layout at every corner and mode
 # $(call clock_report,FOLDER,CLK_RD_PERIOD)

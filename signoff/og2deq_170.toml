@@ -2,7 +2,7 @@ include = ["signoff/og2deq_170.limits.toml", "signoff/og2deq_common.toml"]
 design = "design.json"
 
 # The 170 MHz grade is release 1.4's RTL through the whole flow at its own
-# period, then the drain round of this release, so it has no [frozen] table,
+# period, then the drain rounds of releases 1.5 and 1.6, so it has no [frozen] table,
 # and its final netlist is judged against the synthesized netlist of this
 # release's RTL.
 [files]

@@ -17,7 +17,7 @@ vars = { CLK_RD_PERIOD = "7.142" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The 140 MHz layout is the release 1.5 base after its timing round, so it
+# The 140 MHz layout is the release 1.6 base after its timing round, so it
 # starts from the routed release 1.1 layout too, and its function is judged by
 # equiv and rtl.
 [frozen]
