@@ -254,7 +254,7 @@ same times. The specification gives the arithmetic.
 sticky. ``drained`` and ``draining`` follow the drain above. ``in_flight`` is 1
 while the intake holds a real sample, while a real rotation has been passed
 since the last reset or completed drain, and from a drain's last padding
-rotation until the drain completes. It falls together with ``draining`` when
+rotation until the drain completes or the next read starts. It falls together with ``draining`` when
 ``drained`` rises. ``ROT_COUNT`` counts the rotations that held at least one
 real sample, and wraps. A write with ``CMD.clear`` = 1 clears ``rot_err``. A
 write with both ``CMD`` bits set clears first and then requests the drain.
