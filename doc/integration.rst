@@ -52,9 +52,10 @@ Drain
 A drain that a new read ends is not completed. When a read starts during the
 padding and breaks off before its first whole rotation, or starts and breaks
 off while the drain finishes, ``STATUS`` shows ``in_flight`` 1 and
-``drained`` 0, and the earlier read's last decisions stay inside until the
-host requests another drain. That drain pads on from where the padding
-stopped, or inserts one padding rotation if the padding had ended, and sets
+``drained`` 0 until the host requests another drain. If the read started
+during the padding, the earlier read's last decisions stay inside until then.
+If it started after the last padding rotation, they still leave. That drain
+pads on from where the padding stopped, or inserts one padding rotation if the padding had ended, and sets
 ``drained`` after the last of them has left.
 In release 1.4 and earlier, ``in_flight`` reads 0 there and the next drain
 completes at once, while those decisions are still inside. ``ID`` reads the
