@@ -27,9 +27,9 @@ limits and mode changes. The plan was corrected for findings R3-1 and R3-2,
 and R3-3 does not occur at the measured figures. Each is closed by run r24,
 the clean-checkout sign-off of ``og2deq_170``.
 
-Release 1.5 mends the intake's drain to the rule that the interface document
-gives (Drain). It leaves the architecture and the plan as they were, so no
-finding was reopened.
+Releases 1.5 and 1.6 mend the intake's drain to the rule that the interface
+document gives (Drain). They leave the architecture and the plan as they
+were, so no finding was reopened.
 
 .. list-table::
    :header-rows: 1

@@ -1421,19 +1421,27 @@ failing test, given in its commit message and in the run records.
        at once without them; a read that started and broke off while a
        drain finished let ``drained`` rise before the earlier read's last
        decision (run r27)
+   * - ``728595d``
+     - 1.6
+     - the drain window count stays at 0 instead of wrapping; ``real_seen``
+       clears only when a drain completes, so a read that starts while a
+       drain finishes keeps it as it was
+     - a drain with nothing real inside whose padding rotation was the last
+       of a window never set ``drained``, and a read that started and broke
+       off while such a drain finished made the next drain pad (run r30)
 
 ECO revisions
 -------------
 
-Every layout of release 1.5 starts from the routed layout of release 1.1, which
+Every layout of release 1.6 starts from the routed layout of release 1.1, which
 the unchanged flow rebuilds from the release 1.1 RTL (commit ``c078f7e``, taken
 from the repository's history) byte for byte as in runs r10 and r14. A
 functional round adds the cells of the release 1.2 RTL change to it, which gives
 the release 1.2 base, byte for byte as in runs r16 and r17. A spare round adds
 the spare-cell clusters of release 1.3 to that, which gives the release 1.3
-base, byte for byte as in runs r20 and r24. A second functional round, the drain
-round, adds release 1.5's change of the intake, and the result is the 135 MHz
-base revision ``og2deq``. The 140 MHz revision ``og2deq_eco140`` (``clk_rd`` at
+base, byte for byte as in runs r20 and r24. Two more functional rounds, the
+drain round and the empty drain round, add the intake changes of releases 1.5
+and 1.6, and the result is the 135 MHz base revision ``og2deq``. The 140 MHz revision ``og2deq_eco140`` (``clk_rd`` at
 7.142 ns) is made from that base by a timing ECO round. Every other target of
 the specification applies at its own period, and the port budgets stay in ns.
 Release 1.3 also made a 170 MHz revision ``og2deq_eco170`` (5.882 ns) this way,
@@ -1447,22 +1455,25 @@ Rules
 
 - The functional round starts from the routed release 1.1 database, the spare
   round from the routed release 1.2 base, the drain round from the routed
-  release 1.3 base and the timing rounds from the routed release 1.5 base.
+  release 1.3 base, the empty drain round from the drain round and the timing
+  rounds from the routed release 1.6 base.
   Floorplan, macros, power grid, clock gates and clock tree stay as they are.
 - At most 4% of release 1.1's 83,369 instances (3,334) may be added, resized
   or moved. The count is taken against the release 1.1 DEF, so the
-  functional, spare and drain rounds' cells count in every revision
+  functional, spare and both drain rounds' cells count in every revision
   (``make eco-budget-function`` for the base, ``make eco-budget``, and in
   release 1.3 ``make eco-budget-eco170``); removed cells are listed beside
   it, and no round removes any.
 - Each round is a script on the database of the round before
-  (``flow/eco_function.tcl``, ``flow/eco_spare.tcl`` and ``flow/eco_drain.tcl``,
-  which share ``flow/eco_common.tcl``, then ``flow/eco.tcl``), and each
-  revision's netlist is proved equal to the release 1.5 RTL (``make
+  (``flow/eco_function.tcl``, ``flow/eco_spare.tcl``, ``flow/eco_drain.tcl``
+  and ``flow/eco_drain_empty.tcl``, which share ``flow/eco_common.tcl``, then
+  ``flow/eco.tcl``), and each revision's netlist is proved equal to the
+  release 1.6 RTL (``make
   equivalence-function`` for the base, ``make equivalence-eco``, and in release
   1.3 ``make equivalence-eco170``).
 - The round logs (``runs/function_rounds.csv``, ``runs/spare_rounds.csv``,
-  ``runs/drain_rounds.csv``, ``runs/eco140_rounds.csv``,
+  ``runs/drain_rounds.csv``, ``runs/drain_empty_rounds.csv``,
+  ``runs/eco140_rounds.csv``,
   ``runs/eco170_rounds.csv``) give each round's setup WNS and TNS at the slow
   corner and hold WNS at the fast corner, before and after, on extracted wires,
   the instances added, resized, moved and removed, and the round's layout
@@ -1471,7 +1482,7 @@ Rules
   ``og2deq`` and ``og2deq_eco140`` start from the release 1.1 DEF and keep
   ports, clock tree, pins, pin order, outline and placement (no start cell moved
   or removed). Their function has changed, so logic is not kept, and the
-  equivalence checks against the resynthesized release 1.5 RTL stand for it. The
+  equivalence checks against the resynthesized release 1.6 RTL stand for it. The
   clock-tree item counts each spare flip-flop as an added sink, though no clock
   reaches it, so both except the cells named ``spare_*``. In release 1.3
   ``og2deq_eco170`` started from the release 1.3 base DEF and kept logic, ports,
@@ -1758,6 +1769,58 @@ went from +1.319 to +1.276 ns and hold stayed +0.029 ns, on the flow's
 extraction. On ``og2deq_170`` both stayed as they were, +0.028 and +0.061 ns
 (run r27, ``runs/drain_rounds.csv`` and ``runs/og2deq_170_drain_rounds.csv``).
 
+Empty drain round
+~~~~~~~~~~~~~~~~~
+
+``flow/eco_drain_empty.tcl`` makes release 1.6's change of the intake (see
+RTL freeze) on the drain round of the base at 7.407 ns and of ``og2deq_170``
+at 5.882 ns. It takes the old next state of each changed register from its
+``D`` pin and corrects it.
+
+- The window count. With 3 lanes a reload gives 6 or 5, so at a count of 0
+  the old next count has bit 3 set only where it wraps to 15. That case,
+  ``wrap``, clears all four bits.
+- The stop. The new stop is the old one or'ed with ``wrap``, so ``armed``
+  clears, ``padded`` holds and ``finishing`` sets in that case.
+- ``real_seen``. With ``completes = finishing & quiet & ~starts``, the new
+  next state is ``old & ~(finishing & (starts | quiet)) | real_seen &
+  ~completes``. The old next state already gives every case but three: a
+  stop, which cleared ``real_seen`` and now keeps it, a read that starts
+  while a drain finishes, which set it and now keeps it, and a drain that
+  completes, which now clears it. ``starts`` is the drain round's net. The ``settle``
+  registers reset to 31 on reset-only cells, so they hold the inverted count
+  and ``quiet`` is the nor of their outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Function
+   * - ``sg13g2_nor4_1``, ``sg13g2_and2_2``
+     - count 0, and ``wrap``
+   * - four ``sg13g2_nor2b_1``
+     - each count bit and not ``wrap``, into ``D``
+   * - ``sg13g2_nor2b_1``, ``sg13g2_mux2_1``, ``sg13g2_or2_1``
+     - ``armed``, ``padded`` and ``finishing`` with the new stop, into ``D``
+   * - ``sg13g2_nor4_1``, ``sg13g2_nor2b_1``
+     - ``quiet``
+   * - ``sg13g2_or2_1``, ``sg13g2_nand2_1``, ``sg13g2_and2_1``, two
+       ``sg13g2_nor2b_1``
+     - the two terms of ``real_seen``
+   * - ``sg13g2_a21o_1``
+     - the old next state of ``real_seen`` and both terms, into ``D``
+   * - ``sg13g2_buf_1``
+     - takes one of the 8 loads of ``armed``
+
+The old next state of ``real_seen`` comes late (slack +0.453 ns on
+``og2deq_170`` before the round), so it passes one cell. The round adds 18
+cells on fill sites, takes out 28 fill cells, rewires 8 ``D`` pins and one
+load of ``armed``, and routes 41 nets again with no routing or antenna
+violation. Setup slack at the slow corner and hold slack at the fast corner
+stayed +1.276 and +0.029 ns on the base and +0.028 and +0.061 ns on
+``og2deq_170``, on the flow's extraction (run r30,
+``runs/drain_empty_rounds.csv`` and ``runs/og2deq_170_drain_empty_rounds.csv``).
+
 A round
 ~~~~~~~
 
@@ -1796,16 +1859,16 @@ Revisions
      - Instances touched since release 1.1
    * - ``og2deq``
      - 7.407 ns
-     - functional, spare, then drain
+     - functional, spare, drain, then empty drain
      - +1.319 / +1.276 ns
      - +0.029 ns
-     - 911 added (10 + 896 + 5), 1.09%
+     - 929 added (10 + 896 + 5 + 18), 1.11%
    * - ``og2deq_eco140``
      - 7.142 ns
-     - functional, spare, drain, then 1, nothing to repair
+     - functional, spare, drain, empty drain, then 1, nothing to repair
      - +1.011 / +1.011 ns
      - +0.029 ns
-     - 911 (1.09%)
+     - 929 (1.11%)
    * - ``og2deq_eco170``
      - 5.882 ns
      - functional, spare, then 1 (1,992 touched)
@@ -1813,8 +1876,8 @@ Revisions
      - +0.031 ns
      - 2,898 (3.48%)
 
-The figures are the flow's, on its own extraction (runs r19 and r27; the
-setup figures before the timing rounds are those of the release 1.5 base at
+The figures are the flow's, on its own extraction (runs r19, r27 and r30; the
+setup figures before the timing rounds are those of the release 1.6 base at
 each period, and the 170 MHz revision's are release 1.3's). On the sign-off command's extraction the 170 MHz revision has
 -0.111 ns of setup slack at 213 endpoints and +0.043 ns of
 hold slack (run r20), against -0.111 ns at 214 endpoints and +0.043 ns on
@@ -1890,8 +1953,8 @@ with a clock tree designed for these paths (170 MHz speed grade).
 
 Release 1.4 delivers the 170 MHz grade as a level of its own, ``og2deq_170``,
 with ``clk_rd`` at 5.882 ns in ``func``. It is release 1.4's RTL through the
-whole flow at that period, and release 1.5 adds the drain round to it (see Drain
-round). It replaces the 170 MHz ECO revision, whose best period was 5.993 ns
+whole flow at that period, and releases 1.5 and 1.6 add the drain rounds to it
+(see Drain round and Empty drain round). It replaces the 170 MHz ECO revision, whose best period was 5.993 ns
 (see What limits a faster clock). The whole flow from the release 1.5 RTL gave
 +0.014 ns of setup slack and -0.025 ns of hold slack on the flow's extraction,
 at an address input of lane 2's forward-metric a read port, against +0.028 and

@@ -398,6 +398,22 @@ cycles, so a ``drained`` that rose less than one read before the last
 decision would pass. The model's tests (``model/test_model.py``) play the
 same two cases.
 
+Three more cases play drains with nothing real inside. In each round a drain
+is taken while beams 0 to 5 are held, 6 cycles apart, and beam 7 then breaks
+the rotation, so the drain pads one rotation. Case 3 plays 16 such rounds, so
+the last padding rotation is the last of window 0, and expects ``drained``
+within 360 cycles of the break in every round, with one padding rotation and
+no decision. Cases 4 and 5 play 0 and 14 rounds, then one more in which a read
+of beams 0, 1 and 4 starts 7 cycles after the padding rotation and breaks off.
+They expect ``STATUS`` 0x1 320 cycles later, 0x3 right after the next drain
+command and no padding rotation after it. The bench counts padding rotations
+at the intake's rotation output by hierarchical reference, since no port
+shows them. On the RTL of release 1.5 these cases fail 8 checks at each lane
+count (run r30). They play one gap between the padding rotation and the read,
+and the 360 cycles, which the interface document gives only after a real
+decision, are counted from the break and include the poll. Two model tests
+play cases 3 and 4 at the intake model.
+
 ``make unit`` runs in CI, beside the sign-off command's bench, and in
 ``make signoff`` with the base revision.
 
