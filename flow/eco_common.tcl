@@ -92,7 +92,10 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# A netlist cannot hold a cell and a net of one name, so a new name must not
+# be taken by either.
 proc add_cell {master name connections} {
+  if {[$::block findNet $name] ne "NULL"} { error "a net is named $name, so no cell can be" }
   set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
   if {$cell eq "NULL"} { error "no $master named $name could be made" }
   foreach {pin net} $connections {
@@ -105,6 +108,7 @@ proc add_cell {master name connections} {
 }
 
 proc add_net {name} {
+  if {[$::block findInst $name] ne "NULL"} { error "a cell is named $name, so no net can be" }
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} { error "no net named $name could be made" }
   return $net

@@ -33,7 +33,7 @@ add_cell sg13g2_nor4_1 eco_empty_count_zero_nor [list A $count(0) B $count(1) C 
 add_cell sg13g2_and2_2 eco_empty_wrap_and [list A $zero B $count_old(3) X $wrap]
 foreach bit {0 1 2 3} {
   set count_new($bit) [add_net eco_empty_windows_next_$bit]
-  add_cell sg13g2_nor2b_1 eco_empty_windows_next_$bit [list A $wrap B_N $count_old($bit) Y $count_new($bit)]
+  add_cell sg13g2_nor2b_1 eco_empty_windows_next_${bit}_nor [list A $wrap B_N $count_old($bit) Y $count_new($bit)]
   reconnect [$count_register($bit) findITerm D] $count_new($bit)
 }
 
@@ -51,9 +51,9 @@ set finishing [intake_output finishing $near]
 set armed_new [add_net eco_empty_armed_next]
 set padded_new [add_net eco_empty_padded_next]
 set finishing_new [add_net eco_empty_finishing_next]
-add_cell sg13g2_nor2b_1 eco_empty_armed_next [list A $wrap B_N $armed_old Y $armed_new]
-add_cell sg13g2_mux2_1 eco_empty_padded_next [list A0 $padded_old A1 $padded S $wrap X $padded_new]
-add_cell sg13g2_or2_1 eco_empty_finishing_next [list A $finishing_old B $wrap X $finishing_new]
+add_cell sg13g2_nor2b_1 eco_empty_armed_next_nor [list A $wrap B_N $armed_old Y $armed_new]
+add_cell sg13g2_mux2_1 eco_empty_padded_next_mux [list A0 $padded_old A1 $padded S $wrap X $padded_new]
+add_cell sg13g2_or2_1 eco_empty_finishing_next_or [list A $finishing_old B $wrap X $finishing_new]
 reconnect [$armed_register findITerm D] $armed_new
 reconnect [$padded_register findITerm D] $padded_new
 reconnect [$finishing_register findITerm D] $finishing_new
@@ -89,7 +89,7 @@ add_cell sg13g2_nand2_1 eco_empty_keep_old_nand [list A $finishing B $start_or_q
 add_cell sg13g2_and2_1 eco_empty_quiet_finishing_and [list A $finishing B $quiet X $quiet_finishing]
 add_cell sg13g2_nor2b_1 eco_empty_completes_nor [list A $starts B_N $quiet_finishing Y $completes]
 add_cell sg13g2_nor2b_1 eco_empty_keep_seen_nor [list A $completes B_N $seen Y $keep_seen]
-add_cell sg13g2_a21o_1 eco_empty_real_seen_next [list A1 $seen_old A2 $keep_old B1 $keep_seen X $seen_new]
+add_cell sg13g2_a21o_1 eco_empty_real_seen_next_or [list A1 $seen_old A2 $keep_old B1 $keep_seen X $seen_new]
 reconnect [$seen_register findITerm D] $seen_new
 global_connect
 
