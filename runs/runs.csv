@@ -92,3 +92,6 @@ r29,9cfef82,release 170 MHz grade,5.882,0.025,0,0.065,0,0,1527335,clean clone ma
 r29,9cfef82,full deck base,7.407,,,,,0,,make full-deck in the work tree on the release 1.5 base GDS: 862 rules and the extra rules with no marker (9223 s)
 r29,943fae5,CI at release 1.5,,,,,,,,clean clone .ci/run with an empty HOME beside the whole DRC deck on og2deq_170: 13 of 13 passed in 930 s (bench step 927 s)
 r29,9cfef82,full deck 170 MHz grade,5.882,,,,,0,,make full-deck-170 in the work tree on release 1.5's og2deq_170 GDS: 862 rules and the extra rules with no marker (9457 s)
+r30,8534f13,empty drain round,7.407,1.276,0,0.029,0,0,,make drain-empty in the work tree: 18 cells; a first version that rebuilt the stop gave +0.325 ns and was not kept
+r30,8534f13,empty drain round 170 MHz grade,5.882,0.028,0,0.061,0,0,,make og2deq-170 in the work tree: 18 cells
+r30,1e6a2b8,release,7.407,,,,,,,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF FAIL (21 passed): the netlist held cells and nets of one name; eco140 and 170 stopped
