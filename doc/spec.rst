@@ -1814,9 +1814,9 @@ at 5.882 ns. It takes the old next state of each changed register from its
 
 The old next state of ``real_seen`` comes late (slack +0.453 ns on
 ``og2deq_170`` before the round), so it passes one cell. The round adds 18
-cells on fill sites, takes out 28 fill cells, rewires 8 ``D`` pins and one
-load of ``armed``, and routes 41 nets again with no routing or antenna
-violation. Setup slack at the slow corner and hold slack at the fast corner
+cells on fill sites, takes out 29 fill cells on the base and 31 on
+``og2deq_170``, rewires 8 ``D`` pins and one load of ``armed``, and routes 40
+nets again with no routing or antenna violation. Setup slack at the slow corner and hold slack at the fast corner
 stayed +1.276 and +0.029 ns on the base and +0.028 and +0.061 ns on
 ``og2deq_170``, on the flow's extraction (run r30,
 ``runs/drain_empty_rounds.csv`` and ``runs/og2deq_170_drain_empty_rounds.csv``).
