@@ -13,13 +13,13 @@ Ports, registers, the drain and the resets as seen from outside are given in
 the interface document (Interface), and the arithmetic, clocking and budgets
 in the specification (Ogbomosho-2DEQ specification).
 
-This is release 1.5. Its RTL is that of release 1.2, in which ``dec_llr``
+This is release 1.6. Its RTL is that of release 1.2, in which ``dec_llr``
 saturates at -31 and +31 and ``ID`` reads 0x4F32_0302 (see Decision port and
-ID), with one change of the intake's drain (see Drain). The 135 and 140 MHz
+ID), with two changes of the intake's drain (see Drain). The 135 and 140 MHz
 layouts are release 1.1's routed layout with ten cells added for the release
-1.2 change, 56 clusters of spare cells and five cells for the drain, and the
-140 MHz timing round on it. The 170 MHz grade ``og2deq_170`` is release 1.4's
-layout with the same five cells. It replaces release 1.3's 170 MHz ECO
+1.2 change, 56 clusters of spare cells and 5 and 18 cells for the drain, and
+the 140 MHz timing round on it. The 170 MHz grade ``og2deq_170`` is release
+1.4's layout with the same 23 cells. It replaces release 1.3's 170 MHz ECO
 revision ``og2deq_eco170``, which met 5.993 ns at best and is rebuilt from
 commit ``42f6632``.
 
@@ -27,12 +27,13 @@ Every figure below names the run that made it. The release 1.1 layout was
 built in run r05 and signed off in run r08, and runs r09, r10 and r14 rebuilt
 it from clean checkouts byte for byte. Release 1.2 rebuilds it from the
 release 1.1 RTL and adds the functional round (run r16), release 1.3 adds
-the spare round (run r19), and release 1.5 the drain round (run r27).
+the spare round (run r19), release 1.5 the drain round (run r27) and
+release 1.6 the empty drain round (run r30).
 Floorplan, pins, grid, clock tree and placed cells are those of release 1.1,
 so figures of those are still given as run r08. ``og2deq_170`` was built in
-run r24 and took the same drain round in run r27. Timing, power and the
-clock reports of all three levels are from run r29, which signed them off
-from a clean clone.
+run r24 and took the same drain rounds in runs r27 and r30. Timing, power
+and the clock reports of all three levels are from run r31, which signed them
+off from a clean clone.
 
 Decision port and ID
 --------------------
@@ -147,7 +148,7 @@ byte for byte), so its abstract has the same size, pins and supply straps.
 Everything else differs from the base: its own synthesis at 5.882 ns,
 placement, scan chains, clock tree, routing and spare clusters, so its DEF,
 netlist, SPEF, GDS and Liberty views are its own (run r24), with the drain
-round's five cells in other places (run r27). Its ``func`` constraints give
+rounds' 23 cells in other places (runs r27 and r30). Its ``func`` constraints give
 ``clk_rd`` at 5.882 ns, which it meets inside: its slow Liberty view gives
 ``clk_rd`` a minimum period of 5.854 ns, against 6.131 ns in the base's and
 the 140 MHz revision's (``make views`` at commit ``18ad31f``). ``make views`` fails if a level's
@@ -228,28 +229,28 @@ within the specification's 3% per rail.
      - Run
    * - static IR drop, ``VDD``
      - 0.877 mV (0.073%), estimate
-     - r29
+     - r31
    * - static IR drop, ``VSS``
      - 1.08 mV (0.090%), estimate
-     - r29
+     - r31
    * - power at the workload, base revision, typical corner
      - 176.1 mW, estimate
-     - r29
+     - r31
    * - power at the workload, 140 MHz revision, typical corner
      - 182.5 mW, estimate
-     - r29
+     - r31
    * - power at the workload, ``og2deq_170`` at 5.882 ns, typical corner
      - 221.7 mW, estimate
-     - r29
+     - r31
    * - static IR drop, ``og2deq_170``, ``VDD`` and ``VSS``
      - 1.14 mV (0.095%) and 1.10 mV (0.092%), estimate
-     - r29
+     - r31
    * - standard-cell power, idle against workload, typical corner
      - 6.57 of 148.8 mW (4.4%), estimate
-     - r29
+     - r31
    * - the same, ``og2deq_170`` at 5.882 ns
      - 7.56 of 188.2 mW (4.0%), estimate
-     - r29
+     - r31
 
 The power and IR figures are estimates. They come from a workload simulation
 without cell delays (so glitch power is left out), at the typical corner
@@ -267,8 +268,11 @@ The block carries standard-cell fill cells but no metal fill on any layer.
 The kit's whole DRC deck, main and extra rules (862 rules), found no marker
 on the 135 MHz and the 170 MHz GDS of release 1.1 (run r13), none on
 the 135, 140 and 170 MHz GDS of release 1.3 (run r22), none on release
-1.4's ``og2deq_170`` GDS (run r25), and none on the release 1.5 base GDS
-(run r29), whose DEF the 140 MHz revision shares byte for byte, and none on release 1.5's ``og2deq_170`` GDS (run r29).
+1.4's ``og2deq_170`` GDS (run r25), none on the release 1.5 base GDS and
+``og2deq_170`` GDS (run r29), and none on the release 1.6 base GDS (run
+r31), whose DEF the 140 MHz revision shares byte for byte. Release 1.6's
+``og2deq_170`` GDS, which adds 18 cells to release 1.5's, was not run
+through the whole deck.
 It ran without the density
 rules and took the SRAMs as black boxes. The SoC must add metal fill over the
 block and run the density rules on the chip, with the SRAMs' own layout
@@ -292,7 +296,7 @@ derate. The ``clk_rd`` sinks are 13,168 flip-flops and the 24 SRAM clock pins,
 and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
 ``func`` and ``shift``.
 
-.. list-table:: Clock arrival at the sinks (``make clock-report``, run r29)
+.. list-table:: Clock arrival at the sinks (``make clock-report``, run r31)
    :header-rows: 1
 
    * - Corner
@@ -328,9 +332,9 @@ The ``clk_rd`` figures are those of release 1.1 (run r08). The functional
 round routed again some nets beside the ``clk_cfg`` wires at the register
 port, which moved the latest ``clk_cfg`` arrival at the slow corner from
 1.107 to 1.115 ns and its skew from 0.043 to 0.051 ns. The tree's cells,
-places and sinks are unchanged (frozen check, runs r17, r20 and r29), and
-neither the spare round of release 1.3 nor the drain round of release 1.5
-moved an arrival (run r29).
+places and sinks are unchanged (frozen check, runs r17, r20 and r31), and
+neither the spare round of release 1.3 nor the drain rounds of releases 1.5
+and 1.6 moved an arrival (run r31).
 
 ``og2deq_170`` has a tree of its own, built for its SRAM read paths
 (specification, Clocking, SRAM read ports at 170 MHz). Its read registers sit
@@ -339,7 +343,7 @@ clock pins come up to 0.47 ns before that at the clock-tree stage, so its
 SRAM clock pins are the earliest sinks and its skew is larger than the
 base's:
 
-.. list-table:: Clock arrival at the sinks, ``og2deq_170`` (``make clock-report-170``, run r29)
+.. list-table:: Clock arrival at the sinks, ``og2deq_170`` (``make clock-report-170``, run r31)
    :header-rows: 1
 
    * - Corner
@@ -374,7 +378,7 @@ base's:
 The mean arrival at the port registers, from which the port budgets count,
 is 1.794 ns for ``clk_rd`` and 0.780 ns for ``clk_cfg`` in ``og2deq_170`` at
 the slow corner on the sign-off command's extraction, against 2.028 ns and
-1.069 ns in the base and the 140 MHz revision (run r29). An SoC balances timing
+1.069 ns in the base and the 140 MHz revision (run r31). An SoC balances timing
 recovery's and the decoder's clocks to the level that it builds.
 
 The specification's limits for ``clk_rd`` at the slow corner are 3.0 ns of
@@ -522,20 +526,24 @@ The 135 and 140 MHz levels start from release 1.1's routed layout, rebuilt
 from the release 1.1 RTL. A functional round (``flow/eco_function.tcl``) adds
 the ten cells of the release 1.2 change to it, which gives the release 1.2
 base, a spare round (``flow/eco_spare.tcl``) adds 56 clusters of spare cells
-to that, and a drain round (``flow/eco_drain.tcl``) adds the five cells of
-the release 1.5 change, which gives the base revision. The 140 MHz revision is a
+to that, a drain round (``flow/eco_drain.tcl``) adds the five cells of the
+release 1.5 change, and an empty drain round (``flow/eco_drain_empty.tcl``)
+the 18 cells of the release 1.6 change, which gives the base revision. The 140 MHz revision is a
 timing ECO round on that base (``flow/eco.tcl``), with the floorplan, macros,
 power grid, clock gates and clock tree frozen and at most 4% of release 1.1's
 instances touched. At 7.142 ns there was nothing to repair. The rounds are
 given in the specification (ECO revisions), and the round logs are
 ``runs/function_rounds.csv``, ``runs/spare_rounds.csv``,
-``runs/drain_rounds.csv`` and ``runs/eco140_rounds.csv``.
+``runs/drain_rounds.csv``, ``runs/drain_empty_rounds.csv`` and
+``runs/eco140_rounds.csv``.
 
 The 170 MHz grade ``og2deq_170`` is release 1.4's RTL through the whole flow
 at 5.882 ns, with the base's floorplan, pins and grid, a clock tree designed
 for the SRAM read paths and a spare round of its own
-(``runs/og2deq_170_spare_rounds.csv``), and the drain round on that
-(``runs/og2deq_170_drain_rounds.csv``; specification, 170 MHz speed grade).
+(``runs/og2deq_170_spare_rounds.csv``), and both drain rounds on that
+(``runs/og2deq_170_drain_rounds.csv`` and
+``runs/og2deq_170_drain_empty_rounds.csv``; specification, 170 MHz speed
+grade).
 
 .. list-table::
    :header-rows: 1
@@ -554,22 +562,22 @@ for the SRAM read paths and a spare round of its own
      - SIGNOFF PASS, 31 checks, frozen included, record 21 of 21
      - SIGNOFF PASS, 31 checks, frozen included, record 21 of 21
      - SIGNOFF PASS, 30 checks (nothing frozen), record 21 of 21
-     - r29
+     - r31
    * - setup slack, slow corner, ``func``
      - +1.329 ns
      - +1.064 ns
      - +0.025 ns
-     - r29
+     - r31
    * - hold slack, fast corner, ``func``
      - +0.041 ns
      - +0.041 ns
      - +0.065 ns
-     - r29
+     - r31
    * - instances added, resized or moved since release 1.1
-     - 911 of 83,369 (10 + 896 spares + 5)
-     - 911 of 83,369 (limit 4%)
+     - 929 of 83,369 (10 + 896 spares + 5 + 18)
+     - 929 of 83,369 (limit 4%)
      - not an ECO: 85,319 instances, 896 of them spares
-     - r29
+     - r31
    * - database
      - ``build/final/``
      - ``build/eco140/final/``
@@ -606,9 +614,9 @@ at the slow corner.
      - the spare round of release 1.3 on that base, finished in
        ``build/release_1_3/final/``; it fails unless the DEF is byte for byte
        that of runs r20 and r24
-   * - ``make drain``, ``make final``
-     - the drain round of release 1.5 on that base, and the base revision's
-       views in ``build/final/``
+   * - ``make drain``, ``make drain-empty``, ``make final``
+     - the drain rounds of releases 1.5 and 1.6 on that base, and the base
+       revision's views in ``build/final/``
    * - ``make eco``
      - the 140 MHz ECO round on that database and its views in
        ``build/eco140/final/``
@@ -616,7 +624,7 @@ at the slow corner.
      - the 170 MHz grade from release 1.4's RTL (commit ``238bb7c``) at 5.882
        ns, its spare round, finished in ``build/og2deq_170/release_1_4/``,
        where it fails unless the DEF is byte for byte that of run r24, then
-       the drain round and its views in ``build/og2deq_170/final/``
+       both drain rounds and its views in ``build/og2deq_170/final/``
    * - ``make signoff``
      - the unit tests, the sign-off command on the three levels and the
        project's own scripts (clock report, scan shift, idle power, the
@@ -709,7 +717,8 @@ Known weaknesses and unchecked items
   reset of a flip-flop whose source the reset clears. That they cannot change
   a port rests on reading the RTL, and no proof was run.
 * The sign-off command's rtl check leaves some compare points to random
-  simulation: 106 of 44,499 on each level in run r29, 106 in runs r17 and
+  simulation: 103 of 44,499 on each level in run r31, 106 on each
+  level in run r29, 106 in runs r17 and
   r20, 103 in runs r10 to r14, and 410 in a check of commit fd4758b on
   another machine, so the count depends on the time each proof gets (105 in
   ``og2deq_170``, run r24). ``make

@@ -538,15 +538,19 @@ Not checked
 Results
 -------
 
-In run r29, the sign-off of release 1.5 with the release bars from a clean
-clone of commit 9cfef82, the bench passed 16 of 16 items on each level, gate
+In run r31, the sign-off of release 1.6 with the release bars from a clean
+clone of commit 2c3035b, the bench passed 16 of 16 items on each level, gate
 simulation 24 of 24, coverage 100% of lines and 99.1% of branches, the
 mutant check 29 of 30 and 17 of 20 with survivors 9, 97, 99 and 106, and the
-faults check caught both planted faults. ``make unit`` passed every unit
-test, the drain bench at 3 and 4 lanes among them (UNIT TESTS PASS). The rtl
-check left 106 of 44,499 compare points to random simulation on each level.
-``og2deq_170``'s gate simulation ran on its own netlist, release 1.4's
-synthesis at 5.882 ns with the drain round's five cells.
+faults check caught both planted faults, on each level. ``make unit`` passed every
+unit test, the drain bench's five cases at 3 and 4 lanes among them (UNIT
+TESTS PASS). The rtl check left 103 of 44,499 compare points to random
+simulation on each level. ``og2deq_170``'s gate simulation ran on
+its own netlist, release 1.4's synthesis at 5.882 ns with the drain rounds'
+23 cells.
+
+In run r29, the sign-off of release 1.5, the figures were the same, with 106
+compare points left to random simulation on each level.
 
 In run r24, the whole sign-off of release 1.4 from clean clones of commit
 238bb7c, the bench passed 16 of 16 items on each level, gate simulation 24

@@ -95,3 +95,8 @@ r29,9cfef82,full deck 170 MHz grade,5.882,,,,,0,,make full-deck-170 in the work 
 r30,8534f13,empty drain round,7.407,1.276,0,0.029,0,0,,make drain-empty in the work tree: 18 cells; a first version that rebuilt the stop gave +0.325 ns and was not kept
 r30,8534f13,empty drain round 170 MHz grade,5.882,0.028,0,0.061,0,0,,make og2deq-170 in the work tree: 18 cells
 r30,1e6a2b8,release,7.407,,,,,,,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF FAIL (21 passed): the netlist held cells and nets of one name; eco140 and 170 stopped
+r31,2c3035b,release,7.407,1.329,0,0.041,0,0,1515236,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31 passed; frozen 7 of 7; record 21 of 21); own scripts pass
+r31,2c3035b,release 140 MHz,7.142,1.064,0,0.041,0,0,1515236,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31 passed; frozen 7 of 7; record 21 of 21); own scripts pass
+r31,2c3035b,release 170 MHz grade,5.882,0.025,0,0.065,0,0,1527513,second clean clone make signoff SIGNOFF_REVISIONS=170 SIGNOFF_FLAGS=--release: SIGNOFF PASS (30 passed; record 21 of 21)
+r31,2c3035b,full deck base,7.407,,,,,0,,make full-deck in the work tree on the release 1.6 base GDS: 862 rules and the extra rules with no marker (10638 s)
+r31,5f135e6,CI at release 1.6,,,,,,,,clean clone .ci/run with an empty HOME beside the 140 MHz sign-off: 13 of 13 passed in 1165 s (bench step 1161 s)
