@@ -21,8 +21,7 @@ commit with the empty drain round's cells renamed and the name check of
   (DEF files byte for byte the first clone's), and ``make signoff
   SIGNOFF_REVISIONS=170 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` started at
   02:15, once the 140 MHz sign-off command had ended, and ran until
-  03:24 for its sign-off command, with its clock report and scan shift by
-  03:33. One sign-off command ran at a time.
+  03:24 for its sign-off command and until 03:45 with its own scripts. One sign-off command ran at a time.
 
 Beside them, the kit's whole DRC deck ran on the work tree's base GDS
 (``make full-deck``), whose DEF is byte for byte the clone's, first in line
@@ -115,14 +114,13 @@ Own scripts
    * - idle power against the workload
      - 6.565 of 148.829 mW, 4.4%
      - 6.756 of 154.297 mW, 4.4%
-     - 7.563 of 188.189 mW, 4.0% (work tree)
+     - 7.563 of 188.189 mW, 4.0%
 
 ``og2deq_170``'s spare count found 85,337 instances with 896 spares in 56
 clusters (SPARE COUNT PASS), and its SRAM port table came out as in run r29,
-so ``runs/og2deq_170_sram_ports.csv`` is unchanged. Its idle power figure
-comes from the script's run on the work tree's ``og2deq_170``, whose DEF is
-byte for byte the clone's; the clone's own run of it had not ended when this
-record was written.
+so ``runs/og2deq_170_sram_ports.csv`` is unchanged. ``make signoff`` ended
+with status 0 in both clones. The idle power script's run on the work
+tree's ``og2deq_170`` gave the same figure as the clone's.
 
 CI and the whole DRC deck
 -------------------------
