@@ -51,9 +51,10 @@ Drain
 -----
 
 A drain that a new read ends is not completed. When a read starts during the
-padding and breaks off before its first whole rotation, or starts and breaks
-off while the drain finishes, ``STATUS`` shows ``in_flight`` 1 and
-``drained`` 0 until the host requests another drain. If the read started
+padding of a drain with real decisions inside and breaks off before its first
+whole rotation, or starts and breaks off while such a drain finishes,
+``STATUS`` shows ``in_flight`` 1 and ``drained`` 0 until the host requests
+another drain. If the read started
 during the padding, the earlier read's last decisions stay inside until then.
 If it started after the last padding rotation, they still leave. That drain
 pads on from where the padding stopped, or inserts one padding rotation if the padding had ended, and sets
