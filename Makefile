@@ -223,27 +223,27 @@ FINAL_GDS := $(FINAL_DIR)/og2deq.gds
 BASE_PERIOD := 7.407
 
 # Release 1.2 changes the RTL after the layout was signed off. Its layouts start
-# from release 1.1's routed layout, which the unchanged flow rebuilds from that
-# release's RTL, taken from the repository's history, and must come out byte for
-# byte as in runs r10 and r14.
+# from release 1.1's routed layout, which the flow rebuilds from that release's
+# RTL, taken from the repository's history, and which must come out byte for
+# byte as in run r32.
 RELEASE_1_1 := c078f7e
 RELEASE_1_1_DIR := $(BUILD)/release_1_1
 RELEASE_1_1_FINAL := $(RELEASE_1_1_DIR)/final/og2deq
-RELEASE_1_1_DEF_SHA256 := 0be6418ae4a4f6a868686ff4d372d1a4724c20911872aed1deda6da2aa9f2ebf
+RELEASE_1_1_DEF_SHA256 := cc3c3331f7edec83baaa5fa2e3f89ddab08b3496411985d9227e832ffe26fa8c
 
 # Release 1.3 adds spare cells to the routed base of release 1.2, which the
 # functional round rebuilds on release 1.1 and which must come out byte for
-# byte as in runs r16 and r17 (the base of commit d425525).
+# byte as in run r32.
 RELEASE_1_2_DIR := $(BUILD)/release_1_2
 RELEASE_1_2_FINAL := $(RELEASE_1_2_DIR)/final/og2deq
-RELEASE_1_2_DEF_SHA256 := 3b75f65fa568724d06ab3ee941b071627a5bd484c5b5277a790911cb8a26edb9
+RELEASE_1_2_DEF_SHA256 := 8847026318c3601c1685fe570217ef4e80292c4954bad516649903ec1a454f83
 
 # Release 1.5 changes the RTL of the intake after release 1.3's layout was
 # signed off. Its base starts from release 1.3's routed base, which the spare
-# round rebuilds and which must come out byte for byte as in runs r20 and r24.
+# round rebuilds and which must come out byte for byte as in run r32.
 RELEASE_1_3_DIR := $(BUILD)/release_1_3
 RELEASE_1_3_FINAL := $(RELEASE_1_3_DIR)/final/og2deq
-RELEASE_1_3_DEF_SHA256 := 944a4db9f71a5fb0e0dd8fd9810ba94395240eea17c9b39ffb41f21f8218d5e6
+RELEASE_1_3_DEF_SHA256 := b7c007baea193d58c2b93c1c5a5fc7dc7fcca3d60537ef9044a29da221e6fa66
 
 # the spare-cell plan: clusters and the reach that each logic cell must
 # find one within (specification, ECO revisions, Spare cells)
@@ -289,7 +289,7 @@ $(RELEASE_1_1_DIR)/rtl/files.f: FORCE
 $(RELEASE_1_1_DIR)/layout.sha256: $(RELEASE_1_1_DIR)/rtl/files.f FORCE
 	$(MAKE) --no-print-directory final FLOW_ROOT=$(RELEASE_1_1_DIR) RTL_ROOT=$(RELEASE_1_1_DIR)/
 	echo '$(RELEASE_1_1_DEF_SHA256)  $(RELEASE_1_1_FINAL).def' | sha256sum --check --quiet \
-	    || { echo "the rebuilt release 1.1 DEF differs from that of runs r10 and r14"; exit 1; }
+	    || { echo "the rebuilt release 1.1 DEF differs from that of run r32"; exit 1; }
 	$(call stamp,$(RELEASE_1_1_FINAL).odb $(RELEASE_1_1_FINAL).def $(RELEASE_1_1_FINAL)_slow.spef $(RELEASE_1_1_FINAL)_fast.spef,)
 
 # functional round: release 1.2's RTL change on the routed release 1.1 layout
@@ -309,7 +309,7 @@ $(FUNCTION_DB): $(FUNCTION_DIR)/inputs.sha256
 	cat $(@D)/rounds.csv
 
 # release 1.2 base layout, finished as in release 1.2, whose DEF must come
-# out byte for byte as in runs r16 and r17
+# out byte for byte as in run r32
 release-1.2: $(RELEASE_1_2_DIR)/layout.sha256
 
 $(RELEASE_1_2_DIR)/final/inputs.sha256: $(FUNCTION_DB) FORCE
@@ -320,7 +320,7 @@ $(RELEASE_1_2_FINAL).gds: $(RELEASE_1_2_DIR)/final/inputs.sha256
 
 $(RELEASE_1_2_DIR)/layout.sha256: $(RELEASE_1_2_FINAL).gds
 	echo '$(RELEASE_1_2_DEF_SHA256)  $(RELEASE_1_2_FINAL).def' | sha256sum --check --quiet \
-	    || { echo "the rebuilt release 1.2 base DEF differs from that of runs r16 and r17"; exit 1; }
+	    || { echo "the rebuilt release 1.2 base DEF differs from that of run r32"; exit 1; }
 	$(call stamp,$(RELEASE_1_2_FINAL).odb $(RELEASE_1_2_FINAL).def $(RELEASE_1_2_FINAL)_slow.spef $(RELEASE_1_2_FINAL)_fast.spef,)
 
 # spare round: clusters of spare cells on the fill sites of the release 1.2
@@ -352,7 +352,7 @@ $(RELEASE_1_3_FINAL).gds: $(RELEASE_1_3_DIR)/final/inputs.sha256
 
 $(RELEASE_1_3_DIR)/layout.sha256: $(RELEASE_1_3_FINAL).gds
 	echo '$(RELEASE_1_3_DEF_SHA256)  $(RELEASE_1_3_FINAL).def' | sha256sum --check --quiet \
-	    || { echo "the rebuilt release 1.3 base DEF differs from that of runs r20 and r24"; exit 1; }
+	    || { echo "the rebuilt release 1.3 base DEF differs from that of run r32"; exit 1; }
 	$(call stamp,$(RELEASE_1_3_FINAL).odb $(RELEASE_1_3_FINAL).def $(RELEASE_1_3_FINAL)_slow.spef $(RELEASE_1_3_FINAL)_fast.spef,)
 
 # drain round: release 1.5's change of the intake on the routed release 1.3 base
@@ -399,13 +399,13 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 # 170 MHz speed grade: release 1.4's RTL through the whole flow at its own
 # period, with the SRAM read-port clock plan (specification, Clocking), then
 # the spare round and the finish, which must give release 1.4's DEF byte for
-# byte as in run r24, then the drain round and the finish
+# byte as in run r32, then the drain round and the finish
 RELEASE_1_4 := 238bb7c
 L170_PERIOD := 5.882
 L170_DIR := $(BUILD)/og2deq_170
 L170_FINAL := $(L170_DIR)/final
 L170_RELEASE_1_4 := $(L170_DIR)/release_1_4
-L170_RELEASE_1_4_DEF_SHA256 := 425ef3b89df73cc4884783265c19bac39613ccd069a3017150a5d49e8a7a93c7
+L170_RELEASE_1_4_DEF_SHA256 := d58bae4871066afdcdadd6217b797f9b0f2ca16a1c958d6ca96c95ecdcc8e388
 L170_FLOW := FLOW_ROOT=$(L170_DIR) FINAL_DIR=$(L170_DIR)/routed CLK_RD_PERIOD=$(L170_PERIOD) CLOCK_PLAN=sram_read RTL_ROOT=$(L170_DIR)/
 
 og2deq-170: $(L170_FINAL)/og2deq.gds
@@ -439,7 +439,7 @@ $(L170_RELEASE_1_4)/og2deq.gds: $(L170_RELEASE_1_4)/inputs.sha256
 
 $(L170_RELEASE_1_4)/layout.sha256: $(L170_RELEASE_1_4)/og2deq.gds
 	echo '$(L170_RELEASE_1_4_DEF_SHA256)  $(L170_RELEASE_1_4)/og2deq.def' | sha256sum --check --quiet \
-	    || { echo "the rebuilt release 1.4 DEF of the 170 MHz grade differs from that of run r24"; exit 1; }
+	    || { echo "the rebuilt release 1.4 DEF of the 170 MHz grade differs from that of run r32"; exit 1; }
 	$(call stamp,$(L170_RELEASE_1_4)/og2deq.odb $(L170_RELEASE_1_4)/og2deq.def $(L170_RELEASE_1_4)/og2deq_slow.spef $(L170_RELEASE_1_4)/og2deq_fast.spef,)
 
 $(L170_DIR)/drain/inputs.sha256: $(L170_RELEASE_1_4)/layout.sha256 FORCE

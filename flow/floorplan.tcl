@@ -80,21 +80,22 @@ set spine_width [snap [expr {$free_width * [dict get $region_widths spine] / $we
 set west_column_x [expr {$core_lx + $west_width}]
 set east_column_x [snap [expr {$west_column_x + $sram_width + $spine_width}] $site_width]
 set east_width [expr {$core_ux - $east_column_x - $sram_width}]
-set channel_height [expr {($core_height - $macro_rows * $sram_height) / 3.0}]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set grid_um [expr {double($grid) / $dbu}]
+set channel_height [expr {floor(($core_height - $macro_rows * $sram_height - 2 * $sram_back_gap) / 3.0 / $grid_um) * $grid_um}]
 puts [format "floorplan: west %.2f, spine %.2f, east %.2f, channels %.2f um" \
   $west_width [expr {$east_column_x - $west_column_x - $sram_width}] $east_width $channel_height]
 
-# rows of SRAMs, pairs facing channels 1 to 3 from the south
+# rows of SRAMs, pairs facing channels 1 to 3 from the south, back edges apart
 set row_y [dict create \
   1 $core_ly \
   2 [expr {$core_ly + $sram_height + $channel_height}] \
-  3 [expr {$core_ly + 2 * $sram_height + $channel_height}] \
-  4 [expr {$core_ly + 3 * $sram_height + 2 * $channel_height}] \
-  5 [expr {$core_ly + 4 * $sram_height + 2 * $channel_height}] \
+  3 [expr {$core_ly + 2 * $sram_height + $channel_height + $sram_back_gap}] \
+  4 [expr {$core_ly + 3 * $sram_height + 2 * $channel_height + $sram_back_gap}] \
+  5 [expr {$core_ly + 4 * $sram_height + 2 * $channel_height + 2 * $sram_back_gap}] \
   6 [expr {$core_uy - $sram_height}]]
 set column_x [dict create west $west_column_x east $east_column_x]
 
-set grid [[ord::get_db_tech] getManufacturingGrid]
 set placed {}
 foreach {row column scope store} $sram_sites {
   set matches {}

@@ -58,6 +58,12 @@ set sram_sites {
 set halo_pin_edge 10.0
 set halo_side 5.0
 
+# space between the back edges of the SRAM rows that face away from each other
+# The SRAM's NWell and Metal4 reach its back edge, so rows that touch break
+# NW.b and M2.b. 2 um covers NW.b1, 1.80 um of PWell between NWells of
+# different nets.
+set sram_back_gap 2.0
+
 # power grid
 set rail_width 0.44
 set strap_tm1_width 4.0

@@ -14,6 +14,8 @@ MAX_SIGNAL_LAYER = "Metal5"
 SUPPLY_PIN_LAYER = "TopMetal1"
 SOC_LAYER = "TopMetal2"
 CHANNEL_DENSITY = 60.0
+# the kit's NW.b1, since each SRAM's NWell reaches its back edge
+BACK_GAP_MIN = 1.80
 SRAM_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SCAN_CLOCKS = ["clk_rd"] * 8 + ["clk_cfg"]
 
@@ -343,9 +345,11 @@ def check_macros(design, lef, settings, report):
     flush = abs(boxes[1][1] - core[1]) < 0.01 and abs(boxes[6][3] - core[3]) < 0.01
     report.measure("rows 1 and 6 on the core edges", f"{abs(boxes[1][1] - core[1]):.3f} / {abs(core[3] - boxes[6][3]):.3f} um",
                    flush, "0")
-    back = abs(boxes[2][3] - boxes[3][1]) < 0.01 and abs(boxes[4][3] - boxes[5][1]) < 0.01
-    report.measure("rows 2-3 and 4-5 back to back", f"{abs(boxes[3][1] - boxes[2][3]):.3f} / {abs(boxes[5][1] - boxes[4][3]):.3f} um",
-                   back, "0")
+    gap = float(settings.get("sram_back_gap", 0))
+    gaps = (boxes[3][1] - boxes[2][3], boxes[5][1] - boxes[4][3])
+    apart = gap >= BACK_GAP_MIN and all(abs(value - gap) < 0.001 for value in gaps)
+    report.measure("rows 2-3 and 4-5 back edges apart", f"{gaps[0]:.3f} / {gaps[1]:.3f} um", apart,
+                   f"sram_back_gap {gap:g} um, at least {BACK_GAP_MIN:.2f} um (NW.b1)")
 
     west = sorted({box[0] for _, (_, column, box) in layout.items() if column == "west"})
     east = sorted({box[0] for _, (_, column, box) in layout.items() if column == "east"})
@@ -705,6 +709,7 @@ def self_test(args):
     cases = [
         ("sram_rows.def", 0, None),
         ("sram_rows_flipped.def", 1, "SRAM orientation by row"),
+        ("sram_rows_touching.def", 1, "rows 2-3 and 4-5 back edges apart"),
     ]
     failures = 0
     for case, expected, message in cases:
