@@ -10,7 +10,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: release-1.3 drain drain-empty og2deq-170 sram-ports-log-170 sram-ports-170 round-log-170 equivalence-170 clock-report-170 scan-shift-170 idle-power-170 spare-count-170 signoff-170 full-deck-170 picture-170 release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco equivalence-eco round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-signoff full-deck full-deck-eco140 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function views ci signoff FORCE
+.PHONY: macro-edges macro-edges-eco macro-edges-170 macro-edges-selftest release-1.3 drain drain-empty og2deq-170 sram-ports-log-170 sram-ports-170 round-log-170 equivalence-170 clock-report-170 scan-shift-170 idle-power-170 spare-count-170 signoff-170 full-deck-170 picture-170 release-1.2 spare picture-spares unit all synth floorplan place equivalence equivalence-synth early bench root-gates root-gates-selftest check-floorplan check-floorplan-selftest model check-model xcheck picture picture-routed cts route final eco equivalence-eco round-log clock-report scan-shift idle-power clock-report-eco scan-shift-eco idle-power-eco eco-budget eco-signoff full-deck full-deck-eco140 release-1.1 function equivalence-function equivalence-release-1.1 eco-budget-function views ci signoff FORCE
 
 # build is a link to a cache on the work machines and a plain folder in a fresh clone
 BUILD := build
@@ -693,6 +693,22 @@ sram-ports-log-170: sram-ports-170
 spare-count-170: $(L170_FINAL)/og2deq.gds
 	python3 scripts/spare_count.py --def $(L170_FINAL)/og2deq.def --clusters $(SPARE_CLUSTERS)
 
+# the kit's main and maximal decks on a band along every SRAM edge, flat with
+# the SRAMs' own layout, which the sign-off command's DRC leaves out
+MACRO_EDGE_JOBS ?= 8
+
+macro-edges: $(FINAL_GDS)
+	python3 scripts/macro_edge_drc.py --gds $(FINAL_GDS) --run-dir $(OWN_DIR)/macro_edges --jobs $(MACRO_EDGE_JOBS)
+
+macro-edges-eco: $(ECO_DIR)/final/og2deq.gds
+	python3 scripts/macro_edge_drc.py --gds $(ECO_DIR)/final/og2deq.gds --run-dir $(OWN_DIR)/macro_edges_eco140 --jobs $(MACRO_EDGE_JOBS)
+
+macro-edges-170: $(L170_FINAL)/og2deq.gds
+	python3 scripts/macro_edge_drc.py --gds $(L170_FINAL)/og2deq.gds --run-dir $(OWN_DIR)/macro_edges_170 --jobs $(MACRO_EDGE_JOBS)
+
+macro-edges-selftest:
+	python3 scripts/macro_edge_drc.py --self-test --run-dir $(OWN_DIR)/macro_edges_selftest --jobs $(MACRO_EDGE_JOBS)
+
 # instances added, resized or moved since the release 1.1 layout: the base
 # counts the functional, spare and drain rounds, the 140 MHz revision its
 # timing round too
@@ -726,6 +742,8 @@ signoff: $(FINAL_GDS) $(NETLIST)
 	    $(MAKE) --no-print-directory clock-report || status=1; \
 	    $(MAKE) --no-print-directory scan-shift || status=1; \
 	    $(MAKE) --no-print-directory idle-power || status=1; \
+	    $(MAKE) --no-print-directory macro-edges-selftest || status=1; \
+	    $(MAKE) --no-print-directory macro-edges || status=1; \
 	fi; \
 	if [[ " $(SIGNOFF_REVISIONS) " == *" eco140 "* ]]; then $(MAKE) --no-print-directory eco-signoff || status=1; fi; \
 	if [[ " $(SIGNOFF_REVISIONS) " == *" 170 "* ]]; then $(MAKE) --no-print-directory signoff-170 || status=1; fi; \
@@ -744,6 +762,7 @@ signoff-170: $(L170_FINAL)/og2deq.gds $(NETLIST)
 	$(MAKE) --no-print-directory clock-report-170 || status=1; \
 	$(MAKE) --no-print-directory scan-shift-170 || status=1; \
 	$(MAKE) --no-print-directory idle-power-170 || status=1; \
+	$(MAKE) --no-print-directory macro-edges-170 || status=1; \
 	exit $$status
 
 # the 140 MHz revision's sign-off, ECO budget and own scripts
@@ -756,6 +775,7 @@ eco-signoff: $(ECO_DIR)/final/og2deq.gds $(NETLIST)
 	$(MAKE) --no-print-directory clock-report-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
 	$(MAKE) --no-print-directory idle-power-eco || status=1; \
+	$(MAKE) --no-print-directory macro-edges-eco || status=1; \
 	exit $$status
 
 # the kit's whole DRC deck, extra rules included, on one core, for the base
