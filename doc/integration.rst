@@ -13,27 +13,22 @@ Ports, registers, the drain and the resets as seen from outside are given in
 the interface document (Interface), and the arithmetic, clocking and budgets
 in the specification (Ogbomosho-2DEQ specification).
 
-This is release 1.6. Its RTL is that of release 1.2, in which ``dec_llr``
+This is release 1.7. Its RTL is that of release 1.2, in which ``dec_llr``
 saturates at -31 and +31 and ``ID`` reads 0x4F32_0302 (see Decision port and
 ID), with two changes of the intake's drain (see Drain). The 135 and 140 MHz
-layouts are release 1.1's routed layout with ten cells added for the release
-1.2 change, 56 clusters of spare cells and 5 and 18 cells for the drain, and
-the 140 MHz timing round on it. The 170 MHz grade ``og2deq_170`` is release
-1.4's layout with the same 23 cells. It replaces release 1.3's 170 MHz ECO
+layouts are release 1.1's routed layout, on the floorplan of release 1.7,
+with ten cells added for the release 1.2 change, 56 clusters of spare cells
+and 5 and 18 cells for the drain, and the 140 MHz timing round on it. The
+170 MHz grade ``og2deq_170`` is release 1.4's RTL laid out on the same
+floorplan, with the same 23 cells. It replaces release 1.3's 170 MHz ECO
 revision ``og2deq_eco170``, which met 5.993 ns at best and is rebuilt from
 commit ``42f6632``.
 
-Every figure below names the run that made it. The release 1.1 layout was
-built in run r05 and signed off in run r08, and runs r09, r10 and r14 rebuilt
-it from clean checkouts byte for byte. Release 1.2 rebuilds it from the
-release 1.1 RTL and adds the functional round (run r16), release 1.3 adds
-the spare round (run r19), release 1.5 the drain round (run r27) and
-release 1.6 the empty drain round (run r30).
-Floorplan, pins, grid, clock tree and placed cells are those of release 1.1,
-so figures of those are still given as run r08. ``og2deq_170`` was built in
-run r24 and took the same drain rounds in runs r27 and r30. Timing, power
-and the clock reports of all three levels are from run r31, which signed them
-off from a clean clone.
+Every figure below names the run that made it. Release 1.7's floorplan puts
+2 um between the back edges of the paired SRAM rows, so every level was
+placed, clocked and routed again in run r32, which also signed all three
+off from a clean clone. A figure of an earlier run comes from the layout of
+that run, on release 1.6's floorplan or before.
 
 Decision port and ID
 --------------------
@@ -107,7 +102,7 @@ folder.
        SRAM timing inside comes from the kit's own Liberty of the macro, whose
        fast corner is at -55 C against -40 C for the standard cells.
        ``area`` is the sum of the placed instances, fill cells included
-       (4,302,864 um2 in run r08), not the outline. The models of the base
+       (4,302,988 um2 in run r32), not the outline. The models of the base
        and 140 MHz revisions differ only where the period enters, because
        their layout is the same.
    * - ``og2deq.v``
@@ -148,11 +143,11 @@ its fast Liberty view, written from them, differs from the base one.
 byte for byte), so its abstract has the same size, pins and supply straps.
 Everything else differs from the base: its own synthesis at 5.882 ns,
 placement, scan chains, clock tree, routing and spare clusters, so its DEF,
-netlist, SPEF, GDS and Liberty views are its own (run r24), with the drain
-rounds' 23 cells in other places (runs r27 and r30). Its ``func`` constraints give
+netlist, SPEF, GDS and Liberty views are its own, with the drain rounds' 23
+cells in other places (run r32). Its ``func`` constraints give
 ``clk_rd`` at 5.882 ns, which it meets inside: its slow Liberty view gives
-``clk_rd`` a minimum period of 5.854 ns, against 6.131 ns in the base's and
-the 140 MHz revision's (``make views`` at commit ``18ad31f``). ``make views`` fails if a level's
+``clk_rd`` a minimum period of 5.869 ns, against 6.114 ns in the base's and
+the 140 MHz revision's (the views of commit ``1437cf7``, run r32). ``make views`` fails if a level's
 slow view needs a longer period than the level's own.
 
 Placement and power
@@ -164,7 +159,7 @@ power grid are given in the specification (Floorplan).
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r08)
+   * - Figure (runs r08 and r32)
      - Value
    * - die (LEF ``SIZE``)
      - 2,507.52 x 1,799.28 um (4,511,731 um2)
@@ -184,7 +179,7 @@ power grid are given in the specification (Floorplan).
    * - Ports
      - Edge
      - Layer
-     - Span (run r08)
+     - Span (run r32)
    * - ``smp_*``, ``clk_rd``, ``rst_rd_n``
      - west
      - Metal3
@@ -192,7 +187,7 @@ power grid are given in the specification (Floorplan).
    * - ``dec_*``
      - east
      - Metal3
-     - y = 1,475.04 to 1,508.64 um
+     - y = 1,475.88 to 1,509.48 um
    * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``
      - south
      - Metal2
@@ -229,29 +224,29 @@ within the specification's 3% per rail.
      - Value
      - Run
    * - static IR drop, ``VDD``
-     - 0.877 mV (0.073%), estimate
-     - r31
+     - 0.966 mV (0.081%), estimate
+     - r32
    * - static IR drop, ``VSS``
-     - 1.08 mV (0.090%), estimate
-     - r31
+     - 1.25 mV (0.104%), estimate
+     - r32
    * - power at the workload, base revision, typical corner
-     - 176.1 mW, estimate
-     - r31
+     - 177.4 mW, estimate
+     - r32
    * - power at the workload, 140 MHz revision, typical corner
-     - 182.5 mW, estimate
-     - r31
+     - 183.8 mW, estimate
+     - r32
    * - power at the workload, ``og2deq_170`` at 5.882 ns, typical corner
-     - 221.7 mW, estimate
-     - r31
+     - 222.7 mW, estimate
+     - r32
    * - static IR drop, ``og2deq_170``, ``VDD`` and ``VSS``
-     - 1.14 mV (0.095%) and 1.10 mV (0.092%), estimate
-     - r31
+     - 1.21 mV (0.101%) and 0.983 mV (0.082%), estimate
+     - r32
    * - standard-cell power, idle against workload, typical corner
-     - 6.57 of 148.8 mW (4.4%), estimate
-     - r31
+     - 6.37 of 150.4 mW (4.2%), estimate
+     - r32
    * - the same, ``og2deq_170`` at 5.882 ns
-     - 7.56 of 188.2 mW (4.0%), estimate
-     - r31
+     - 7.56 of 189.3 mW (4.0%), estimate
+     - r32
 
 The power and IR figures are estimates. They come from a workload simulation
 without cell delays (so glitch power is left out), at the typical corner
@@ -267,26 +262,21 @@ Fill and density
 
 The block carries standard-cell fill cells but no metal fill on any layer.
 The kit's whole DRC deck, main and extra rules (862 rules), found no marker
-on the 135 MHz and the 170 MHz GDS of release 1.1 (run r13), none on
-the 135, 140 and 170 MHz GDS of release 1.3 (run r22), none on release
-1.4's ``og2deq_170`` GDS (run r25), none on the release 1.5 base GDS and
-``og2deq_170`` GDS (run r29), and none on the release 1.6 base GDS (run
-r31), whose DEF the 140 MHz revision shares byte for byte. Release 1.6's
-``og2deq_170`` GDS, which adds 18 cells to release 1.5's, was not run
-through the whole deck.
-It ran without the density
-rules and took the SRAMs as black boxes. The SoC must add metal fill over the
-block and run the density rules on the chip, with the SRAMs' own layout
-included.
+on the release 1.7 base GDS (run r32), whose DEF the 140 MHz revision shares
+byte for byte. Release 1.7's ``og2deq_170`` GDS was not run through the
+whole deck. The sign-off command's DRC runs without the density rules and
+takes the SRAMs as black boxes, so it does not judge the macros' own shapes
+against their neighbours. The project's macro-edge check (``make
+macro-edges``, ``make macro-edges-eco`` and ``make macro-edges-170``) cuts a
+band along every SRAM edge out of the GDS, flat with the SRAMs' own layout,
+and runs the kit's main and maximal decks on it. It found no marker on any
+of the three levels (run r32). The SoC must add metal fill over the block and
+run the density rules on the chip, with the SRAMs' own layout included.
 
-The SRAM rows stand back to back in pairs, and at the four places where two
-macros share an edge (y = 603.54 and 1,195.74 um, in both columns) the
-deck's raw reports hold 4,138 ``M2.b`` and 16 ``NW.b1`` items between the
-two macros' own shapes, 0.06 um apart across the edge. The sign-off command
-takes the SRAMs as black boxes and does not count them (runs r22 and r25).
-A chip-level DRC with the SRAM layouts merged will see them, and they need
-the kit's word on whether these macros may abut, or a gap between the rows,
-which changes the floorplan of every level.
+The SRAM rows that turn their back edges to each other stand 2 um apart
+(specification, Floorplan), since the macro's N-well and Metal4 reach its
+back edge. The back edges of rows 1 and 6 lie on the core edges, 11.34 um
+inside the die's edges.
 
 Clocks
 ------
@@ -297,7 +287,7 @@ derate. The ``clk_rd`` sinks are 13,168 flip-flops and the 24 SRAM clock pins,
 and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
 ``func`` and ``shift``.
 
-.. list-table:: Clock arrival at the sinks (``make clock-report``, run r31)
+.. list-table:: Clock arrival at the sinks (``make clock-report``, run r32)
    :header-rows: 1
 
    * - Corner
@@ -308,34 +298,30 @@ and the ``clk_cfg`` sinks are 416 flip-flops. The figures are the same in
      - ``clk_cfg`` latest
      - ``clk_cfg`` skew
    * - slow
-     - 1.780 ns
-     - 2.209 ns
-     - 0.429 ns
-     - 1.064 ns
-     - 1.115 ns
-     - 0.051 ns
+     - 1.757 ns
+     - 2.139 ns
+     - 0.381 ns
+     - 0.989 ns
+     - 1.041 ns
+     - 0.052 ns
    * - typical
-     - 1.119 ns
-     - 1.372 ns
-     - 0.253 ns
-     - 0.671 ns
-     - 0.701 ns
-     - 0.030 ns
+     - 1.104 ns
+     - 1.344 ns
+     - 0.240 ns
+     - 0.627 ns
+     - 0.655 ns
+     - 0.028 ns
    * - fast
-     - 0.738 ns
-     - 0.901 ns
-     - 0.164 ns
-     - 0.454 ns
-     - 0.475 ns
-     - 0.021 ns
+     - 0.736 ns
+     - 0.893 ns
+     - 0.157 ns
+     - 0.425 ns
+     - 0.444 ns
+     - 0.019 ns
 
-The ``clk_rd`` figures are those of release 1.1 (run r08). The functional
-round routed again some nets beside the ``clk_cfg`` wires at the register
-port, which moved the latest ``clk_cfg`` arrival at the slow corner from
-1.107 to 1.115 ns and its skew from 0.043 to 0.051 ns. The tree's cells,
-places and sinks are unchanged (frozen check, runs r17, r20 and r31), and
-neither the spare round of release 1.3 nor the drain rounds of releases 1.5
-and 1.6 moved an arrival (run r31).
+The tree's cells, places and sinks are those of the release 1.1 layout, and
+the frozen check found them unchanged on the base and the 140 MHz revision
+(run r32), whose figures are the same.
 
 ``og2deq_170`` has a tree of its own, built for its SRAM read paths
 (specification, Clocking, SRAM read ports at 170 MHz). Its read registers sit
@@ -344,7 +330,7 @@ clock pins come up to 0.47 ns before that at the clock-tree stage, so its
 SRAM clock pins are the earliest sinks and its skew is larger than the
 base's:
 
-.. list-table:: Clock arrival at the sinks, ``og2deq_170`` (``make clock-report-170``, run r31)
+.. list-table:: Clock arrival at the sinks, ``og2deq_170`` (``make clock-report-170``, run r32)
    :header-rows: 1
 
    * - Corner
@@ -355,31 +341,31 @@ base's:
      - ``clk_cfg`` latest
      - ``clk_cfg`` skew
    * - slow
-     - 1.479 ns
-     - 2.010 ns
-     - 0.531 ns
-     - 0.776 ns
-     - 0.810 ns
-     - 0.033 ns
+     - 1.470 ns
+     - 2.028 ns
+     - 0.558 ns
+     - 0.772 ns
+     - 0.823 ns
+     - 0.050 ns
    * - typical
-     - 0.923 ns
-     - 1.272 ns
-     - 0.349 ns
-     - 0.486 ns
-     - 0.504 ns
-     - 0.017 ns
+     - 0.934 ns
+     - 1.265 ns
+     - 0.331 ns
+     - 0.485 ns
+     - 0.514 ns
+     - 0.029 ns
    * - fast
-     - 0.599 ns
-     - 0.842 ns
-     - 0.243 ns
-     - 0.323 ns
-     - 0.337 ns
-     - 0.015 ns
+     - 0.622 ns
+     - 0.832 ns
+     - 0.210 ns
+     - 0.327 ns
+     - 0.344 ns
+     - 0.017 ns
 
 The mean arrival at the port registers, from which the port budgets count,
-is 1.794 ns for ``clk_rd`` and 0.780 ns for ``clk_cfg`` in ``og2deq_170`` at
-the slow corner on the sign-off command's extraction, against 2.028 ns and
-1.069 ns in the base and the 140 MHz revision (run r31). An SoC balances timing
+is 1.809 ns for ``clk_rd`` and 0.779 ns for ``clk_cfg`` in ``og2deq_170`` at
+the slow corner on the sign-off command's extraction, against 1.965 ns and
+0.996 ns in the base and the 140 MHz revision (run r32). An SoC balances timing
 recovery's and the decoder's clocks to the level that it builds.
 
 The specification's limits for ``clk_rd`` at the slow corner are 3.0 ns of
@@ -563,22 +549,22 @@ grade).
      - SIGNOFF PASS, 31 checks, frozen included, record 21 of 21
      - SIGNOFF PASS, 31 checks, frozen included, record 21 of 21
      - SIGNOFF PASS, 30 checks (nothing frozen), record 21 of 21
-     - r31
+     - r32
    * - setup slack, slow corner, ``func``
-     - +1.329 ns
-     - +1.064 ns
-     - +0.025 ns
-     - r31
+     - +1.379 ns
+     - +1.114 ns
+     - +0.005 ns
+     - r32
    * - hold slack, fast corner, ``func``
-     - +0.041 ns
-     - +0.041 ns
-     - +0.065 ns
-     - r31
+     - +0.018 ns
+     - +0.018 ns
+     - +0.058 ns
+     - r32
    * - instances added, resized or moved since release 1.1
-     - 929 of 83,369 (10 + 896 spares + 5 + 18)
-     - 929 of 83,369 (limit 4%)
-     - not an ECO: 85,319 instances, 896 of them spares
-     - r31
+     - 929 of 83,553 (10 + 896 spares + 5 + 18)
+     - 929 of 83,553 (limit 4%)
+     - not an ECO: 85,157 instances, 896 of them spares
+     - r32
    * - database
      - ``build/final/``
      - ``build/eco140/final/``
@@ -606,15 +592,15 @@ at the slow corner.
      - release 1.1's layout from the RTL of commit ``c078f7e``, which the
        checkout's history must hold, through synthesis, floorplan,
        placement, clock tree and routing, in ``build/release_1_1/``; it fails
-       unless the DEF is byte for byte that of runs r10 and r14
+       unless the DEF is byte for byte that of run r32
    * - ``make function``, ``make release-1.2``
      - the functional round of release 1.2 on that layout, finished in
        ``build/release_1_2/final/``; it fails unless the DEF is byte for byte
-       that of runs r16 and r17
+       that of run r32
    * - ``make spare``, ``make release-1.3``
      - the spare round of release 1.3 on that base, finished in
        ``build/release_1_3/final/``; it fails unless the DEF is byte for byte
-       that of runs r20 and r24
+       that of run r32
    * - ``make drain``, ``make drain-empty``, ``make final``
      - the drain rounds of releases 1.5 and 1.6 on that base, and the base
        revision's views in ``build/final/``
@@ -624,12 +610,12 @@ at the slow corner.
    * - ``make og2deq-170``
      - the 170 MHz grade from release 1.4's RTL (commit ``238bb7c``) at 5.882
        ns, its spare round, finished in ``build/og2deq_170/release_1_4/``,
-       where it fails unless the DEF is byte for byte that of run r24, then
+       where it fails unless the DEF is byte for byte that of run r32, then
        both drain rounds and its views in ``build/og2deq_170/final/``
    * - ``make signoff``
      - the unit tests, the sign-off command on the three levels and the
        project's own scripts (clock report, scan shift, idle power, the
-       ECO budget of the two ECO levels, the spare count and SRAM port table
+       macro-edge check, the ECO budget of the two ECO levels, the spare count and SRAM port table
        of ``og2deq_170``, and each level's equivalence proof)
    * - ``make views``
      - the three sets of views in ``build/views/``
@@ -639,17 +625,17 @@ Spare cells
 
 The base and the 140 MHz revision carry 56 clusters of spare cells, 896
 instances, added by the spare round on the routed release 1.2 base
-(specification, ECO revisions, Spare cells and Spare round; run r19).
+(specification, ECO revisions, Spare cells and Spare round; run r32).
 ``og2deq_170`` carries 56 clusters of the same cells, placed by the same
-round on its own routed layout, with no logic cell more than 251.3 um from a
+round on its own routed layout, with no logic cell more than 250.8 um from a
 cluster (``runs/og2deq_170_spare_cells.csv``,
-``runs/og2deq_170_spare_reach.csv``; run r24).
+``runs/og2deq_170_spare_reach.csv``; run r32).
 Each cluster holds one each of ``sg13g2_sdfrbpq_1``, ``mux2_1``, ``xor2_1``,
 ``nor4_1``, ``a21oi_1``, ``o21ai_1``, ``nand2_1``, ``nor2_1``, ``inv_2``,
 ``inv_4``, ``buf_2`` and ``buf_4``, and three ``tielo`` and one ``tiehi`` that
 hold every spare input, at most 8 inputs each. The clusters stand in the west
 region (9), the three channels (12, 12 and 14) and the east region (9), in
-proportion to the logic cells there, and no logic cell lies more than 264 um,
+proportion to the logic cells there, and no logic cell lies more than 244.5 um,
 along the routing grid, from the middle of a cluster. At 277 um the wire that
 a ``nand2_1`` spare adds costs 0.6 ns at the slow corner; a weaker gate drives a
 long output through the cluster's ``buf_4``.
@@ -700,8 +686,9 @@ Known weaknesses and unchecked items
   DEF (``build/og2deq_170/final/og2deq.def``), not the base's.
 * Metal fill and the density rules are left to the SoC (see Fill and
   density).
-* Back-to-back SRAMs show ``M2.b`` and ``NW.b1`` items between their own
-  shapes that the sign-off command does not count (see Fill and density).
+* The sign-off command's DRC takes the SRAMs as black boxes. Along their
+  edges the macro-edge check stands in for it, and further inside the
+  macros are the kit's layout (see Fill and density).
 * The IR figure assumes ideal supplies over the TopMetal1 pins. The drop up
   to those pins belongs to the SoC's grid, and its share of the 3% is the
   SoC's to set.
@@ -718,8 +705,8 @@ Known weaknesses and unchecked items
   reset of a flip-flop whose source the reset clears. That they cannot change
   a port rests on reading the RTL, and no proof was run.
 * The sign-off command's rtl check leaves some compare points to random
-  simulation: 103 of 44,499 on each level in run r31, 106 on each
-  level in run r29, 106 in runs r17 and
+  simulation: 105 of 44,499 on each level in run r32, 103 on each level
+  in run r31, 106 on each level in run r29, 106 in runs r17 and
   r20, 103 in runs r10 to r14, and 410 in a check of commit fd4758b on
   another machine, so the count depends on the time each proof gets (105 in
   ``og2deq_170``, run r24). ``make

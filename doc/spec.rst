@@ -580,13 +580,13 @@ timed through the macros, and the chains shift at 40 ns. The plan moves no
 root gate and no enable of one, so the gates' enable checks keep the base's
 structure, and sign-off times both modes.
 
-The grade's sign-off (run r29, ``make sram-ports-170`` on the sign-off
+The grade's sign-off (run r32, ``make sram-ports-170`` on the sign-off
 command's parasitics, ``runs/og2deq_170_sram_ports.csv``) gives each port the
 following. Arrivals are late arrivals at the slow corner on the sign-off
 command's extraction, which puts every clock arrival about 0.05 ns later than
 the flow's own.
 
-.. list-table:: SRAM ports of ``og2deq_170`` at 5.882 ns (run r29)
+.. list-table:: SRAM ports of ``og2deq_170`` at 5.882 ns (run r32)
    :header-rows: 1
 
    * - SRAM
@@ -601,219 +601,219 @@ the flow's own.
    * - lane 1 forward-metric a
      - A, write
      - base
-     - 1.705
-     - 5.267
-     -
-     -
-     - 3.914
-     - 0.066
-   * -
-     - B, read
-     - ``buf_4``
-     - 1.530
-     - 5.296
-     - 1.908 to 2.009
-     - 0.123
-     - 3.875
-     - 0.081
-   * - lane 1 forward-metric b
-     - A, write
-     - base
-     - 1.693
-     - 5.267
-     -
-     -
-     - 2.703
-     - 0.084
-   * -
-     - B, read
-     - ``buf_4``
-     - 1.527
-     - 5.291
-     - 1.896 to 2.007
-     - 0.125
-     - 2.830
-     - 0.162
-   * - lane 1 window buffer
-     - A, write
-     - base
-     - 1.830
-     - 5.275
-     -
-     -
-     - 3.248
-     - 0.085
-   * -
-     - B, read
-     - ``buf_4``
-     - 1.529
-     - 5.291
-     - 1.891 to 1.999
-     - 0.117
-     - 4.162
-     - 0.113
-   * - lane 2 forward-metric a
-     - A, write
-     - base
-     - 1.699
-     - 5.267
-     -
-     -
-     - 2.688
-     - 0.075
-   * -
-     - B, read
-     - ``dlygate4sd1_1``
-     - 1.629
-     - 5.299
-     - 1.922 to 2.037
-     - 0.025
-     - 2.297
-     - 0.162
-   * - lane 2 forward-metric b
-     - A, write
-     - base
-     - 1.692
-     - 5.267
-     -
-     -
-     - 2.714
-     - 0.079
-   * -
-     - B, read
-     - none
-     - 1.557
-     - 5.309
-     - 1.921 to 2.045
-     - 0.094
-     - 2.954
-     - 0.089
-   * - lane 2 window buffer
-     - A, write
-     - base
-     - 1.725
-     - 5.267
-     -
-     -
-     - 3.259
-     - 0.065
-   * -
-     - B, read
-     - ``dlygate4sd1_1``
-     - 1.624
-     - 5.306
-     - 1.936 to 2.047
-     - 0.036
-     - 3.970
-     - 0.081
-   * - lane 3 forward-metric a
-     - A, write
-     - base
-     - 1.701
-     - 5.267
-     -
-     -
-     - 3.809
-     - 0.076
-   * -
-     - B, read
-     - ``buf_4``
-     - 1.542
-     - 5.293
-     - 1.924 to 2.029
-     - 0.135
-     - 3.013
-     - 0.235
-   * - lane 3 forward-metric b
-     - A, write
-     - base
-     - 1.740
+     - 1.718
      - 5.268
      -
      -
-     - 3.009
-     - 0.110
+     - 3.110
+     - 0.090
    * -
      - B, read
-     - ``buf_8``
-     - 1.534
-     - 5.290
-     - 1.867 to 1.970
-     - 0.067
-     - 2.924
+     - ``dlygate4sd1_1``
+     - 1.605
+     - 5.299
+     - 1.922 to 2.000
+     - 0.059
+     - 3.084
      - 0.082
-   * - lane 3 window buffer
+   * - lane 1 forward-metric b
      - A, write
      - base
-     - 1.697
+     - 1.714
      - 5.267
      -
      -
-     - 4.089
-     - 0.091
+     - 2.010
+     - 0.064
+   * -
+     - B, read
+     - none
+     - 1.581
+     - 5.305
+     - 1.923 to 1.947
+     - 0.084
+     - 2.322
+     - 0.132
+   * - lane 1 window buffer
+     - A, write
+     - base
+     - 1.858
+     - 5.275
+     -
+     -
+     - 2.664
+     - 0.083
    * -
      - B, read
      - ``buf_4``
-     - 1.541
-     - 5.294
-     - 1.909 to 2.018
-     - 0.121
-     - 4.108
-     - 0.084
+     - 1.528
+     - 5.292
+     - 1.938 to 1.999
+     - 0.161
+     - 4.202
+     - 0.106
+   * - lane 2 forward-metric a
+     - A, write
+     - base
+     - 1.726
+     - 5.267
+     -
+     -
+     - 3.071
+     - 0.086
+   * -
+     - B, read
+     - ``dlygate4sd1_1``
+     - 1.658
+     - 5.301
+     - 1.938 to 2.070
+     - 0.005
+     - 1.946
+     - 0.156
+   * - lane 2 forward-metric b
+     - A, write
+     - base
+     - 1.666
+     - 5.266
+     -
+     -
+     - 3.070
+     - 0.091
+   * -
+     - B, read
+     - ``buf_16``
+     - 1.567
+     - 5.291
+     - 1.946 to 2.069
+     - 0.136
+     - 1.273
+     - 0.080
+   * - lane 2 window buffer
+     - A, write
+     - base
+     - 1.724
+     - 5.267
+     -
+     -
+     - 3.792
+     - 0.080
+   * -
+     - B, read
+     - ``buf_4``
+     - 1.563
+     - 5.293
+     - 1.962 to 2.006
+     - 0.145
+     - 3.875
+     - 0.127
+   * - lane 3 forward-metric a
+     - A, write
+     - base
+     - 1.827
+     - 5.267
+     -
+     -
+     - 3.021
+     - 0.085
+   * -
+     - B, read
+     - none
+     - 1.532
+     - 5.314
+     - 1.886 to 2.021
+     - 0.082
+     - 3.409
+     - 0.228
+   * - lane 3 forward-metric b
+     - A, write
+     - base
+     - 1.664
+     - 5.267
+     -
+     -
+     - 1.645
+     - 0.090
+   * -
+     - B, read
+     - none
+     - 1.539
+     - 5.308
+     - 1.884 to 2.038
+     - 0.083
+     - 3.528
+     - 0.058
+   * - lane 3 window buffer
+     - A, write
+     - base
+     - 1.948
+     - 5.267
+     -
+     -
+     - 4.103
+     - 0.092
+   * -
+     - B, read
+     - none
+     - 1.533
+     - 5.316
+     - 1.881 to 2.004
+     - 0.071
+     - 3.966
+     - 0.091
    * - soft-symbol store 1
      - A, read
      - ``buf_16``
-     - 1.662
-     - 5.295
-     - 2.023 to 2.077
-     - 0.119
-     - 3.760
-     - 0.131
-   * -
-     - B, read and write
-     - ``buf_16``
-     - 1.665
-     - 5.293
-     - 2.031 to 2.073
-     - 0.120
-     - 3.586
-     - 0.133
-   * - soft-symbol store 2
-     - A, read
-     - ``buf_16``
-     - 1.616
-     - 5.293
-     - 1.978 to 2.031
-     - 0.123
-     - 4.110
-     - 0.072
+     - 1.615
+     - 5.292
+     - 2.023 to 2.056
+     - 0.159
+     - 3.949
+     - 0.093
    * -
      - B, read and write
      - ``buf_16``
      - 1.616
      - 5.291
-     - 1.969 to 2.019
-     - 0.113
-     - 3.333
-     - 0.083
+     - 2.003 to 2.046
+     - 0.147
+     - 3.751
+     - 0.071
+   * - soft-symbol store 2
+     - A, read
+     - ``buf_16``
+     - 1.563
+     - 5.290
+     - 1.946 to 2.008
+     - 0.139
+     - 3.967
+     - 0.077
+   * -
+     - B, read and write
+     - ``buf_16``
+     - 1.564
+     - 5.290
+     - 1.951 to 2.002
+     - 0.145
+     - 3.234
+     - 0.088
    * - reorder buffer
      - A, write
      - base
-     - 1.883
+     - 1.666
      - 5.267
      -
      -
-     - 4.200
-     - 0.081
+     - 4.204
+     - 0.090
    * -
      - B, read
      - none
-     - 1.561
-     - 5.307
-     - 1.912 to 1.950
-     - 0.106
-     - 3.901
-     - 0.101
+     - 1.610
+     - 5.303
+     - 1.948 to 1.982
+     - 0.100
+     - 3.995
+     - 0.107
 
 At the clock-tree stage (run r23) the plan moved the read ports' SRAM clocks
 0.06 to 0.29 ns earlier than the base's rule put them on the same tree, and
@@ -824,16 +824,15 @@ of their leaves even the strongest buffer would have taken them past it, so
 within the skew that the plan leaves them.
 The write-only ports' clocks moved by 0.03 ns or less.
 
-The read ports' clock-to-output is 5.29 to 5.31 ns, the higher figures at the
-slower slews (0.08 to 0.11 ns) of a delay cell or of a gate's output net
-taken directly. Every read closes, by +0.025 ns at the worst (lane 2's
-forward-metric a port, whose tap could not land between the tree's levels
-within the skew bound). The read registers' own output paths keep +0.092 ns
-or more, the inputs of every port keep 2.297 ns or more of setup slack, and
-input hold at the fast corner is +0.065 ns or more. On the flow's extraction,
-which ``make clock-report-170`` reads, the routed skew over every ``clk_rd``
-sink is 0.531 ns at the slow corner, from the lane 1 forward-metric b port's
-clock pin at 1.479 ns to a lane 2 read register at 2.010 ns (run r24).
+The read ports' clock-to-output is 5.29 to 5.32 ns, the higher figures at the
+slower slews (0.07 to 0.13 ns) of a delay cell or of a gate's output net
+taken directly. Every read closes, by +0.005 ns at the worst (lane 2's
+forward-metric a port, tapped through a delay cell). The read registers' own
+output paths keep +0.376 ns or more, the inputs of every port keep 1.273 ns
+or more of setup slack, and input hold at the fast corner is +0.058 ns or
+more. On the flow's extraction, which ``make clock-report-170`` reads, the
+routed skew over every ``clk_rd`` sink is 0.558 ns at the slow corner, from
+1.470 to 2.028 ns (run r32).
 
 Modes
 ~~~~~
@@ -925,14 +924,13 @@ east-west along Metal5, the only signal layer that can cross it, and so that
 the pin edge faces a channel. Odd rows are mirrored (MX), with their pins to
 the north, and even rows are unrotated (R0), with their pins to the south.
 Each pair of rows therefore faces one channel, rows 1 and 6 are flush with the
-south and north core edges, and rows 2 and 3, and 4 and 5, stand back to back.
-The rows of cells are cut 5 um around every macro, and a placement blockage
-10 um deep runs along each pin edge to keep the pin escapes free. Where two
-macros stand back to back, the kit's DRC deck finds Metal2 and N-well shapes
-of the two macros 0.06 um apart across the shared edge, which the sign-off
-command does not count inside its black boxes (run r25). Whether the macros
-may abut was not settled, and a gap between those rows would change the
-floorplan of every level.
+south and north core edges, and rows 2 and 3, and 4 and 5, turn their back
+edges to each other 2 um apart. The macro's N-well and Metal4 reach its back
+edge and its Metal2 comes within 0.03 um of it, so the gap must hold the
+kit's NW.b1 (1.80 um of P-well between N-wells of different nets), which also
+covers NW.b and the Metal2 and Metal4 spacings. The rows of cells are cut
+5 um around every macro, which leaves no row in the gap, and a placement
+blockage 10 um deep runs along each pin edge to keep the pin escapes free.
 
 .. list-table::
    :header-rows: 1
@@ -950,25 +948,25 @@ floorplan of every level.
      - forward-metric store b, lane 1
      - channel 1
    * - 2
-     - 466.57 um
+     - 465.235 um
      - R0
      - forward-metric store a, lane 1
      - soft-symbol store 1
      - channel 1
    * - 3
-     - 603.54 um
+     - 604.205 um
      - MX
      - window buffer, lane 2
      - forward-metric store b, lane 2
      - channel 2
    * - 4
-     - 1,058.77 um
+     - 1,058.10 um
      - R0
      - forward-metric store a, lane 2
      - soft-symbol store 2
      - channel 2
    * - 5
-     - 1,195.74 um
+     - 1,197.07 um
      - MX
      - window buffer, lane 3
      - forward-metric store b, lane 3
@@ -986,14 +984,15 @@ Channels, spine and regions
 The core width that the columns leave, 2,487.36 - 2 x 702.83 = 1,081.70 um, is
 shared between the west region, the spine and the east region in the
 proportion 270 : 300 : 250 of their nominal widths, and each edge is rounded
-to whole sites. The height that the rows leave is shared equally between the
-channels, (1,776.60 - 6 x 136.97) / 3 = 318.26 um. A channel spans both
-columns and the spine between two facing rows.
+to whole sites. The height that the rows and the two back-edge gaps leave is
+shared equally between the channels, (1,776.60 - 6 x 136.97 - 2 x 2.00) / 3 =
+316.93 um, rounded down to the 5 nm grid for channels 1 and 2 (316.925 um). A
+channel spans both columns and the spine between two facing rows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part (run r08)
+   * - Part (run r32)
      - Extent
      - Size
    * - west region
@@ -1006,14 +1005,14 @@ columns and the spine between two facing rows.
      - x = 2,167.31 to 2,497.44 um
      - 330.13 um wide
    * - channel 1
-     - y = 148.31 to 466.57 um
-     - 318.26 um high
+     - y = 148.31 to 465.235 um
+     - 316.925 um high
    * - channel 2
-     - y = 740.51 to 1,058.77 um
-     - 318.26 um high
+     - y = 741.175 to 1,058.10 um
+     - 316.925 um high
    * - channel 3
-     - y = 1,332.71 to 1,650.97 um
-     - 318.26 um high
+     - y = 1,334.04 to 1,650.97 um
+     - 316.93 um high
 
 The data flows from west to east and from south to north. The intake and the
 equalizer sit in the west region beside the sample pins and write lane 1's
@@ -1153,7 +1152,7 @@ east edges and on Metal2 on the south edge. The side pitch is eight Metal3
 tracks and the south pitch five Metal2 tracks, which leaves free tracks
 between neighbors for their escapes. ``clk_rd`` is at the core's mid-height
 (y = 899.64 um) with the samples just south of it. The decisions are centred
-on channel 3 (y = 1,491.84 um), beside the reorder buffer and the output unit.
+on channel 3 (y = 1,492.51 um), beside the reorder buffer and the output unit.
 The register port is centred under the west region and the test pins under
 the spine (x = 1,266.78 um). The north edge has no pins. Buses run from bit 0
 unless stated.
@@ -1165,7 +1164,7 @@ unless stated.
      - Edge
      - Layer
      - Pitch
-     - Span (run r08)
+     - Span (run r32)
      - Order, from the south or west end
    * - samples, ``clk_rd``, ``rst_rd_n``
      - west
@@ -1178,7 +1177,7 @@ unless stated.
      - east
      - Metal3
      - 3.36 um
-     - y = 1,475.04 to 1,508.64 um
+     - y = 1,475.88 to 1,509.48 um
      - ``dec_valid``, ``dec_beam``, ``dec_bit``, ``dec_llr``
    * - register port, ``clk_cfg``, ``rst_cfg_n``
      - south
@@ -1433,13 +1432,13 @@ failing test, given in its commit message and in the run records.
 ECO revisions
 -------------
 
-Every layout of release 1.6 starts from the routed layout of release 1.1, which
-the unchanged flow rebuilds from the release 1.1 RTL (commit ``c078f7e``, taken
-from the repository's history) byte for byte as in runs r10 and r14. A
-functional round adds the cells of the release 1.2 RTL change to it, which gives
-the release 1.2 base, byte for byte as in runs r16 and r17. A spare round adds
-the spare-cell clusters of release 1.3 to that, which gives the release 1.3
-base, byte for byte as in runs r20 and r24. Two more functional rounds, the
+Every layout of release 1.7 starts from the routed layout of release 1.1, which
+the flow rebuilds from the release 1.1 RTL (commit ``c078f7e``, taken from the
+repository's history) byte for byte as in run r32. A functional round adds the
+cells of the release 1.2 RTL change to it, which gives the release 1.2 base,
+byte for byte as in run r32. A spare round adds the spare-cell clusters of
+release 1.3 to that, which gives the release 1.3 base, byte for byte as in run
+r32. Two more functional rounds, the
 drain round and the empty drain round, add the intake changes of releases 1.5
 and 1.6, and the result is the 135 MHz base revision ``og2deq``. The 140 MHz revision ``og2deq_eco140`` (``clk_rd`` at
 7.142 ns) is made from that base by a timing ECO round. Every other target of
@@ -1456,9 +1455,9 @@ Rules
 - The functional round starts from the routed release 1.1 database, the spare
   round from the routed release 1.2 base, the drain round from the routed
   release 1.3 base, the empty drain round from the drain round and the timing
-  rounds from the routed release 1.6 base.
+  rounds from the routed release 1.7 base.
   Floorplan, macros, power grid, clock gates and clock tree stay as they are.
-- At most 4% of release 1.1's 83,369 instances (3,334) may be added, resized
+- At most 4% of release 1.1's 83,553 instances (3,342) may be added, resized
   or moved. The count is taken against the release 1.1 DEF, so the
   functional, spare and both drain rounds' cells count in every revision
   (``make eco-budget-function`` for the base, ``make eco-budget``, and in
@@ -1653,8 +1652,9 @@ P = 277 um. The core less the SRAMs and their 5 um halos is 4,419,044 -
 3,161,881 / 277^2 = 41.2, so at least 42 clusters. The regions are not square,
 and clusters go to them in proportion to their logic cells rather than their
 area, so the round places them as below and checks the reach itself. With 52
-clusters (1% of release 1.1's 83,369 instances, 832 cells) a cell lay 281 um
-from its nearest cluster, and with 56 clusters 264 um (run r19). The plan
+clusters (1% of the 83,369 instances of release 1.1's layout in run r19, 832
+cells) a cell lay 281 um from its nearest cluster, and with 56 clusters 264 um
+(run r19). The plan
 therefore takes 56 clusters, 896 instances, 1.07% of release 1.1's
 instances. The 170 MHz revision then counts 10 + 896 + its timing round's
 1,992 = 2,898 instances against release 1.1 (3.48%, under the 4% limit).
@@ -1681,52 +1681,52 @@ nearest cluster.
 .. list-table::
    :header-rows: 1
 
-   * - Region (run r19)
+   * - Region (run r32)
      - Logic cells
      - Clusters
      - Largest distance to a cluster
    * - west region
-     - 13,627
+     - 13,603
      - 9
-     - 263.6 um
+     - 244.5 um
    * - channel 1
-     - 17,434
+     - 17,466
      - 12
-     - 229.7 um
+     - 234.3 um
    * - channel 2
-     - 17,565
+     - 17,557
      - 12
-     - 259.5 um
+     - 233.0 um
    * - channel 3
-     - 20,930
+     - 21,015
      - 14
-     - 226.3 um
+     - 222.0 um
    * - east region
-     - 13,761
+     - 13,857
      - 9
-     - 244.2 um
+     - 230.2 um
    * - block
-     - 83,317
+     - 83,498
      - 56
-     - 263.6 um (reach 277 um)
+     - 244.5 um (reach 277 um)
 
 Spare round
 ~~~~~~~~~~~
 
 ``flow/eco_spare.tcl`` starts from the routed release 1.2 base that the
 committed flow rebuilds: release 1.1 from its commit, then the functional
-round, whose finished DEF must equal release 1.2's byte for byte (SHA-256
-``3b75f65f...``, ``make release-1.2``, as in runs r16 and r17). It shares its
+round, whose finished DEF must equal release 1.2's byte for byte (``make
+release-1.2``, as in run r32). It shares its
 steps with the functional round (``flow/eco_common.tcl``): it finds the free
 sites by query, places the clusters on fill alone, takes out only the fill
 cells under the new cells, legalizes the new cells with every start cell
 locked, stops if any start cell moved, changed or went, routes only the new
 tie nets, and stops on any routing or antenna violation.
 
-In run r19 it added 896 instances in 56 clusters, took out 1,520 fill cells,
+In run r32 it added 896 instances in 56 clusters, took out 1,516 fill cells,
 and routed 224 tie nets with no routing or antenna violation; each cluster's
 cells lie within 28.8 um of its middle. Setup slack at the slow corner stayed
-+1.319 ns (TNS 0) and hold slack at the fast corner +0.029 ns, on extracted
++1.293 ns (TNS 0) and hold slack at the fast corner +0.014 ns, on extracted
 wires. ``runs/spare_rounds.csv`` is its round-log line, ``runs/spare_cells.csv``
 lists every spare with its cluster and place, ``runs/spare_reach.csv`` gives
 the regions and distances, and ``doc/layout_spares.png`` (``make
@@ -1762,12 +1762,13 @@ by name, so the round adds five cells and rewires the ``D`` pin of
      - the old next state or'ed with ``starts`` and the above, into ``D``
 
 No register output that it taps has 8 loads, so no buffer is added. Each
-cell goes on the fill cells nearest to the middle of its pins, 8 fill cells
-are taken out, and the 15 nets on the new cells are routed again with no
-routing or antenna violation. On the base the setup slack at the slow corner
-went from +1.319 to +1.276 ns and hold stayed +0.029 ns, on the flow's
-extraction. On ``og2deq_170`` both stayed as they were, +0.028 and +0.061 ns
-(run r27, ``runs/drain_rounds.csv`` and ``runs/og2deq_170_drain_rounds.csv``).
+cell goes on the fill cells nearest to the middle of its pins, 7 fill cells
+are taken out on the base and 8 on ``og2deq_170``, and the 15 nets on the new
+cells are routed again with no routing or antenna violation. Setup slack at
+the slow corner and hold slack at the fast corner stayed +1.293 and +0.014 ns
+on the base and +0.013 and +0.056 ns on ``og2deq_170``, on the flow's
+extraction (run r32, ``runs/drain_rounds.csv`` and
+``runs/og2deq_170_drain_rounds.csv``).
 
 Empty drain round
 ~~~~~~~~~~~~~~~~~
@@ -1812,13 +1813,13 @@ at 5.882 ns. It takes the old next state of each changed register from its
    * - ``sg13g2_buf_1``
      - takes one of the 8 loads of ``armed``
 
-The old next state of ``real_seen`` comes late (slack +0.453 ns on
-``og2deq_170`` before the round), so it passes one cell. The round adds 18
-cells on fill sites, takes out 29 fill cells on the base and 31 on
-``og2deq_170``, rewires 8 ``D`` pins and one load of ``armed``, and routes 40
-nets again with no routing or antenna violation. Setup slack at the slow corner and hold slack at the fast corner
-stayed +1.276 and +0.029 ns on the base and +0.028 and +0.061 ns on
-``og2deq_170``, on the flow's extraction (run r30,
+The old next state of ``real_seen`` comes late on ``og2deq_170``, so it
+passes one cell. The round adds 18 cells on fill sites, takes out 29 fill
+cells on the base and 25 on ``og2deq_170``, rewires 8 ``D`` pins and one load
+of ``armed``, and routes 40 nets again with no routing or antenna violation.
+Setup slack at the slow corner and hold slack at the fast corner stayed
++1.293 and +0.014 ns on the base and +0.013 and +0.056 ns on ``og2deq_170``,
+on the flow's extraction (run r32,
 ``runs/drain_empty_rounds.csv`` and ``runs/og2deq_170_drain_empty_rounds.csv``).
 
 A round
@@ -1860,14 +1861,14 @@ Revisions
    * - ``og2deq``
      - 7.407 ns
      - functional, spare, drain, then empty drain
-     - +1.319 / +1.276 ns
-     - +0.029 ns
+     - +1.293 / +1.293 ns
+     - +0.014 ns
      - 929 added (10 + 896 + 5 + 18), 1.11%
    * - ``og2deq_eco140``
      - 7.142 ns
      - functional, spare, drain, empty drain, then 1, nothing to repair
-     - +1.011 / +1.011 ns
-     - +0.029 ns
+     - +1.028 / +1.028 ns
+     - +0.014 ns
      - 929 (1.11%)
    * - ``og2deq_eco170``
      - 5.882 ns
@@ -1876,9 +1877,9 @@ Revisions
      - +0.031 ns
      - 2,898 (3.48%)
 
-The figures are the flow's, on its own extraction (runs r19, r27 and r30; the
-setup figures before the timing rounds are those of the release 1.6 base at
-each period, and the 170 MHz revision's are release 1.3's). On the sign-off command's extraction the 170 MHz revision has
+The figures are the flow's, on its own extraction (run r32; the setup
+figures before the timing rounds are those of the release 1.7 base at each
+period, and the 170 MHz revision's are release 1.3's, runs r19 and r20). On the sign-off command's extraction the 170 MHz revision has
 -0.111 ns of setup slack at 213 endpoints and +0.043 ns of
 hold slack (run r20), against -0.111 ns at 214 endpoints and +0.043 ns on
 release 1.2 (run r17).
@@ -1966,7 +1967,7 @@ The level keeps the outline, the SRAMs' places and orientations, the pin
 sides and order and the power grid of the base, because the flow's
 floorplan and grid scripts derive them from the settings and not from the
 netlist: its DEF has the base's ``PINS`` and ``SPECIALNETS`` byte for byte,
-and the same die and rows (run r23). Synthesis, scan swap and stitching,
+and the same die and rows (runs r23 and r32). Synthesis, scan swap and stitching,
 placement, clock tree, routing and the spare round are its own, so every
 placed cell, net and tree branch differs from the base. The modes,
 constraints and every other target are those of the base, in
@@ -1993,45 +1994,44 @@ constraints and every other target are those of the base, in
    * - spare round
      - ``flow/eco_spare.tcl`` unchanged: 56 clusters of the same 16 cells,
        896 instances, on fill sites, with the reach rule of Spare cells; the
-       largest distance from a logic cell to a cluster is 251.3 um
+       largest distance from a logic cell to a cluster is 250.8 um
        (``runs/og2deq_170_spare_reach.csv``)
 
 ``make og2deq-170`` takes release 1.4's RTL from the repository's history
 (commit ``238bb7c``) and builds the level in ``build/og2deq_170/``: the routed
 layout in ``routed/``, the spare round in ``spare/``, release 1.4's finished
-layout in ``release_1_4/``, whose DEF must equal run r24's byte for byte
-(SHA-256 ``425ef3b8...``), the drain round in ``drain/`` and the finished views
+layout in ``release_1_4/``, whose DEF must equal run r32's byte for byte,
+the drain round in ``drain/`` and the finished views
 in ``final/``. ``CLK_RD_PERIOD`` and ``CLOCK_PLAN`` are passed to every stage
 and recorded in each stage's stamp, and the stages of the 135 and 140 MHz levels
 take neither.
 
-.. list-table:: ``og2deq_170`` at 5.882 ns (run r29)
+.. list-table:: ``og2deq_170`` at 5.882 ns (run r32)
    :header-rows: 1
 
    * - Figure
      - Value
    * - setup slack, slow corner, ``func``
-     - +0.025 ns (lane 2's forward-metric a read port)
+     - +0.005 ns (lane 2's forward-metric a read port)
    * - hold slack, fast corner
-     - +0.065 ns (an address input of lane 2's window buffer, A port)
+     - +0.058 ns (an address input of lane 3's forward-metric b SRAM, B port)
    * - ``clk_rd`` insertion delay and skew, slow
-     - 2.010 ns and 0.531 ns
+     - 2.028 ns and 0.558 ns
    * - instances, fill aside
-     - 85,319, of which 896 spares and 5 of the drain round
+     - 85,157, of which 896 spares and 23 of the drain rounds
    * - static IR drop, ``VDD`` and ``VSS``
-     - 0.095% and 0.092%
+     - 0.101% and 0.082%
    * - idle against workload standard-cell power, typical corner
-     - 7.56 of 188.2 mW (4.0%)
+     - 7.56 of 189.3 mW (4.0%)
 
 What limits a faster clock now
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 5.882 ns the SRAM reads still set the limit, at +0.025 and +0.036 ns on
-lane 2's forward-metric a and window buffer B ports, whose taps could not
-land between the tree's levels within the skew bound. The next paths are lane
-3's LLR sums (+0.09 ns) and the equalizer's FIR accumulator (+0.28 ns) on the
-sign-off command's extraction. A shorter period would move the macro clocks
-earlier still, and the skew that the plan leaves them (0.47 ns at the
-clock-tree stage, 0.531 ns routed) is most of the 0.6 ns limit, so the
-registers' tree would have to come later as a whole, which the 3.0 ns
-insertion limit allows by about 1 ns.
+At 5.882 ns the SRAM reads still set the limit, at +0.005 and +0.059 ns on
+the forward-metric a B ports of lanes 2 and 1, on the sign-off command's
+extraction (run r32). The paths behind the SRAM reads were not listed in
+that run. A shorter period would move the
+macro clocks earlier still, and the skew that the plan leaves them (0.47 ns
+at the clock-tree stage in run r23, 0.558 ns routed) is most of the 0.6 ns
+limit, so the registers' tree would have to come later as a whole, which the
+3.0 ns insertion limit allows by about 1 ns.

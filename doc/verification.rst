@@ -538,6 +538,10 @@ Not checked
 Results
 -------
 
+In run r32, the sign-off of release 1.7 with the release bars from a clean
+clone of commit 1437cf7, the figures were those of run r31 below, with 105
+compare points left to random simulation on each level.
+
 In run r31, the sign-off of release 1.6 with the release bars from a clean
 clone of commit 2c3035b, the bench passed 16 of 16 items on each level, gate
 simulation 24 of 24, coverage 100% of lines and 99.1% of branches, the

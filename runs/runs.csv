@@ -100,3 +100,10 @@ r31,2c3035b,release 140 MHz,7.142,1.064,0,0.041,0,0,1515236,clean clone make sig
 r31,2c3035b,release 170 MHz grade,5.882,0.025,0,0.065,0,0,1527513,second clean clone make signoff SIGNOFF_REVISIONS=170 SIGNOFF_FLAGS=--release: SIGNOFF PASS (30 passed; record 21 of 21)
 r31,2c3035b,full deck base,7.407,,,,,0,,make full-deck in the work tree on the release 1.6 base GDS: 862 rules and the extra rules with no marker (10638 s)
 r31,5f135e6,CI at release 1.6,,,,,,,,clean clone .ci/run with an empty HOME beside the 140 MHz sign-off: 13 of 13 passed in 1165 s (bench step 1161 s)
+r32,df2161e,macro edges release 1.6,7.407,,,,,4152,,scripts/macro_edge_drc.py on the release 1.6 base GDS: 4136 M2.b and 16 NW.b where SRAM rows 2-3 and 4-5 touch; the sign-off command passed them
+r32,1437cf7,routed release 1.1 (flow),7.407,1.293,0,0.014,0,0,,floorplan with 2 um between the SRAM back edges; 83553 instances; flow extraction
+r32,1437cf7,release,7.407,1.379,0,0.018,0,0,1518969,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31 passed; frozen 7 of 7; record 21 of 21); own scripts pass; macro edges 0 markers
+r32,1437cf7,release 140 MHz,7.142,1.114,0,0.018,0,0,1518969,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31 passed; frozen 7 of 7; record 21 of 21); own scripts pass; macro edges 0 markers
+r32,1437cf7,release 170 MHz grade,5.882,0.005,0,0.058,0,0,1525718,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (30 passed; record 21 of 21); own scripts pass; macro edges 0 markers
+r32,1437cf7,full deck base,7.407,,,,,0,,make full-deck command in the work tree on the release 1.7 base GDS: 862 rules and the extra rules with no marker (7417 s)
+r32,1437cf7,CI at release 1.7,,,,,,,,clean clone .ci/run with an empty HOME: 13 of 13 passed in 708 s
