@@ -188,10 +188,10 @@ were, so no finding was reopened.
        SRAM read ports at 170 MHz).
      - Per-port arrivals and read slack at the clock-tree stage and at
        sign-off, and the clock report over every ``clk_rd`` sink. Closed:
-       every read port closes, +0.025 ns at the worst, at clock-to-output of
-       5.29 to 5.31 ns; skew 0.531 ns and insertion delay 2.010 ns at the slow
+       every read port closes, +0.005 ns at the worst, at clock-to-output of
+       5.29 to 5.32 ns; skew 0.558 ns and insertion delay 2.028 ns at the slow
        corner (``runs/og2deq_170_sram_ports.csv``, ``make clock-report-170``,
-       run r24; the tree stage in run r23).
+       run r32; the tree stage in run r23).
    * - R3-2
      - An SRAM clock 0.19 ns earlier costs a write path 0.27 ns, not 0.19 ns
        (0.95 x plus the lost credit), and gains hold only about 0.11 ns, so a
@@ -204,9 +204,9 @@ were, so no finding was reopened.
        flow repairs hold after the new tree.
      - Setup and hold at the SRAM input pins at the slow and fast corners in
        the sign-off run, with the worst write-side slack per port in the run
-       record. Closed: input setup slack 2.297 ns or more and input hold at
-       the fast corner +0.065 ns or more on all 24 ports; the sign-off
-       command's setup and hold items pass (run r24).
+       record. Closed: input setup slack 1.273 ns or more and input hold at
+       the fast corner +0.058 ns or more on all 24 ports; the sign-off
+       command's setup and hold items pass (run r32).
    * - R3-3
      - Static IR drop grows by 1.26 times from 135 to 170 MHz on the same
        grid, so a base at 2.4% to 2.89% would pass at 135 and 140 MHz and fail

@@ -679,9 +679,9 @@ Known weaknesses and unchecked items
   needs more logic than one or two clusters hold, or a spare flip-flop on a
   scan chain, changes more than metal or changes the clock tree (see Spare
   cells).
-* ``og2deq_170`` meets 5.882 ns with +0.025 ns of setup slack on its SRAM
-  read paths at the slow corner and 0.531 ns of its 0.6 ns skew, so its
-  margin is small (specification, 170 MHz speed grade).
+* ``og2deq_170`` meets 5.882 ns with +0.005 ns of setup slack on its SRAM
+  read paths at the slow corner and 0.558 ns of its 0.6 ns skew, so its
+  margin is very small (specification, 170 MHz speed grade; run r32).
 * A fix on ``og2deq_170`` with a frozen table must start from that level's own
   DEF (``build/og2deq_170/final/og2deq.def``), not the base's.
 * Metal fill and the density rules are left to the SoC (see Fill and

@@ -557,9 +557,8 @@ The skew over every ``clk_rd`` sink is the latest flip-flop against the
 earliest SRAM clock pin. The plan keeps the SRAM clock pins within 0.47 ns of
 the latest flip-flop at the clock-tree stage, and routing added 0.04 to
 0.08 ns in the trials (run r23), which leaves at least 0.05 ns of the 0.6 ns
-limit. In the committed run the tree stage showed 0.490 ns, since
-legalizing took some read registers' new buffers 0.02 ns past the latest
-flip-flop, and the routed skew is 0.531 ns.
+limit. In run r32 the tree stage showed 0.482 ns and the routed skew is
+0.558 ns.
 
 An SRAM clock that comes earlier by ``x`` costs each path into that port
 ``0.95 x`` of setup plus the credit lost where its common path now ends, and
@@ -1239,7 +1238,7 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The sign-off command's ir check computes the static drop of each rail at the
-workload's power, 176.1 mW at the typical corner (1.20 V), with ideal supplies
+workload's power, 177.4 mW at the typical corner (1.20 V), with ideal supplies
 over the 33 VDD and 33 VSS TopMetal1 pin shapes. It therefore assumes that the
 SoC holds every strap at its supply along its whole length. The drop in the
 SoC's grid up to these pins is not included and adds to the block's.
@@ -1247,17 +1246,17 @@ SoC's grid up to these pins is not included and adds to the block's.
 .. list-table::
    :header-rows: 1
 
-   * - Rail (run r08)
+   * - Rail (run r32)
      - Worst drop
      - Worst point
      - Limit
    * - VDD
-     - 0.877 mV (0.073%)
-     - equalizer coefficient register, west region (352.4, 620.4 um)
+     - 0.966 mV (0.081%)
+     - ``clk_rd`` buffer, west region beside row 2 (339.3, 468.3 um)
      - 3%
    * - VSS
-     - 1.081 mV (0.090%)
-     - ``clk_rd`` leaf buffer, spine beside row 4 (1,453.2, 1,137.4 um)
+     - 1.25 mV (0.104%)
+     - a cell in the spine beside row 4 (1,454.5, 1,145.1 um)
      - 3%
 
 Timing budgets

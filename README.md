@@ -55,12 +55,12 @@ marked, `doc/layout_170.png` (`make picture-170`) the routed 170 MHz grade
 ## Release 1.7
 
 This is release 1.7 of the block. Its RTL and function are release 1.6's, and
-`ID` still reads 0x4F32_0302. It moves the SRAM rows apart. In release 1.6
-rows 2 and 3, and rows 4 and 5, touched along their back edges, where the
-macros' own N-well, Metal2 and Metal4 shapes broke the kit's rules: the kit's
-main deck found 4,136 `M2.b` and 16 `NW.b` markers at y = 603.54 and
-1,195.74 um on release 1.6's base GDS, and every level had that floorplan.
-The sign-off command takes the kit's SRAMs as black boxes and passed them.
+`ID` still reads 0x4F32_0302. Its SRAM rows 2 and 3, and 4 and 5, stand 2 um
+apart at their back edges, where the macros' own N-well and Metal4 reach the
+edge, so the kit's `NW.b` and `M2.b` hold between them on every level. The
+sign-off command takes the kit's SRAMs as black boxes and does not judge
+these shapes, so a check of the project's own runs the kit's decks along
+every SRAM edge.
 
 - Floorplan: the paired rows stand 2 um apart (`sram_back_gap` in
   `flow/settings.tcl`), which holds `NW.b1` (1.80 um of P-well between
@@ -72,8 +72,8 @@ The sign-off command takes the kit's SRAMs as black boxes and passed them.
   `make macro-edges-eco`, `make macro-edges-170`, all in `make signoff`)
   runs the kit's main and maximal decks on a band along every SRAM edge, cut
   out of the GDS flat with the SRAMs' own layout. It fails on release 1.6's
-  base GDS with those 4,152 markers and passes on all three levels of
-  release 1.7. Its self-test (`make macro-edges-selftest`) fails two SRAMs
+  base GDS, whose rows touched, with 4,136 `M2.b` and 16 `NW.b` markers, and
+  passes on all three levels of release 1.7. Its self-test (`make macro-edges-selftest`) fails two SRAMs
   back to back and passes them 2 um apart. The floorplan check asks for the
   gap.
 - Rounds: the functional, spare, drain, empty drain and 140 MHz rounds run
@@ -174,7 +174,7 @@ Known weaknesses:
   with real decisions inside is a model error, so no case plays it.
 - `og2deq_170`'s SRAM port table judges nothing: the sign-off command's
   timing checks judge those paths, and the table gives their figures by port.
-- The spare clusters reach every logic cell within 263.6 um (251.3 um in
+- The spare clusters reach every logic cell within 244.5 um (250.8 um in
   `og2deq_170`); a fix that needs
   more than the cells of one or two clusters, or a spare flip-flop on a scan
   chain, changes more than metal or changes the clock tree (integration
