@@ -262,9 +262,8 @@ Fill and density
 
 The block carries standard-cell fill cells but no metal fill on any layer.
 The kit's whole DRC deck, main and extra rules (862 rules), found no marker
-on the release 1.7 base GDS (run r32), whose DEF the 140 MHz revision shares
-byte for byte. Release 1.7's ``og2deq_170`` GDS was not run through the
-whole deck. The sign-off command's DRC runs without the density rules and
+on the release 1.7 base GDS and on its ``og2deq_170`` GDS (run r32), and the
+140 MHz revision shares the base's DEF byte for byte. The sign-off command's DRC runs without the density rules and
 takes the SRAMs as black boxes, so it does not judge the macros' own shapes
 against their neighbours. The project's macro-edge check (``make
 macro-edges``, ``make macro-edges-eco`` and ``make macro-edges-170``) cuts a

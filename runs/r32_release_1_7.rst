@@ -200,11 +200,13 @@ included, found no marker of its 862 rules and 0 errors of the extra rules
 on the release 1.7 base GDS in 7,417 s on one core (the command of ``make
 full-deck``, run directly in the work tree beside the base and 140 MHz
 sign-offs). Its raw reports, which held the 4,138 ``M2.b`` and 16 ``NW.b1``
-items of the touching rows in runs r22 and r25, now hold none. It was not
-run to its end on ``og2deq_170``'s GDS in this run.
+items of the touching rows in runs r22 and r25, now hold none. On
+``og2deq_170``'s GDS (the command of ``make full-deck-170``, run directly
+once the 170 MHz sign-off had begun) it found no marker and 0 errors of the
+extra rules in 8,230 s, with empty raw reports.
 
 Nothing failed in this run, and nothing stands in ``signoff/pending``.
 
 Excerpts: ``excerpts/r32_release_base.txt``, ``excerpts/r32_release_eco140.txt``,
-``excerpts/r32_release_170.txt``, ``excerpts/r32_macro_edges.txt`` and
-``excerpts/r32_full_deck_base.txt``.
+``excerpts/r32_release_170.txt``, ``excerpts/r32_macro_edges.txt``,
+``excerpts/r32_full_deck_base.txt`` and ``excerpts/r32_full_deck_170.txt``.

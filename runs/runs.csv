@@ -107,3 +107,4 @@ r32,1437cf7,release 140 MHz,7.142,1.114,0,0.018,0,0,1518969,clean clone make sig
 r32,1437cf7,release 170 MHz grade,5.882,0.005,0,0.058,0,0,1525718,clean clone make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (30 passed; record 21 of 21); own scripts pass; macro edges 0 markers
 r32,1437cf7,full deck base,7.407,,,,,0,,make full-deck command in the work tree on the release 1.7 base GDS: 862 rules and the extra rules with no marker (7417 s)
 r32,1437cf7,CI at release 1.7,,,,,,,,clean clone .ci/run with an empty HOME: 13 of 13 passed in 708 s
+r32,1437cf7,full deck 170 MHz grade,5.882,,,,,0,,make full-deck-170 command in the work tree on the release 1.7 og2deq_170 GDS: 862 rules and the extra rules with no marker (8230 s)

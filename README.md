@@ -44,7 +44,7 @@ marked, `doc/layout_170.png` (`make picture-170`) the routed 170 MHz grade
 | static IR drop | 3% per rail | 0.104% on the base, 0.108% on the 140 MHz revision and 0.101% on `og2deq_170` (ideal supplies over the TopMetal1 pins) | r32 |
 | DRC, LVS, antennas, router | none | pass, pass, 0, 0 on all three levels (and 0 markers from the kit's antenna deck made stricter, run r08) | r32 |
 | the kit's main and maximal decks along every SRAM edge, the SRAMs' own layout included | none | 0 markers on all three levels (`make macro-edges`, `make macro-edges-eco`, `make macro-edges-170`); release 1.6's base GDS had 4,136 `M2.b` and 16 `NW.b` | r32 |
-| the kit's whole DRC deck, extra rules included, SRAMs as black boxes | none | 0 markers of 862 rules and 0 errors of the extra rules on the release 1.7 base GDS (`make full-deck`, 7,417 s), whose DEF the 140 MHz revision shares byte for byte; release 1.7's `og2deq_170` GDS was not run through it | r32 |
+| the kit's whole DRC deck, extra rules included, SRAMs as black boxes | none | 0 markers of 862 rules and 0 errors of the extra rules on the release 1.7 base GDS (`make full-deck`, 7,417 s), whose DEF the 140 MHz revision shares byte for byte; 0 markers and 0 errors of the extra rules on release 1.7's `og2deq_170` GDS (`make full-deck-170`, 8,230 s) | r32 |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r32 |
 | gate simulation | every run | 24 of 24, all three levels | r32 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; both planted faults of release 1.2 caught | r32 |
@@ -119,7 +119,7 @@ log and equivalence proof, `og2deq_170` from synthesis to GDS with its spare
 round, SRAM port table and equivalence proof, and release 1.4's layout of it
 with both drain rounds, the floorplan of release 1.7 with 2 um between the
 back edges of the paired SRAM rows, the sign-off of all three levels of
-release 1.7 with their release bars (run r32), the kit's whole DRC deck on the release 1.7 base GDS (run r32), the
+release 1.7 with their release bars (run r32), the kit's whole DRC deck on the release 1.7 base and `og2deq_170` GDS (run r32), the
 macro-edge check on all three levels, the clock, scan-shift,
 idle-power, ECO-budget and spare-count scripts, CI's per-step times before
 and after (verification plan, CI), and all 19 review findings
@@ -191,9 +191,6 @@ Known weaknesses:
   reads.
 - The metal density rules were not run, since the block carries no metal
   fill.
-- The kit's whole DRC deck, extra rules included, was not run on release
-  1.7's `og2deq_170` GDS, which only the sign-off command's DRC, without the
-  extra rules, and the macro-edge check judged.
 - IR drop was judged with ideal supplies over the TopMetal1 pins, not at the
   SoC's TopMetal2 crossings.
 - The Metal5 straps run only over the SRAMs, with TopMetal1 across the core.
